@@ -1,0 +1,50 @@
+# Noise-radar correlator build
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+THREADS ?= 8
+SIGNOFF_OUT := build/signoff_runs
+
+.PHONY: all ci lock bench bench-slice bench-top mutants mutants-slice mutants-top unit cases \
+        early early-slice early-top docs clean
+
+all: bench
+
+# Sign-off lock of the specification's limits
+lock:
+	signoff lock
+
+# Testbenches through the sign-off command
+bench: bench-slice bench-top
+
+bench-slice:
+	signoff run signoff/nrc_slice.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/slice_bench
+
+bench-top:
+	signoff run signoff/nrc_top.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/top_bench
+
+# Mutation testing of both benches
+mutants: mutants-slice mutants-top
+
+mutants-slice:
+	signoff run signoff/nrc_slice.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/slice_mutants
+
+mutants-top:
+	signoff run signoff/nrc_top.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/top_mutants
+
+# Unit tests of the RTL units
+unit:
+	bash tests/unit/run_slice_unit.sh
+	bash tests/unit/run_bank_unit.sh
+	bash tests/unit/run_regs_unit.sh
+	bash tests/unit/run_detect_unit.sh
+
+# Regenerate the bench cases and compare them with the committed ones
+cases:
+	python3 model/gen_slice_cases.py --check
+	python3 model/gen_top_cases.py --check
+
+-include flow/flow.mk
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,143 @@
+=============
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Every finding below has a
+failing case and the fix now in the specification. No requirement was eased.
+
+Slice tests are runs of the slice bench and top tests runs of the top bench, named by their
+``test`` plusarg. A run marked "not built yet" does not exist in the repository, so the
+finding it covers is still unchecked there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Block 15's updates run ``16L`` cycles past the frame's end. With the bank chosen by a
+       frame counter they land in the other bank, and a readout started at the frame's end
+       sends cells without block 15.
+     - serious
+     - Each update takes its bank from its own block's frame parity. A bank is readable only
+       after block 15's last write.
+     - slice ``test=two_frames``
+   * - R2
+     - A full-scale coherent return at zero Doppler sums to about 2.3e10, eleven times the
+       range of a 32-bit sum.
+     - serious
+     - Coefficients are 12-bit fractions and each rotated product is rounded back by 11
+       bits, so sums stay below 2^26.
+     - slice ``test=fullscale``
+   * - R3
+     - With slice 0 at d = 200 and slice 1 at d = 40, the threshold of bin 213 averages bins
+       42 to 49, and detections at 214, 215 and 40 are coded as one run.
+     - serious
+     - A boundary is continuous only when ``d(s+1) = d(s) + L``. Elsewhere the window ends
+       and the coder restarts at the slice's absolute range.
+     - top ``test=gates``
+   * - R4
+     - With ``out_ready`` low for about 15,000 cycles, some slices overrun and others do not,
+       and the merge joins filters of different frames until a reset.
+     - serious
+     - The top alone decides an overrun and drops the frame in all slices at once. Beats
+       carry the frame parity, and stale ones are discarded.
+     - top ``test=overrun``
+   * - R5
+     - With d = 600 and ``sof`` on the first sample after reset, block 0 correlates against
+       unwritten words, and X reaches ``out_valid`` in four-state simulation.
+     - serious
+     - The ingress holds back the first ``sof`` by 1088 samples after each reset, BIST run
+       and enable.
+     - top ``test=resets``, slice ``test=resets``, four-state reset simulation (not built
+       yet)
+   * - R6
+     - Delays 0 to about 4 read words not yet written and show a ghost 1,024 samples away.
+       Delays near 1,024 read words already overwritten.
+     - serious
+     - The receive path gets the reference path's fixed delay, short delays come from a
+       register history, and the register refuses delays above 1016.
+     - slice ``test=delays``, top ``test=ahb``
+   * - R7
+     - A gated readout register that is idle misses the synchronous reset, so ``res_valid``
+       can start at 1 or X.
+     - serious
+     - Every clock gate is forced open while its domain's reset is asserted.
+     - top ``test=resets``, four-state reset simulation (not built yet)
+   * - R8
+     - Fed over all its M6 pins, the slice hides about 1% of drop along M6 between M7
+       landings, and both levels still pass.
+     - serious
+     - The M7 pitch is fixed at 10.8 um, slices stand on multiples of it, and the slice's IR
+       run is fed at the landing points.
+     - slice IR at the M7 landings, per-instance IR script (both not built yet)
+   * - R9
+     - From ``out_ready`` through the stall logic and 400 um of wire to slice 0's SRAM enable
+       takes 1.07 to 1.13 ns against 941 ps.
+     - serious
+     - ``out_ready`` is registered in the output link, and every result link has register
+       slices in the strip and at the merge.
+     - placed timing of the top at SS (not built yet)
+   * - m1
+     - A delay changed mid-frame leaves lane ``r`` at the old delay for ``r`` samples, and
+       earlier blocks were at the old range.
+     - minor
+     - Settings that change the correlation take effect at a frame boundary.
+     - top ``test=delay_change``
+   * - m2
+     - ``mbist_en`` in mid-traffic lets the readout stream March words as cells.
+     - minor
+     - ``mbist_en`` holds the functional logic in reset, and its exit is followed by the
+       hold-back.
+     - top ``test=bist_mid``, slice ``test=resets``
+   * - m3
+     - The typical-only SRAM view understates SS delay, since the kit's cells are 1.3 to 1.5
+       times slower at SS against a 10% derate.
+     - minor
+     - Macro pins are registered on both sides, and 100 ps of SS setup slack is kept on
+       macro paths, reported as an estimate.
+     - SS timing report of the macro paths (not built yet)
+   * - m4
+     - The Doppler datapath needs about 225 of 336 um^2 in a 12 um channel, 67% locally.
+     - minor
+     - The channel is about 16 um, with the output stage above the SRAMs.
+     - placed density map of the slice (not built yet)
+   * - m5
+     - A core sized for 53% at first placement ends at 56 to 62% after 8 to 24% growth.
+     - minor
+     - 53% is judged on the final layout and the core is sized for it, about 152 by 76 um.
+     - utilization script on the final slice (not built yet)
+   * - N1
+     - A delay written during frame N takes effect at frame N+1, but frame N is read out
+       ``16L`` cycles later and would be coded with the new delays. A write landing between
+       the ingress's ``sof`` and a later slice's ``sof`` could leave top and slice with
+       different delays.
+     - serious
+     - All eight delays are latched together at the frame boundary. The slices get that
+       copy, and the top keeps it in a frame slot of the frame's parity until the readout
+       ends.
+     - top ``test=delay_change``
+   * - N2
+     - After a delay change the tap chain still holds references at the old delay, so lane
+       ``r`` adds ``r`` wrong products in block 0.
+     - minor
+     - A change of any delay closes the frame and holds back the next ``sof`` by 1088
+       samples, while delay lines and tap chains refill at the new delay.
+     - top ``test=delay_change``, slice ``test=delays``
+   * - N3
+     - Nothing makes the slices draw current in the top's IR analysis, so the top's drop
+       looks tiny.
+     - serious
+     - Each slice instance draws its signed-off workload power, SRAMs included, over its M7
+       landings, and the per-instance IR script fails if the top's total leaves out a slice.
+     - top IR run with slice loads (not built yet, it comes with routing)
+
+The slice runs ``test=workload``, ``test=backpressure``, ``test=drop``, ``test=bist`` and
+``test=bist_fault`` and the top runs ``test=workload``, ``test=ahb`` and ``test=bist_fault``
+cover ordinary operation, the result and output links, the register map and BIST detection
+of an injected fault.

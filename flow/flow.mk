@@ -1,0 +1,108 @@
+# Slice physical flow
+
+# Each stage reruns only when the checksum of its inputs changes, never on file dates, because a
+# checkout rewrites every file. The checksums live in $(SLICE_BUILD)/stamps.
+
+FLOW_HOME ?= /opt/orfs/flow
+NRC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SLICE_BUILD ?= $(NRC_ROOT)/build/nrc_slice
+SLICE_DESIGN ?= $(NRC_ROOT)/designs/nrc_slice.json
+SLICE_RTL ?= $(addprefix $(NRC_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN)))
+SLICE_THREADS ?= 8
+SLICE_STAMPS = $(SLICE_BUILD)/stamps
+SLICE_RESULTS = $(SLICE_BUILD)/results
+
+# Yosys maps flops to DFFHQx4, which has no scan twin, so it joins the platform's list here.
+# The list must be given whole on the command line because the platform overwrites it.
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(NRC_ROOT)/flow/nrc_slice/config.mk \
+	NRC_ROOT=$(NRC_ROOT) \
+	WORK_HOME=$(SLICE_BUILD) \
+	RESULTS_DIR=$(SLICE_RESULTS) \
+	LOG_DIR=$(SLICE_BUILD)/logs \
+	REPORTS_DIR=$(SLICE_BUILD)/reports \
+	OBJECTS_DIR=$(SLICE_BUILD)/objects \
+	NUM_CORES=$(SLICE_THREADS) \
+	VERILOG_FILES="$(SLICE_RTL)" \
+	DONT_USE_CELLS="$(SLICE_DONT_USE)"
+
+SLICE_SYNTH_INPUTS = $(SLICE_RTL) \
+	$(NRC_ROOT)/flow/nrc_slice/config.mk \
+	$(NRC_ROOT)/flow/nrc_slice/flow.sdc \
+	$(NRC_ROOT)/constraints/nrc_slice.func.sdc
+SLICE_FLOORPLAN_INPUTS = $(SLICE_STAMPS)/synth.sum \
+	$(NRC_ROOT)/flow/scripts/slice_outline.tcl \
+	$(NRC_ROOT)/flow/scripts/slice_pins.tcl \
+	$(NRC_ROOT)/flow/scripts/scan_swap.tcl \
+	$(NRC_ROOT)/flow/scripts/slice_macros.tcl \
+	$(NRC_ROOT)/flow/scripts/slice_pdn.tcl
+SLICE_PLACE_INPUTS = $(SLICE_STAMPS)/floorplan.sum \
+	$(NRC_ROOT)/flow/scripts/scan_stitch.tcl \
+	$(NRC_ROOT)/flow/scripts/slice_report.tcl
+
+# Write the checksum of a stage's inputs, and touch the file only when it changes
+define slice_checksum
+	@mkdir -p $(SLICE_STAMPS)
+	@{ echo '$(SLICE_ORFS)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: $(notdir $@) changed"; fi
+endef
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-check slice-check-faults slice-clean nrc-flow-force
+
+nrc-flow-force:
+
+$(SLICE_STAMPS)/synth.sum: nrc-flow-force
+	$(call slice_checksum,$(SLICE_SYNTH_INPUTS))
+
+$(SLICE_STAMPS)/floorplan.sum: $(SLICE_STAMPS)/synth.sum nrc-flow-force
+	$(call slice_checksum,$(SLICE_FLOORPLAN_INPUTS))
+
+$(SLICE_STAMPS)/place.sum: $(SLICE_STAMPS)/floorplan.sum nrc-flow-force
+	$(call slice_checksum,$(SLICE_PLACE_INPUTS))
+
+# Synthesis, with the netlist copied to the name that sign-off reads
+$(SLICE_STAMPS)/synth.done: $(SLICE_STAMPS)/synth.sum
+	@echo "flow: slice synthesis"
+	$(SLICE_ORFS) clean_synth
+	$(SLICE_ORFS) synth
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_synth.v
+	cp $< $@
+
+$(SLICE_STAMPS)/floorplan.done: $(SLICE_STAMPS)/floorplan.sum $(SLICE_STAMPS)/synth.done
+	@echo "flow: slice floorplan, scan swap, macros, taps and power grid"
+	$(SLICE_ORFS) do-floorplan
+	cp $< $@
+
+$(SLICE_STAMPS)/place.done: $(SLICE_STAMPS)/place.sum $(SLICE_STAMPS)/floorplan.done
+	@echo "flow: slice global placement, scan stitching and detailed placement"
+	$(SLICE_ORFS) do-place
+	$(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/slice_report.tcl
+	cp $< $@
+
+slice-synth: $(SLICE_STAMPS)/synth.done
+slice-floorplan: $(SLICE_STAMPS)/floorplan.done
+slice-place: $(SLICE_STAMPS)/place.done
+
+# Clock tree, outside the checksummed stages while the flow is brought up
+slice-cts: $(SLICE_STAMPS)/place.done
+	$(SLICE_ORFS) do-cts
+
+# Floorplan and scan targets on the placed slice
+slice-check: $(SLICE_STAMPS)/place.done
+	python3 $(NRC_ROOT)/scripts/check_floorplan.py \
+		--odb $(SLICE_RESULTS)/3_place.odb \
+		--config $(NRC_ROOT)/flow/nrc_slice/config.mk \
+		--chains $(SLICE_RESULTS)/scan_chains.txt
+
+# The check must fail on each planted fault
+slice-check-faults: $(SLICE_STAMPS)/place.done
+	python3 $(NRC_ROOT)/tests/faults/run_faults.py \
+		--odb $(SLICE_RESULTS)/3_place.odb \
+		--config $(NRC_ROOT)/flow/nrc_slice/config.mk \
+		--chains $(SLICE_RESULTS)/scan_chains.txt \
+		--work $(SLICE_BUILD)/faults
+
+slice-clean:
+	rm -rf $(SLICE_BUILD)

@@ -1,0 +1,1123 @@
+// Correlator top testbench
+
+`timescale 1ns / 1ps
+
+module nrc_top_tb;
+
+  import nrc_pkg::*;
+
+  // Case sizes
+  localparam int STREAM_SAMPLES = HOLDBACK + 3 * FRAME_SAMPLES;
+  localparam int ONE_FRAME = HOLDBACK + FRAME_SAMPLES;
+  localparam int EXPECT_WORDS = 4096;
+  localparam int SETTING_WORDS = 2 + SLICES;
+  localparam int CONFIG_WORDS = 1 + 2 * SETTING_WORDS;
+  localparam logic [63:0] SEGMENT_MARK = 64'hc000_0000_0000_0000;
+  localparam logic [63:0] END_MARK = 64'hffff_ffff_ffff_ffff;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_CFAR_SCALE = 12'h008;
+  localparam logic [11:0] REG_MIN_LEVEL = 12'h00c;
+  localparam logic [11:0] REG_STATUS = 12'h010;
+  localparam logic [11:0] REG_FRAMES = 12'h014;
+  localparam logic [11:0] REG_OVERRUNS = 12'h018;
+  localparam logic [11:0] REG_MBIST_DONE = 12'h01c;
+  localparam logic [11:0] REG_MBIST_FAIL = 12'h020;
+  localparam logic [11:0] REG_READOUT_CYCLES = 12'h024;
+  localparam logic [11:0] REG_READOUT_CELLS = 12'h028;
+  localparam logic [11:0] REG_DELAY = 12'h040;
+  localparam logic [31:0] ID_VALUE = 32'h4e52_4301;
+
+  // Mirror latency is bounded by 40 clk plus 12 hclk cycles; wait well beyond it
+  localparam real SETTLE_NS = 1000.0;
+  localparam real HCLK_PERIOD_NS = 4.0;
+
+  // Clocks, resets and test pins
+  real period_ns;
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+  logic test_mode;
+  logic scan_en;
+  logic [4:0] scan_in;
+  logic [4:0] scan_out;
+  logic mbist_en;
+  logic mbist_done;
+  logic mbist_fail;
+
+  // Sample bus
+  logic smp_valid;
+  logic [7:0] smp_rx_i;
+  logic [7:0] smp_rx_q;
+  logic [3:0] smp_tx_i;
+  logic [3:0] smp_tx_q;
+
+  // Output link
+  logic out_valid;
+  logic [63:0] out_data;
+  logic out_ready;
+
+  // AHB-Lite
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  nrc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_en(mbist_en),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail),
+    .smp_valid(smp_valid),
+    .smp_rx_i(smp_rx_i),
+    .smp_rx_q(smp_rx_q),
+    .smp_tx_i(smp_tx_i),
+    .smp_tx_q(smp_tx_q),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .out_ready(out_ready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hreadyout),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp)
+  );
+
+  // Bench state
+  string test_name;
+  int errors;
+  longint cycle;
+  logic judging;
+  logic quiet_check;
+  int ready_mode;
+  logic stream_stop;
+  int stream_position;
+  int stream_end;
+  logic access_done;
+  real watchdog_ns;
+
+  // Case data
+  logic [23:0] stream [STREAM_SAMPLES];
+  logic [31:0] settings [CONFIG_WORDS];
+  logic [63:0] expect_words [EXPECT_WORDS];
+
+  // Output checker state
+  int expect_index;
+  int frame_run_words;
+  int frames_done;
+  int overruns_seen;
+  int words_seen;
+  longint trailer_cycle [8];
+  logic held_valid;
+  logic [63:0] held_data;
+  int hold_exempt;
+
+  // AHB transfer list
+  logic [11:0] xfer_addr [16];
+  logic xfer_write [16];
+  logic [2:0] xfer_size [16];
+  logic [31:0] xfer_wdata [16];
+  logic [31:0] xfer_rdata [16];
+  logic xfer_error [16];
+  logic [7:0] xfer_wait_resp [16];
+  int xfer_waits [16];
+
+  // Clock generators
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #0.37;
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // Report a failure
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $display("[%0t] FAIL %s: %s", $time, test_name, message);
+    $error("%s", message);
+  endtask
+
+  // Count core cycles
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Drive out_ready: 0 high, 1 low, 2 random
+  always @(negedge clk) begin
+    if (ready_mode == 1) begin
+      out_ready <= 1'b0;
+    end else if (ready_mode == 2) begin
+      out_ready <= ($urandom_range(3) != 0);
+    end else begin
+      out_ready <= 1'b1;
+    end
+  end
+
+  // Build an overrun trailer from the full one
+  function automatic logic [63:0] overrun_trailer(input logic [63:0] full, input int kept);
+    logic [63:0] word;
+    word = full;
+    word[57] = 1'b1;
+    word[47:32] = kept[15:0];
+    return word;
+  endfunction
+
+  // Check one output word against the expected list
+  task automatic check_word(input logic [63:0] word);
+    logic [63:0] expected;
+    int trailer_index;
+    expected = expect_words[expect_index];
+    words_seen = words_seen + 1;
+
+    // Take a matching word
+    if ((expected[63:62] == 2'b01 || expected[63:62] == 2'b10) && word === expected) begin
+      expect_index = expect_index + 1;
+      if (expected[63:62] == 2'b10) begin
+        if (frames_done < 8) begin
+          trailer_cycle[frames_done] = cycle;
+        end
+        frames_done = frames_done + 1;
+        $display("[%0t] frame F=%0d whole, %0d run words", $time, word[15:0], frame_run_words);
+        frame_run_words = 0;
+      end else begin
+        frame_run_words = frame_run_words + 1;
+      end
+      return;
+    end
+
+    // Accept an overrun trailer after a prefix of the frame
+    if (word[63:62] == 2'b10 && word[57] === 1'b1) begin
+      trailer_index = expect_index;
+      while (trailer_index < EXPECT_WORDS - 1 && expect_words[trailer_index][63:62] == 2'b01) begin
+        trailer_index = trailer_index + 1;
+      end
+      if (expect_words[trailer_index][63:62] == 2'b10
+          && word === overrun_trailer(expect_words[trailer_index], frame_run_words)) begin
+        if (frames_done < 8) begin
+          trailer_cycle[frames_done] = cycle;
+        end
+        frames_done = frames_done + 1;
+        overruns_seen = overruns_seen + 1;
+        $display("[%0t] frame F=%0d dropped after %0d run words", $time, word[15:0], frame_run_words);
+        expect_index = trailer_index + 1;
+        frame_run_words = 0;
+        return;
+      end
+    end
+
+    if (expected[63:62] == 2'b01 || expected[63:62] == 2'b10) begin
+      fail($sformatf("output word %0d is %016x, expected %016x", words_seen, word, expected));
+    end else begin
+      fail($sformatf("output word %0d is %016x, after the last expected word", words_seen, word));
+    end
+  endtask
+
+  // Watch the output link
+  always @(posedge clk) begin
+    if (judging) begin
+      if (out_valid === 1'b1 && out_ready === 1'b1) begin
+        check_word(out_data);
+      end else if (out_valid !== 1'b0 && out_valid !== 1'b1) begin
+        fail("out_valid is unknown");
+      end
+      if (quiet_check && out_valid !== 1'b0) begin
+        fail("out_valid is not 0 in reset");
+      end
+    end
+  end
+
+  // Hold a word on offer until it transfers, except around a reset or BIST start
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 || mbist_en !== 1'b0) begin
+      hold_exempt <= 24;
+    end else if (hold_exempt > 0) begin
+      hold_exempt <= hold_exempt - 1;
+    end
+    if (judging && hold_exempt == 0 && held_valid && (out_valid !== 1'b1 || out_data !== held_data)) begin
+      fail($sformatf("word %016x withdrawn or changed without a transfer", held_data));
+    end
+    held_valid <= (out_valid === 1'b1 && out_ready !== 1'b1);
+    held_data <= out_data;
+  end
+
+  // Open segment number of the expected list
+  task automatic open_segment(input int number);
+    int index;
+    index = 0;
+    while (index < EXPECT_WORDS && expect_words[index] !== (SEGMENT_MARK | 64'(number))) begin
+      index = index + 1;
+    end
+    if (index == EXPECT_WORDS) begin
+      fail($sformatf("no segment %0d in the expected list", number));
+    end else begin
+      expect_index = index + 1;
+    end
+    frame_run_words = 0;
+  endtask
+
+  // Check that the open segment has been received in full
+  task automatic close_segment();
+    logic [63:0] next;
+    next = expect_words[expect_index];
+    if (next[63:62] != 2'b11) begin
+      fail($sformatf("output stopped at expected word %0d (%016x)", expect_index, next));
+    end
+  endtask
+
+  // Wait until frames_done reaches a count
+  task automatic wait_frames(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (frames_done < count && waited < limit) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (frames_done < count) begin
+      fail($sformatf("only %0d of %0d frames came out", frames_done, count));
+    end
+  endtask
+
+  // Wait for some nanoseconds of settling
+  task automatic settle(input real time_ns);
+    #(time_ns);
+    @(negedge clk);
+  endtask
+
+  // Send samples of the stream from first, count of them
+  task automatic send_samples(input int first, input int count, input logic gaps);
+    stream_position = first;
+    stream_end = first + count;
+    stream_stop = 1'b0;
+    while (stream_position < stream_end && !stream_stop) begin
+      @(negedge clk);
+      if (stream_stop) begin
+        smp_valid = 1'b0;
+      end else if (gaps && $urandom_range(7) == 0) begin
+        smp_valid = 1'b0;
+      end else begin
+        smp_valid = 1'b1;
+        {smp_rx_i, smp_rx_q, smp_tx_i, smp_tx_q} = stream[stream_position];
+        stream_position = stream_position + 1;
+      end
+    end
+    @(negedge clk);
+    smp_valid = 1'b0;
+  endtask
+
+  // Start the stream in the background
+  task automatic start_stream(input int count, input logic gaps);
+    stream_position = 0;
+    stream_end = count;
+    fork
+      send_samples(0, count, gaps);
+    join_none
+    #0;
+  endtask
+
+  // Stop the stream at once
+  task automatic stop_stream();
+    stream_stop = 1'b1;
+    @(negedge clk);
+    @(negedge clk);
+  endtask
+
+  // Wait until the stream reaches a sample index
+  task automatic wait_samples(input int index);
+    while (stream_position < index && !stream_stop) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Wait until the stream has ended
+  task automatic wait_stream_end();
+    while (stream_position < stream_end && !stream_stop) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    @(negedge clk);
+  endtask
+
+  // Run the transfer list back to back; the first address phase may already be driven
+  task automatic ahb_sequence(input int count, input logic predriven);
+    int address_phase;
+    int data_phase;
+    int waits;
+    logic address_valid;
+    address_phase = 0;
+    data_phase = -1;
+    waits = 0;
+    while (address_phase < count || data_phase >= 0) begin
+
+      // Drive the address and data phases
+      if (!(predriven && address_phase == 0 && data_phase < 0)) begin
+        @(negedge hclk);
+        if (address_phase < count) begin
+          ahb_hsel = 1'b1;
+          ahb_htrans = 2'b10;
+          ahb_haddr = xfer_addr[address_phase];
+          ahb_hwrite = xfer_write[address_phase];
+          ahb_hsize = xfer_size[address_phase];
+        end else begin
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'b00;
+        end
+        if (data_phase >= 0) begin
+          ahb_hwdata = xfer_write[data_phase] ? xfer_wdata[data_phase] : 32'h0;
+        end
+      end
+
+      // Take the edge
+      address_valid = ahb_hsel && ahb_htrans[1];
+      @(posedge hclk);
+      if (ahb_hreadyout === 1'b1) begin
+        if (data_phase >= 0) begin
+          xfer_rdata[data_phase] = ahb_hrdata;
+          xfer_error[data_phase] = ahb_hresp;
+          xfer_waits[data_phase] = waits;
+        end
+        waits = 0;
+        if (address_valid && address_phase < count) begin
+          data_phase = address_phase;
+          xfer_wait_resp[data_phase] = 8'h0;
+          address_phase = address_phase + 1;
+        end else begin
+          data_phase = -1;
+        end
+      end else begin
+        if (data_phase >= 0) begin
+          xfer_wait_resp[data_phase] = {xfer_wait_resp[data_phase][6:0], ahb_hresp === 1'b1};
+        end
+        waits = waits + 1;
+        if (waits > 16) begin
+          fail("hreadyout stays low");
+          data_phase = -1;
+          address_phase = count;
+        end
+      end
+    end
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  // Put one transfer on the list
+  task automatic ahb_put(input int index, input logic [11:0] addr, input logic write,
+                         input logic [31:0] data, input logic [2:0] size);
+    xfer_addr[index] = addr;
+    xfer_write[index] = write;
+    xfer_wdata[index] = data;
+    xfer_size[index] = size;
+  endtask
+
+  // Check the response of transfer index; a DELAY write takes one wait state to check its data
+  task automatic ahb_check_response(input int index, input logic error, input logic in_reset);
+    int base;
+    logic delay_write;
+    delay_write = xfer_write[index] && xfer_size[index] == 3'b010 && xfer_addr[index][1:0] == 2'b00
+                  && xfer_addr[index] >= REG_DELAY && xfer_addr[index] < REG_DELAY + 12'(4 * SLICES);
+    base = (delay_write && !in_reset) ? 1 : 0;
+    if (error) begin
+      if (xfer_error[index] !== 1'b1 || xfer_waits[index] != base + 1 || xfer_wait_resp[index] != 1) begin
+        fail($sformatf("transfer at %03x: expected ERROR after %0d waits, got hresp %b after %0d waits (%b)",
+                       xfer_addr[index], base, xfer_error[index], xfer_waits[index], xfer_wait_resp[index]));
+      end
+    end else if (xfer_error[index] !== 1'b0 || xfer_waits[index] != base || xfer_wait_resp[index] != 0) begin
+      fail($sformatf("transfer at %03x: expected OKAY after %0d waits, got hresp %b after %0d waits",
+                     xfer_addr[index], base, xfer_error[index], xfer_waits[index]));
+    end
+  endtask
+
+  // Write one register
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data, input logic error);
+    ahb_put(0, addr, 1'b1, data, 3'b010);
+    ahb_sequence(1, 1'b0);
+    ahb_check_response(0, error, 1'b0);
+  endtask
+
+  // Read one register and compare
+  task automatic ahb_expect(input logic [11:0] addr, input logic [31:0] value);
+    ahb_put(0, addr, 1'b0, 32'h0, 3'b010);
+    ahb_sequence(1, 1'b0);
+    ahb_check_response(0, 1'b0, 1'b0);
+    if (xfer_rdata[0] !== value) begin
+      fail($sformatf("register %03x reads %08x, expected %08x", addr, xfer_rdata[0], value));
+    end
+  endtask
+
+  // Read one register
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] value);
+    ahb_put(0, addr, 1'b0, 32'h0, 3'b010);
+    ahb_sequence(1, 1'b0);
+    ahb_check_response(0, 1'b0, 1'b0);
+    value = xfer_rdata[0];
+  endtask
+
+  // Drive the first address phase at once, for an access in the first cycle after a reset
+  task automatic ahb_predrive(input int index);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = xfer_addr[index];
+    ahb_hwrite = xfer_write[index];
+    ahb_hsize = xfer_size[index];
+  endtask
+
+  // Write setting number of the run's configuration file, back to back
+  task automatic configure(input int number, input logic enable);
+    int base;
+    base = 1 + number * SETTING_WORDS;
+    ahb_put(0, REG_CFAR_SCALE, 1'b1, settings[base], 3'b010);
+    ahb_put(1, REG_MIN_LEVEL, 1'b1, settings[base + 1], 3'b010);
+    for (int s = 0; s < SLICES; s++) begin
+      ahb_put(2 + s, REG_DELAY + 12'(4 * s), 1'b1, settings[base + 2 + s], 3'b010);
+    end
+    ahb_put(2 + SLICES, REG_CTRL, 1'b1, {31'h0, enable}, 3'b010);
+    ahb_sequence(3 + SLICES, 1'b0);
+    for (int index = 0; index < 3 + SLICES; index++) begin
+      ahb_check_response(index, 1'b0, 1'b0);
+    end
+  endtask
+
+  // Pulse rst_n for cycles clk cycles and check that the output is quiet meanwhile
+  task automatic pulse_core_reset(input int cycles, input logic first_access, input logic [31:0] ctrl_value);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (7) @(negedge clk);
+    quiet_check = judging;
+    repeat (cycles - 7) @(negedge clk);
+    if (first_access) begin
+      ahb_put(0, REG_CTRL, 1'b0, 32'h0, 3'b010);
+    end
+    rst_n = 1'b1;
+    access_done = 1'b0;
+    if (first_access) begin
+      ahb_predrive(0);
+      fork
+        begin
+          ahb_sequence(1, 1'b1);
+          access_done = 1'b1;
+        end
+      join_none
+    end
+    repeat (3) @(negedge clk);
+    quiet_check = 1'b0;
+    if (first_access) begin
+      wait (access_done);
+      ahb_check_response(0, 1'b0, 1'b0);
+      if (xfer_rdata[0] !== ctrl_value) begin
+        fail($sformatf("CTRL read in the first cycle after rst_n is %08x, expected %08x",
+                       xfer_rdata[0], ctrl_value));
+      end
+    end
+  endtask
+
+  // Run transfers on the first four hclk edges after hresetn rises: three are ignored
+  task automatic first_fabric_accesses();
+    ahb_put(0, REG_CTRL, 1'b1, 32'h1, 3'b010);
+    ahb_put(1, REG_ID, 1'b0, 32'h0, 3'b010);
+    ahb_put(2, REG_MIN_LEVEL, 1'b1, 32'h5, 3'b010);
+    ahb_put(3, REG_ID, 1'b0, 32'h0, 3'b010);
+    hresetn = 1'b1;
+    ahb_predrive(0);
+    ahb_sequence(4, 1'b1);
+  endtask
+
+  // Check the transfers of first_fabric_accesses
+  task automatic check_fabric_accesses();
+    for (int index = 0; index < 4; index++) begin
+      ahb_check_response(index, 1'b0, 1'b1);
+    end
+    if (xfer_rdata[1] !== 32'h0) begin
+      fail($sformatf("ID read on the second edge after hresetn is %08x, expected 0", xfer_rdata[1]));
+    end
+    if (xfer_rdata[3] !== ID_VALUE) begin
+      fail($sformatf("ID read on the fourth edge after hresetn is %08x", xfer_rdata[3]));
+    end
+    ahb_expect(REG_CTRL, 32'h0);
+    ahb_expect(REG_MIN_LEVEL, 32'h0);
+  endtask
+
+  // Pulse hresetn for four hclk cycles
+  task automatic pulse_fabric_reset();
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (4) @(negedge hclk);
+    first_fabric_accesses();
+    check_fabric_accesses();
+  endtask
+
+  // Pulse both resets from the same instant at their minimum lengths
+  task automatic pulse_both_resets();
+    @(negedge clk);
+    hresetn = 1'b0;
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (4) @(posedge hclk);
+        @(negedge hclk);
+        first_fabric_accesses();
+      end
+      begin
+        repeat (7) @(negedge clk);
+        quiet_check = judging;
+        @(negedge clk);
+        rst_n = 1'b1;
+        repeat (3) @(negedge clk);
+        quiet_check = 1'b0;
+      end
+    join
+    check_fabric_accesses();
+  endtask
+
+  // Power-up reset; the resets run uses the minimum lengths
+  task automatic power_up(input logic minimum, input logic hold_core);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    if (hold_core) begin
+      repeat (6) @(negedge hclk);
+      hresetn = 1'b1;
+    end else if (minimum) begin
+      fork
+        begin
+          repeat (8) @(negedge clk);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (4) @(negedge hclk);
+          hresetn = 1'b1;
+        end
+      join
+    end else begin
+      repeat (6) @(negedge hclk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      hresetn = 1'b1;
+    end
+    repeat (8) @(negedge hclk);
+    judging = 1'b1;
+    $display("[%0t] reset released", $time);
+  endtask
+
+  // Read the case files of the run
+  task automatic load_cases(input logic with_expect);
+    $readmemh("tests/cases/top_stream.hex", stream);
+    $readmemh({"tests/cases/top_", test_name, "_cfg.hex"}, settings);
+    if (settings[0] != 32'(LANES)) begin
+      fail($sformatf("cases were made for %0d lanes, the design has %0d", settings[0], LANES));
+    end
+    if (with_expect) begin
+      $readmemh({"tests/cases/top_", test_name, "_exp.hex"}, expect_words);
+    end
+  endtask
+
+  // Check status counters over AHB
+  task automatic expect_counters(input int frames, input int overruns);
+    ahb_expect(REG_FRAMES, 32'(frames));
+    ahb_expect(REG_OVERRUNS, 32'(overruns));
+  endtask
+
+  // Run: sustained workload, three frames back to back
+  task automatic run_workload();
+    logic [31:0] readout_cycles;
+    logic [31:0] readout_cells;
+    longint frame_cycles;
+    load_cases(1'b1);
+    configure(0, 1'b1);
+    settle(SETTLE_NS);
+    open_segment(0);
+    start_stream(STREAM_SAMPLES, 1'b0);
+
+    // Change scale and minimum level in frame 1, for frame 2
+    wait_samples(HOLDBACK + FRAME_SAMPLES + FRAME_SAMPLES / 2);
+    ahb_write(REG_CFAR_SCALE, settings[1 + SETTING_WORDS], 1'b0);
+    ahb_write(REG_MIN_LEVEL, settings[2 + SETTING_WORDS], 1'b0);
+    wait_stream_end();
+    wait_frames(3, 4000);
+    close_segment();
+
+    // Report the figures
+    settle(SETTLE_NS);
+    expect_counters(3, 0);
+    ahb_read(REG_READOUT_CYCLES, readout_cycles);
+    ahb_read(REG_READOUT_CELLS, readout_cells);
+    frame_cycles = trailer_cycle[2] - trailer_cycle[1];
+    $display("FIGURE frame_cycles %0d", frame_cycles);
+    $display("FIGURE readout_cycles %0d", readout_cycles);
+    $display("FIGURE frame_cells %0d", readout_cells);
+    if (frame_cycles > FRAME_SAMPLES) begin
+      fail($sformatf("frames come out every %0d cycles", frame_cycles));
+    end
+    if (readout_cells != 32'(FILTERS * SLICES * LANES)) begin
+      fail($sformatf("READOUT_CELLS is %0d", readout_cells));
+    end
+    if (readout_cycles * 100 > readout_cells * 105 || readout_cycles < readout_cells) begin
+      fail($sformatf("READOUT_CYCLES is %0d for %0d cells", readout_cycles, readout_cells));
+    end
+  endtask
+
+  // Run: gates adjacent, out of order and overlapping, with gaps and backpressure
+  task automatic run_gates();
+    load_cases(1'b1);
+    configure(0, 1'b1);
+    settle(SETTLE_NS);
+    open_segment(0);
+    ready_mode = 2;
+    start_stream(ONE_FRAME, 1'b1);
+    wait_stream_end();
+    wait_frames(1, 8000);
+    ready_mode = 0;
+    close_segment();
+  endtask
+
+  // Run: output stalled across a whole frame, so frame 0 is dropped
+  task automatic run_overrun();
+    load_cases(1'b1);
+    configure(0, 1'b1);
+    settle(SETTLE_NS);
+    open_segment(0);
+    start_stream(HOLDBACK + 2 * FRAME_SAMPLES, 1'b0);
+
+    // Stall the link early in frame 0's output, until frame 1 has ended
+    while (words_seen < 5 && stream_position < stream_end) begin
+      @(negedge clk);
+    end
+    ready_mode = 1;
+    $display("[%0t] out_ready low after %0d words", $time, words_seen);
+    wait_stream_end();
+    repeat (1000) @(negedge clk);
+    ready_mode = 0;
+    $display("[%0t] out_ready high", $time);
+    wait_frames(2, 8000);
+    close_segment();
+    if (overruns_seen != 1) begin
+      fail($sformatf("%0d frames dropped, expected 1", overruns_seen));
+    end
+    settle(SETTLE_NS);
+    expect_counters(2, 1);
+  endtask
+
+  // Run: each reset alone and together in mid-traffic, and rst_n swept across a mirror transfer
+  task automatic run_resets();
+    int reset_at;
+    int offset;
+    logic [31:0] value;
+    load_cases(1'b1);
+
+    // Frame after power-up, then rst_n alone early in frame 1
+    configure(0, 1'b1);
+    settle(SETTLE_NS);
+    open_segment(0);
+    start_stream(STREAM_SAMPLES, 1'b0);
+    reset_at = ONE_FRAME + $urandom_range(4000);
+    wait_samples(reset_at);
+    $display("[%0t] rst_n alone at sample %0d", $time, reset_at);
+    pulse_core_reset(8, 1'b1, 32'h1);
+    stop_stream();
+    open_segment(1);
+
+    // Frame after rst_n; hresetn alone within it, so it ends and the ingress stops
+    settle(SETTLE_NS);
+    expect_counters(0, 0);
+    start_stream(ONE_FRAME, 1'b0);
+    reset_at = HOLDBACK + 2000 + $urandom_range(10000);
+    wait_samples(reset_at);
+    $display("[%0t] hresetn alone at sample %0d", $time, reset_at);
+    pulse_fabric_reset();
+    ahb_expect(REG_DELAY + 12'h4, 32'(LANES));
+    wait_stream_end();
+    wait_frames(frames_done + 1, 4000);
+    close_segment();
+    settle(SETTLE_NS);
+    expect_counters(1, 0);
+    ahb_read(REG_STATUS, value);
+    if (value[0] !== 1'b0 || value[3] !== 1'b1) begin
+      fail($sformatf("STATUS is %08x after the last frame with enable 0", value));
+    end
+
+    // Both resets in mid-traffic
+    configure(0, 1'b1);
+    settle(SETTLE_NS);
+    open_segment(2);
+    start_stream(ONE_FRAME, 1'b0);
+    reset_at = 2000 + $urandom_range(10000);
+    wait_samples(reset_at);
+    $display("[%0t] rst_n and hresetn at sample %0d", $time, reset_at);
+    pulse_both_resets();
+    stop_stream();
+    close_segment();
+    open_segment(3);
+
+    // Sweep rst_n across the cycles of a mirror transfer
+    configure(0, 1'b1);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      offset = 200 + attempt;
+      repeat (offset) @(negedge clk);
+      pulse_core_reset(8, 1'b1, 32'h1);
+    end
+    $display("[%0t] rst_n swept over 40 phases", $time);
+
+    // Frame after the sweep
+    settle(SETTLE_NS);
+    ahb_read(REG_STATUS, value);
+    if (value[3] !== 1'b1) begin
+      fail($sformatf("STATUS is %08x after the sweep", value));
+    end
+    start_stream(ONE_FRAME, 1'b0);
+    wait_stream_end();
+    wait_frames(frames_done + 1, 4000);
+    close_segment();
+  endtask
+
+  // Run: registers, reset values, illegal accesses and back-to-back transfers
+  task automatic run_ahb();
+    logic [31:0] value;
+
+    // Reset values while the core is still held in reset
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_CTRL, 32'h0);
+    ahb_expect(REG_CFAR_SCALE, 32'd64);
+    ahb_expect(REG_MIN_LEVEL, 32'h0);
+    ahb_expect(REG_STATUS, 32'h0);
+    ahb_expect(REG_FRAMES, 32'h0);
+    ahb_expect(REG_OVERRUNS, 32'h0);
+    ahb_expect(REG_MBIST_DONE, 32'h0);
+    ahb_expect(REG_MBIST_FAIL, 32'h0);
+    ahb_expect(REG_READOUT_CYCLES, 32'h0);
+    ahb_expect(REG_READOUT_CELLS, 32'h0);
+    for (int s = 0; s < SLICES; s++) begin
+      ahb_expect(REG_DELAY + 12'(4 * s), 32'(s * LANES));
+    end
+    rst_n = 1'b1;
+    settle(SETTLE_NS);
+    ahb_read(REG_STATUS, value);
+    if (value !== 32'h8) begin
+      fail($sformatf("STATUS is %08x with the core idle", value));
+    end
+
+    // Read and write every writable register
+    ahb_write(REG_CTRL, 32'hffff_fffe, 1'b0);
+    ahb_expect(REG_CTRL, 32'h0);
+    ahb_write(REG_CFAR_SCALE, 32'hffff_ff5a, 1'b0);
+    ahb_expect(REG_CFAR_SCALE, 32'h5a);
+    ahb_write(REG_MIN_LEVEL, 32'hdead_beef, 1'b0);
+    ahb_expect(REG_MIN_LEVEL, 32'hdead_beef);
+    for (int s = 0; s < SLICES; s++) begin
+      ahb_write(REG_DELAY + 12'(4 * s), 32'(DELAY_MAX - 3 * s), 1'b0);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      ahb_expect(REG_DELAY + 12'(4 * s), 32'(DELAY_MAX - 3 * s));
+    end
+
+    // Ignore writes to read-only registers
+    ahb_write(REG_ID, 32'h1234_5678, 1'b0);
+    ahb_write(REG_FRAMES, 32'h0000_ffff, 1'b0);
+    ahb_write(REG_MBIST_FAIL, 32'h00ff_ffff, 1'b0);
+    ahb_write(REG_READOUT_CELLS, 32'h0000_ffff, 1'b0);
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_FRAMES, 32'h0);
+    ahb_expect(REG_MBIST_FAIL, 32'h0);
+    ahb_expect(REG_READOUT_CELLS, 32'h0);
+
+    // Refuse delays above the limit and keep the old value
+    ahb_write(REG_DELAY + 12'h8, 32'(DELAY_MAX + 1), 1'b1);
+    ahb_expect(REG_DELAY + 12'h8, 32'(DELAY_MAX - 6));
+    ahb_write(REG_DELAY + 12'h8, 32'h3ff, 1'b1);
+    ahb_expect(REG_DELAY + 12'h8, 32'(DELAY_MAX - 6));
+    ahb_write(REG_DELAY + 12'h8, 32'h8000_0005, 1'b1);
+    ahb_expect(REG_DELAY + 12'h8, 32'(DELAY_MAX - 6));
+    ahb_write(REG_DELAY + 12'h8, 32'h0, 1'b0);
+    ahb_expect(REG_DELAY + 12'h8, 32'h0);
+
+    // Refuse unmapped offsets, reads and writes
+    ahb_write(12'h02c, 32'h1, 1'b1);
+    ahb_write(12'h03c, 32'h1, 1'b1);
+    ahb_write(REG_DELAY + 12'(4 * SLICES), 32'h1, 1'b1);
+    ahb_write(12'hffc, 32'h1, 1'b1);
+    ahb_write(12'h006, 32'h1, 1'b1);
+    ahb_expect(REG_CTRL, 32'h0);
+    ahb_put(0, 12'h030, 1'b0, 32'h0, 3'b010);
+    ahb_put(1, 12'h005, 1'b0, 32'h0, 3'b010);
+    ahb_sequence(2, 1'b0);
+    ahb_check_response(0, 1'b1, 1'b0);
+    ahb_check_response(1, 1'b1, 1'b0);
+
+    // Refuse byte, halfword and doubleword sizes
+    ahb_put(0, REG_MIN_LEVEL, 1'b1, 32'h1111_1111, 3'b000);
+    ahb_sequence(1, 1'b0);
+    ahb_check_response(0, 1'b1, 1'b0);
+    ahb_put(0, REG_MIN_LEVEL, 1'b1, 32'h2222_2222, 3'b001);
+    ahb_sequence(1, 1'b0);
+    ahb_check_response(0, 1'b1, 1'b0);
+    ahb_put(0, REG_MIN_LEVEL, 1'b1, 32'h3333_3333, 3'b011);
+    ahb_sequence(1, 1'b0);
+    ahb_check_response(0, 1'b1, 1'b0);
+    ahb_put(0, REG_ID, 1'b0, 32'h0, 3'b000);
+    ahb_sequence(1, 1'b0);
+    ahb_check_response(0, 1'b1, 1'b0);
+    ahb_expect(REG_MIN_LEVEL, 32'hdead_beef);
+
+    // Run back-to-back transfers, with a read right after a write to the same register
+    ahb_put(0, REG_MIN_LEVEL, 1'b1, 32'h0102_0304, 3'b010);
+    ahb_put(1, REG_MIN_LEVEL, 1'b0, 32'h0, 3'b010);
+    ahb_put(2, REG_CFAR_SCALE, 1'b1, 32'h0000_0033, 3'b010);
+    ahb_put(3, REG_DELAY, 1'b1, 32'(DELAY_MAX + 5), 3'b010);
+    ahb_put(4, REG_DELAY, 1'b0, 32'h0, 3'b010);
+    ahb_put(5, REG_CFAR_SCALE, 1'b0, 32'h0, 3'b010);
+    ahb_put(6, REG_ID, 1'b0, 32'h0, 3'b010);
+    ahb_put(7, REG_DELAY + 12'h4, 1'b1, 32'h0000_0155, 3'b010);
+    ahb_put(8, REG_DELAY + 12'h4, 1'b0, 32'h0, 3'b010);
+    ahb_sequence(9, 1'b0);
+    for (int index = 0; index < 9; index++) begin
+      ahb_check_response(index, index == 3, 1'b0);
+    end
+    if (xfer_rdata[1] !== 32'h0102_0304) begin
+      fail($sformatf("MIN_LEVEL read back to back is %08x", xfer_rdata[1]));
+    end
+    if (xfer_rdata[4] !== 32'(DELAY_MAX)) begin
+      fail($sformatf("DELAY0 after a refused write is %08x", xfer_rdata[4]));
+    end
+    if (xfer_rdata[5] !== 32'h33) begin
+      fail($sformatf("CFAR_SCALE read back to back is %08x", xfer_rdata[5]));
+    end
+    if (xfer_rdata[6] !== ID_VALUE) begin
+      fail($sformatf("ID read back to back is %08x", xfer_rdata[6]));
+    end
+    if (xfer_rdata[8] !== 32'h155) begin
+      fail($sformatf("DELAY1 read back to back is %08x", xfer_rdata[8]));
+    end
+
+    // Ignore a transfer without hsel
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_MIN_LEVEL;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'b010;
+    @(negedge hclk);
+    ahb_hwdata = 32'h0bad_0bad;
+    ahb_htrans = 2'b00;
+    @(negedge hclk);
+    ahb_expect(REG_MIN_LEVEL, 32'h0102_0304);
+  endtask
+
+  // Run: start delays change during a frame and apply from the next one, after a hold-back
+  task automatic run_delay_change();
+    int base;
+    load_cases(1'b1);
+    configure(0, 1'b1);
+    settle(SETTLE_NS);
+    open_segment(0);
+    start_stream(2 * ONE_FRAME, 1'b0);
+    wait_samples(HOLDBACK + FRAME_SAMPLES / 2);
+    configure(1, 1'b1);
+    base = 1 + SETTING_WORDS;
+    for (int s = 0; s < SLICES; s++) begin
+      ahb_expect(REG_DELAY + 12'(4 * s), settings[base + 2 + s]);
+    end
+    wait_stream_end();
+    wait_frames(2, 4000);
+    close_segment();
+  endtask
+
+  // Run: memory BIST entered in mid-traffic, then a whole frame
+  task automatic run_bist_mid();
+    int waited;
+    logic [31:0] value;
+    load_cases(1'b1);
+    configure(0, 1'b1);
+    settle(SETTLE_NS);
+    open_segment(0);
+    start_stream(STREAM_SAMPLES, 1'b0);
+    wait_frames(1, ONE_FRAME + 4000);
+    wait_samples(ONE_FRAME + 2000);
+
+    // Enter BIST with samples still flowing
+    @(negedge clk);
+    mbist_en = 1'b1;
+    $display("[%0t] mbist_en high at sample %0d", $time, stream_position);
+    repeat (12) @(negedge clk);
+    quiet_check = 1'b1;
+    waited = 0;
+    while (mbist_done !== 1'b1 && waited < 20000) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    $display("[%0t] mbist_done after %0d cycles, mbist_fail %b", $time, waited + 12, mbist_fail);
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) begin
+      fail($sformatf("BIST ends with done %b fail %b", mbist_done, mbist_fail));
+    end
+    stop_stream();
+    settle(SETTLE_NS);
+    ahb_expect(REG_MBIST_DONE, 32'hff);
+    ahb_expect(REG_MBIST_FAIL, 32'h0);
+    ahb_read(REG_STATUS, value);
+    if (value[2:1] !== 2'b01) begin
+      fail($sformatf("STATUS is %08x after BIST", value));
+    end
+    quiet_check = 1'b0;
+    mbist_en = 1'b0;
+    open_segment(1);
+
+    // Whole frame after BIST
+    settle(SETTLE_NS);
+    start_stream(ONE_FRAME, 1'b0);
+    wait_stream_end();
+    wait_frames(frames_done + 1, 4000);
+    close_segment();
+  endtask
+
+  // Run: BIST on faulty bank memories
+  task automatic run_bist_fault();
+    int waited;
+    logic [23:0] banks;
+    logic [31:0] value;
+    banks = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      banks[3 * s + 1] = 1'b1;
+      banks[3 * s + 2] = 1'b1;
+    end
+    @(negedge clk);
+    mbist_en = 1'b1;
+    waited = 0;
+    while (mbist_done !== 1'b1 && waited < 20000) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    $display("[%0t] mbist_done after %0d cycles, mbist_fail %b", $time, waited, mbist_fail);
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b1) begin
+      fail($sformatf("BIST on faulty banks ends with done %b fail %b", mbist_done, mbist_fail));
+    end
+    settle(SETTLE_NS);
+    ahb_expect(REG_MBIST_DONE, 32'hff);
+    ahb_expect(REG_MBIST_FAIL, {8'h0, banks});
+    ahb_read(REG_STATUS, value);
+    if (value[2:1] !== 2'b11) begin
+      fail($sformatf("STATUS is %08x after a failing BIST", value));
+    end
+    mbist_en = 1'b0;
+  endtask
+
+  // Watchdog
+  initial begin
+    #1.0;
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fail("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Main sequence
+  initial begin
+    errors = 0;
+    cycle = 0;
+    judging = 1'b0;
+    quiet_check = 1'b0;
+    ready_mode = 0;
+    out_ready = 1'b1;
+    stream_stop = 1'b0;
+    stream_position = 0;
+    stream_end = 0;
+    expect_index = 0;
+    frame_run_words = 0;
+    frames_done = 0;
+    overruns_seen = 0;
+    words_seen = 0;
+    held_valid = 1'b0;
+    held_data = '0;
+    hold_exempt = 24;
+    for (int index = 0; index < 8; index++) begin
+      trailer_cycle[index] = 0;
+    end
+    for (int index = 0; index < EXPECT_WORDS; index++) begin
+      expect_words[index] = END_MARK;
+    end
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_en = 1'b0;
+    smp_valid = 1'b0;
+    smp_rx_i = '0;
+    smp_rx_q = '0;
+    smp_tx_i = '0;
+    smp_tx_q = '0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    ahb_hwdata = '0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("nrc_top_tb: test %s, clk period %0.3f ns", test_name, period_ns);
+
+    if (test_name == "resets") begin
+      watchdog_ns = 150000.0;
+    end else if (test_name == "workload") begin
+      watchdog_ns = 80000.0;
+    end else if (test_name == "ahb" || test_name == "bist_fault") begin
+      watchdog_ns = 30000.0;
+    end else begin
+      watchdog_ns = 60000.0;
+    end
+    power_up(test_name == "resets", test_name == "ahb");
+    case (test_name)
+      "workload": run_workload();
+      "gates": run_gates();
+      "overrun": run_overrun();
+      "resets": run_resets();
+      "ahb": run_ahb();
+      "delay_change": run_delay_change();
+      "bist_mid": run_bist_mid();
+      "bist_fault": run_bist_fault();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    // Let the link drain, then give the verdict
+    repeat (50) @(negedge clk);
+    $display("nrc_top_tb: %0d output words, %0d frames, %0d dropped, %0d errors",
+             words_seen, frames_done, overruns_seen, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
