@@ -6,20 +6,22 @@
     "rtl/nrc_reset_sync.sv",
     "rtl/nrc_clock_gate.sv",
     "rtl/nrc_sram.sv",
+    "rtl/nrc_rx_fanout.sv",
     "rtl/nrc_refdelay.sv",
     "rtl/nrc_lane.sv",
+    "rtl/nrc_hold_chain.sv",
     "rtl/nrc_doppler.sv",
     "rtl/nrc_readout.sv",
     "rtl/nrc_mbist.sv",
     "rtl/nrc_slice.sv",
     "rtl/nrc_ahb_regs.sv",
+    "rtl/nrc_cfar.sv",
     "rtl/nrc_ingress.sv",
     "rtl/nrc_link_slice.sv",
-    "rtl/nrc_merge.sv",
     "rtl/nrc_magnitude.sv",
-    "rtl/nrc_cfar.sv",
-    "rtl/nrc_rle.sv",
+    "rtl/nrc_merge.sv",
     "rtl/nrc_outlink.sv",
+    "rtl/nrc_rle.sv",
     "rtl/nrc_top.sv"
   ],
   "inc": [],
@@ -58,8 +60,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=gates",
+      "+test=overrun",
+      "+test=resets",
+      "+test=ahb",
+      "+test=delay_change",
+      "+test=bist_mid",
+      "+test=bist_fault +sram_fault_bank"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/nrc_top_model.py",

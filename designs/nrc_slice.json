@@ -6,8 +6,10 @@
     "rtl/nrc_reset_sync.sv",
     "rtl/nrc_clock_gate.sv",
     "rtl/nrc_sram.sv",
+    "rtl/nrc_rx_fanout.sv",
     "rtl/nrc_refdelay.sv",
     "rtl/nrc_lane.sv",
+    "rtl/nrc_hold_chain.sv",
     "rtl/nrc_doppler.sv",
     "rtl/nrc_readout.sv",
     "rtl/nrc_mbist.sv",
@@ -47,7 +49,8 @@
       "+test=bist_fault +sram_fault_ref",
       "+test=bist_fault +sram_fault_bank",
       "+test=resets"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/nrc_slice_model.py",

@@ -61,7 +61,7 @@ finding it covers is still unchecked there.
        Delays near 1,024 read words already overwritten.
      - serious
      - The receive path gets the reference path's fixed delay, short delays come from a
-       register history, and the register refuses delays above 1016.
+       register history, and the register refuses delays above 1023.
      - slice ``test=delays``, top ``test=ahb``
    * - R7
      - A gated readout register that is idle misses the synchronous reset, so ``res_valid``

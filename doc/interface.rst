@@ -310,7 +310,7 @@ Responses:
   the second both are 1. An erroneous write changes nothing.
 * These get ERROR: an offset that the map does not list (unaligned ones included), an
   ``ahb_hsize`` other than 3'b010, and a write to ``DELAY[s]`` whose 32-bit data exceeds
-  ``DELAY_MAX`` (1016).
+  ``DELAY_MAX`` (1023).
 * A write to a read-only register is ignored and answered OKAY.
 * Unused bits read 0. Writes to them are ignored.
 

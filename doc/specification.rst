@@ -386,8 +386,8 @@ sample right after the last one, so the frame interval is exactly 16,384 cycles.
 Start delays
 ============
 
-Each slice has its own start delay ``d(s)``, from 0 to ``DELAY_MAX`` = 1016 samples. The
-register refuses any other value.
+Each slice has its own start delay ``d(s)``, from 0 to ``DELAY_MAX`` = 1023 samples, the
+largest value of the 10-bit field. The register refuses any other value.
 
 DELAY_MAX is confirmed against the delay-line schedule of ``nrc_refdelay``. The 256 words
 hold 1,024 samples. A word is written with its fourth sample, and the word that holds
@@ -395,8 +395,8 @@ hold 1,024 samples. A word is written with its fourth sample, and the word that 
 samples behind the write, or ``d - 3`` when it yields the port to a write. The word must be
 complete (at least 4 behind) and not yet overwritten by the next pass (at most 1,027
 behind). The memory therefore serves delays from 8 to 1,030, and delays 0 to 7 are taken
-from a register history of the last eight samples. DELAY_MAX = 1016 keeps 14 samples of
-margin below the schedule's limit. Assertions in ``nrc_refdelay`` check both bounds on
+from a register history of the last eight samples. The schedule's limit of 1,030 lies above
+the field's largest value, so every 10-bit delay is legal. Assertions in ``nrc_refdelay`` check both bounds on
 every read, and the slice bench runs at ``d`` = 0, 1 and DELAY_MAX.
 
 A start delay takes effect only at a frame boundary. When a frame ends, the ingress reads the

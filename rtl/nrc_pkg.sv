@@ -13,7 +13,7 @@ package nrc_pkg;
   localparam int FILTERS = 8;
 
   // Start delay and frame hold-back, in valid samples
-  localparam int DELAY_MAX = 1016;
+  localparam int DELAY_MAX = 1023;
   localparam int HOLDBACK = 1088;
 
   // Sample bus latency through a slice, in cycles

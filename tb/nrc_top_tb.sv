@@ -7,11 +7,11 @@ module nrc_top_tb;
   import nrc_pkg::*;
 
   // Case sizes
-  localparam int STREAM_SAMPLES = HOLDBACK + 3 * FRAME_SAMPLES;
+  localparam int STREAM_SAMPLES = 3 * HOLDBACK + 3 * FRAME_SAMPLES;
   localparam int ONE_FRAME = HOLDBACK + FRAME_SAMPLES;
   localparam int EXPECT_WORDS = 4096;
   localparam int SETTING_WORDS = 2 + SLICES;
-  localparam int CONFIG_WORDS = 1 + 2 * SETTING_WORDS;
+  localparam int CONFIG_WORDS = 1 + 3 * SETTING_WORDS;
   localparam logic [63:0] SEGMENT_MARK = 64'hc000_0000_0000_0000;
   localparam logic [63:0] END_MARK = 64'hffff_ffff_ffff_ffff;
 
@@ -127,6 +127,8 @@ module nrc_top_tb;
   int frames_done;
   int overruns_seen;
   int words_seen;
+  int alternate_index;
+  logic alternate_taken;
   longint trailer_cycle [8];
   logic held_valid;
   logic [63:0] held_data;
@@ -167,6 +169,7 @@ module nrc_top_tb;
   task automatic fail(input string message);
     errors = errors + 1;
     $display("[%0t] FAIL %s: %s", $time, test_name, message);
+    $display("BENCH FAIL");
     $error("%s", message);
   endtask
 
@@ -201,6 +204,23 @@ module nrc_top_tb;
     int trailer_index;
     expected = expect_words[expect_index];
     words_seen = words_seen + 1;
+
+    // Follow the alternative list while it matches, and switch to it when only it does
+    if (alternate_index >= 0) begin
+      if ((word[63:62] == 2'b01 || word[63:62] == 2'b10) && word === expect_words[alternate_index]) begin
+        if (word !== expected) begin
+          expect_index = alternate_index;
+          expected = expect_words[expect_index];
+          alternate_taken = 1'b1;
+          $display("[%0t] output follows the alternative list", $time);
+          alternate_index = -1;
+        end else begin
+          alternate_index = alternate_index + 1;
+        end
+      end else begin
+        alternate_index = -1;
+      end
+    end
 
     // Take a matching word
     if ((expected[63:62] == 2'b01 || expected[63:62] == 2'b10) && word === expected) begin
@@ -273,19 +293,35 @@ module nrc_top_tb;
     held_data <= out_data;
   end
 
+  // Find the first word of segment number in the expected list
+  function automatic int segment_start(input int number);
+    for (int index = 0; index < EXPECT_WORDS; index++) begin
+      if (expect_words[index] === (SEGMENT_MARK | 64'(number))) begin
+        return index + 1;
+      end
+    end
+    return -1;
+  endfunction
+
   // Open segment number of the expected list
   task automatic open_segment(input int number);
-    int index;
-    index = 0;
-    while (index < EXPECT_WORDS && expect_words[index] !== (SEGMENT_MARK | 64'(number))) begin
-      index = index + 1;
-    end
-    if (index == EXPECT_WORDS) begin
+    expect_index = segment_start(number);
+    alternate_index = -1;
+    if (expect_index < 0) begin
       fail($sformatf("no segment %0d in the expected list", number));
-    end else begin
-      expect_index = index + 1;
+      expect_index = EXPECT_WORDS - 1;
     end
     frame_run_words = 0;
+  endtask
+
+  // Open two segments, of which the output must follow one
+  task automatic open_alternatives(input int number, input int other);
+    open_segment(number);
+    alternate_index = segment_start(other);
+    alternate_taken = 1'b0;
+    if (alternate_index < 0) begin
+      fail($sformatf("no segment %0d in the expected list", other));
+    end
   endtask
 
   // Check that the open segment has been received in full
@@ -657,7 +693,7 @@ module nrc_top_tb;
     configure(0, 1'b1);
     settle(SETTLE_NS);
     open_segment(0);
-    start_stream(STREAM_SAMPLES, 1'b0);
+    start_stream(HOLDBACK + 3 * FRAME_SAMPLES, 1'b0);
 
     // Change scale and minimum level in frame 1, for frame 2
     wait_samples(HOLDBACK + FRAME_SAMPLES + FRAME_SAMPLES / 2);
@@ -935,20 +971,39 @@ module nrc_top_tb;
   // Run: start delays change during a frame and apply from the next one, after a hold-back
   task automatic run_delay_change();
     int base;
+    int late_at;
     load_cases(1'b1);
     configure(0, 1'b1);
     settle(SETTLE_NS);
     open_segment(0);
-    start_stream(2 * ONE_FRAME, 1'b0);
+    start_stream(STREAM_SAMPLES, 1'b0);
+
+    // Change two delays in the middle of frame 0
     wait_samples(HOLDBACK + FRAME_SAMPLES / 2);
     configure(1, 1'b1);
     base = 1 + SETTING_WORDS;
     for (int s = 0; s < SLICES; s++) begin
       ahb_expect(REG_DELAY + 12'(4 * s), settings[base + 2 + s]);
     end
-    wait_stream_end();
+
+    // Change slice 5 so close to the end of frame 1 that either boundary may take it
+    late_at = 2 * ONE_FRAME - 60 + $urandom_range(90);
+    wait_samples(late_at);
+    ahb_write(REG_DELAY + 12'(4 * 5), settings[1 + 2 * SETTING_WORDS + 2 + 5], 1'b0);
+    $display("[%0t] DELAY5 written at sample %0d, the boundary is at %0d", $time, late_at, 2 * ONE_FRAME);
     wait_frames(2, 4000);
     close_segment();
+
+    // Frame 2 keeps the old delays, or follows a hold-back with the new one
+    open_alternatives(1, 2);
+    wait_stream_end();
+    wait_frames(3, 4000);
+    close_segment();
+    if (alternate_taken) begin
+      $display("[%0t] the late delay applied from frame 2, after a hold-back", $time);
+    end else begin
+      $display("[%0t] the late delay missed the boundary, frame 2 kept the old delays", $time);
+    end
   endtask
 
   // Run: memory BIST entered in mid-traffic, then a whole frame
@@ -1027,6 +1082,25 @@ module nrc_top_tb;
       fail($sformatf("STATUS is %08x after a failing BIST", value));
     end
     mbist_en = 1'b0;
+
+    // Stop a second run with rst_n, which clears done and fail
+    repeat (20) @(negedge clk);
+    mbist_en = 1'b1;
+    repeat (500) @(negedge clk);
+    fork
+      pulse_core_reset(8, 1'b0, 32'h0);
+      begin
+        repeat (4) @(negedge clk);
+        mbist_en = 1'b0;
+      end
+    join
+    repeat (20) @(negedge clk);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+      fail($sformatf("rst_n in BIST leaves done %b fail %b", mbist_done, mbist_fail));
+    end
+    settle(SETTLE_NS);
+    ahb_expect(REG_MBIST_DONE, 32'h0);
+    ahb_expect(REG_MBIST_FAIL, 32'h0);
   endtask
 
   // Watchdog
@@ -1055,6 +1129,8 @@ module nrc_top_tb;
     frames_done = 0;
     overruns_seen = 0;
     words_seen = 0;
+    alternate_index = -1;
+    alternate_taken = 1'b0;
     held_valid = 1'b0;
     held_data = '0;
     hold_exempt = 24;

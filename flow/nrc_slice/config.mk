@@ -36,7 +36,6 @@ export PRE_FLOORPLAN_TCL = $(NRC_ROOT)/flow/scripts/slice_outline.tcl
 export FOOTPRINT_TCL = $(NRC_ROOT)/flow/scripts/slice_pins.tcl
 export POST_FLOORPLAN_TCL = $(NRC_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(NRC_ROOT)/flow/scripts/slice_macros.tcl
-export POST_MACRO_PLACE_TCL = $(NRC_ROOT)/flow/scripts/slice_macros.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(NRC_ROOT)/flow/scripts/slice_pdn.tcl

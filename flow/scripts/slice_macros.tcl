@@ -3,7 +3,7 @@
 # Every macro stands on the south edge. The reference SRAM takes the south-west corner, mirrored
 # so that its pins (left edge, M4) face east into the lanes. The two Doppler SRAMs take the
 # south-east corner and face each other across SLICE_BANK_CHANNEL, the eastern one flush with
-# the east edge. The script runs before and after the macro placer, so that its placement stands.
+# the east edge. They are left FIRM, so the macro placer that follows takes them as fixed.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,16 +25,23 @@ if {[llength $reference] != 1 || [llength $banks] != 2} {
 }
 set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
 
+# Place each macro by its lower-left corner. The core stops a row above the die's south edge,
+# and place_macro refuses a macro outside the core, so the database is set directly.
+proc place_sram {inst x orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] 0
+}
+
 # Place the reference SRAM
-set inst [lindex $reference 0]
-place_macro -macro_name [$inst getName] -location {0 0} -orientation MY -exact
+place_sram [lindex $reference 0] 0 MY
 
 # Place the Doppler SRAMs, the first one west of the channel
 set bank_width [expr {double([[[lindex $banks 0] getMaster] getWidth]) / $dbu}]
 set east_x [expr {$width - $bank_width}]
 set west_x [expr {floor(($east_x - $::env(SLICE_BANK_CHANNEL) - $bank_width) / 0.108) * 0.108}]
-place_macro -macro_name [[lindex $banks 0] getName] -location [list [format %.3f $west_x] 0] -orientation MY -exact
-place_macro -macro_name [[lindex $banks 1] getName] -location [list [format %.3f $east_x] 0] -orientation R0 -exact
+place_sram [lindex $banks 0] $west_x MY
+place_sram [lindex $banks 1] $east_x R0
 
 # Fix them for the rest of the flow
 foreach inst [concat $reference $banks] {

@@ -7,7 +7,9 @@
 # Clock buffers, hold buffers and timing repair then add 8 to 24% on ASAP7 blocks of this size,
 # the more the further timing is missed, so SLICE_GROWTH takes 15% for a block that closes.
 # The outline is SLICE_ASPECT times as wide as tall. The width is rounded up to the top's M7
-# landing pitch of 10.8 um, and the height to four rows (1.08 um).
+# landing pitch of 10.8 um, and the height to four rows (1.08 um). The core stops one row short
+# of the south and north edges, because the power grid drops the vias of a rail that overhangs
+# the die (PDN-0195). The macros still stand on the die's south edge.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,4 +51,4 @@ puts "Slice outline: $flops flops to scan, cells [format %.1f $cell_area] um2 wi
 puts "Slice outline: core [format %.1f $core_area] um2 for [expr {100 * $::env(SLICE_UTILIZATION)}]% after [format %.0f [expr {100 * ($::env(SLICE_GROWTH) - 1)}]]% growth, die $width x $height um"
 
 set ::env(DIE_AREA) "0 0 $width $height"
-set ::env(CORE_AREA) "0 0 $width $height"
+set ::env(CORE_AREA) "0 0.270 $width [format %.3f [expr {$height - 0.27}]]"

@@ -65,10 +65,15 @@ foreach name $sample_in {
   set y [expr {$y + $pitch}]
 }
 
-# Spread the north pins about the middle of the edge
+# Spread the north pins about the middle of the edge, clear of the M5 straps (offset 0.3 um,
+# pitch 5.4 um, a pair 0.312 um wide)
 set pitch 0.96
 set x [expr {($width - $pitch * ([llength $north] - 1)) / 2.0}]
 foreach name $north {
+  set phase [expr {fmod($x, 5.4)}]
+  if {$phase > 0.15 && $phase < 0.76} {
+    set x [expr {$x - $phase + 0.76}]
+  }
   place_pin -pin_name $name -layer M5 -location [list [on_track $x] $height] -pin_size {0.024 0.2} -force_to_die_boundary
   set x [expr {$x + $pitch}]
 }

@@ -2,9 +2,10 @@
 
 `timescale 1ns / 1ps
 
-module nrc_slice_unit_tb;
+module nrc_slice_unit_tb #(
+  parameter int LANES = nrc_pkg::LANES
+);
 
-  localparam int LANES = nrc_pkg::LANES;
   localparam int MAX_SAMPLES = 262144;
   localparam int MAX_FRAMES = 16;
 
@@ -31,7 +32,9 @@ module nrc_slice_unit_tb;
   logic        mbist_done;
   logic [2:0]  mbist_fail;
 
-  nrc_slice u_slice (
+  nrc_slice #(
+    .LANES (LANES)
+  ) u_slice (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (1'b0),
@@ -77,6 +80,7 @@ module nrc_slice_unit_tb;
   // Frame record
   int frame_sof [MAX_FRAMES];
   int frame_delay [MAX_FRAMES];
+  bit frame_parity [MAX_FRAMES];
   int frame_count = 0;
 
   // Send one valid sample after a random gap
@@ -146,7 +150,7 @@ module nrc_slice_unit_tb;
       got_q = int'(signed'(u_slice.blk_q));
       expected_block(expect_frame, expect_block, expect_lane, sum_i, sum_q);
       if (int'(u_slice.blk_lane) != expect_lane || int'(u_slice.blk_block) != expect_block ||
-          u_slice.blk_parity != expect_frame[0] || got_i != sum_i || got_q != sum_q) begin
+          u_slice.blk_parity != frame_parity[expect_frame] || got_i != sum_i || got_q != sum_q) begin
         errors++;
         if (errors <= 10) begin
           $display("ERROR frame %0d block %0d lane %0d: got lane %0d block %0d parity %0d I %0d Q %0d, expected I %0d Q %0d",
@@ -257,9 +261,36 @@ module nrc_slice_unit_tb;
   endtask
 
   // Lane test: one frame at each delay, each after a full history
+  // The first frame follows the power-up reset, one follows a reset in mid-traffic and one
+  // follows a BIST run.
   task automatic run_lanes();
-    int delays [9] = '{0, 1, 5, 7, 8, 11, 517, 1022, 1023};
+    int delays [9] = '{1023, 0, 1, 5, 7, 8, 11, 517, 1022};
+    int frames_since_reset;
+    frames_since_reset = 0;
     foreach (delays[k]) begin
+      if (delays[k] == 517) begin
+        $display("reset before frame %0d", frame_count);
+        rst_n = 1'b0;
+        repeat (8) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (3) @(negedge clk);
+        frames_since_reset = 0;
+      end
+      if (delays[k] == 8) begin
+        $display("BIST run before frame %0d", frame_count);
+        mbist_en = 1'b1;
+        repeat (2) @(negedge clk);
+        for (int c = 0; c < 20000 && !mbist_done; c++) begin
+          @(negedge clk);
+        end
+        if (!mbist_done || mbist_fail != 3'd0) begin
+          $display("ERROR BIST done %0d fail %b", mbist_done, mbist_fail);
+          errors++;
+        end
+        mbist_en = 1'b0;
+        repeat (3) @(negedge clk);
+        frames_since_reset = 0;
+      end
       cfg_delay = 10'(delays[k]);
       $display("frame %0d: delay %0d, %0d samples of history", frame_count, delays[k], nrc_pkg::HOLDBACK);
       for (int s = 0; s < nrc_pkg::HOLDBACK; s++) begin
@@ -267,13 +298,16 @@ module nrc_slice_unit_tb;
       end
       frame_sof[frame_count] = sample_count;
       frame_delay[frame_count] = delays[k];
+      frame_parity[frame_count] = frames_since_reset[0];
       frame_count++;
+      frames_since_reset++;
       send_sample(1'b1, 30);
       for (int s = 1; s < nrc_pkg::FRAME_SAMPLES; s++) begin
         send_sample(1'b0, 30);
       end
+      repeat (500) @(negedge clk);
     end
-    repeat (2000) @(negedge clk);
+    repeat (1500) @(negedge clk);
     if (result_count != frame_count * 16 * LANES) begin
       $display("ERROR %0d block results, expected %0d", result_count, frame_count * 16 * LANES);
       errors++;

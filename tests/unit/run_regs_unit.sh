@@ -64,7 +64,7 @@ breaks=(
   "nrc_regs_unit_ahb|mirror_latency|rtl/nrc_ahb_regs.sv|s/mirror_q <= image_q;/mirror_q <= {image_q[120:1], 1'b0};/"
   "nrc_regs_unit_ahb|status|rtl/nrc_ahb_regs.sv|s/\&status_mbist_done, status_frame_open/|status_mbist_done, status_frame_open/"
   "nrc_regs_unit_ahb|core_reset|rtl/nrc_ahb_regs.sv|s/mirror_q <= CONFIG_RESET;/mirror_q <= image_q;/"
-  "nrc_regs_unit_ahb|fabric_reset|rtl/nrc_ahb_regs.sv|s/assign load_image = ~hrst \& ~req_q \& ~ack_sync;/assign load_image = ~req_q \& ~ack_sync;/"
+  "nrc_regs_unit_ahb|fabric_reset|rtl/nrc_ahb_regs.sv|0,/read_q <= 1'b0;/s//read_q <= ahb_hsel \& ahb_hready \& ahb_htrans[1] \& ~ahb_hwrite;/"
   "nrc_regs_unit_ahb|both_resets|rtl/nrc_ahb_regs.sv|s/delay_q <= delay_reset();/delay_q <= '0;/"
   "nrc_regs_unit_ingress|holdback|rtl/nrc_ingress.sv|s/COUNT_WIDTH'(nrc_pkg::HOLDBACK)/COUNT_WIDTH'(nrc_pkg::HOLDBACK - 1)/"
   "nrc_regs_unit_ingress|back_to_back|rtl/nrc_ingress.sv|s/COUNT_WIDTH'(nrc_pkg::FRAME_SAMPLES - 1)/COUNT_WIDTH'(nrc_pkg::FRAME_SAMPLES)/"

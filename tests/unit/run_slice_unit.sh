@@ -85,6 +85,10 @@ if build_bench slice nrc_slice_unit_tb "${slice_rtl[@]}" tests/unit/nrc_slice_un
   run_case slice fail +test=lanes +inject=1
 fi
 
+if build_bench slice24 nrc_slice_unit_tb -GLANES=24 "${slice_rtl[@]}" tests/unit/nrc_slice_unit_tb.sv; then
+  run_case slice24 pass +test=lanes
+fi
+
 for lanes in 12 16 24; do
   if build_bench hold$lanes nrc_slice_unit_hold_tb -GLANES=$lanes "${hold_rtl[@]}" tests/unit/nrc_slice_unit_hold.sv; then
     run_case hold$lanes pass

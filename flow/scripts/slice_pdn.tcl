@@ -1,0 +1,34 @@
+# Slice power grid
+
+# The M6 straps are the slice's power pins, and the top lands on them with M7 straps, a VDD and
+# VSS pair every 10.8 um. The M6 pitch matches that landing pitch, so every instance of the slice
+# sees the same landings, and each M6 strap is fed at most 5.4 um from a landing. The M5 straps
+# run at half that pitch and carry the current down to the rails. A VDD and VSS pair then takes
+# about 8% of the M5 tracks and 9% of the M6 tracks over the lane array, a moderate share for the
+# block's budget of 0.8% drop at the workload's power. Widths are the platform's strap widths.
+
+# Global connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDPE$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDCE$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSSE$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell rails and straps
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Join the SRAMs' M4 supply pins to M5 straps of their own over each macro
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
