@@ -398,7 +398,8 @@ Responses:
    * - [2]
      - some macro failed its BIST
    * - [3]
-     - the core was out of reset when the snapshot was taken
+     - the core is responding: the last status snapshot was taken out of core reset, and a
+       transfer has completed within the last 64 ``hclk`` cycles (0 before the first transfer)
 
 The counters ``FRAMES`` and ``OVERRUNS``, the frame number and the readout figures start
 from 0 after a core reset and after a BIST run.

@@ -107,12 +107,14 @@ def write_stream(path, tx, rx):
 
 
 def write_config(path, configs, notes):
-    """Run settings: lanes, then per setting scale, minimum level and the 8 delays."""
+    """Run settings: package sizes, then per setting scale, minimum level and the 8 delays."""
     with open(path, "w") as out:
         out.write(HEADER)
         for note in notes:
             out.write("// %s\n" % note)
         out.write("%08x // lanes\n" % L)
+        out.write("%08x // hold-back\n" % HOLDBACK)
+        out.write("%08x // largest start delay\n" % model.DELAY_MAX)
         for number, config in enumerate(configs):
             out.write("%08x // setting %d scale\n" % (config.scale, number))
             out.write("%08x // setting %d minimum level\n" % (config.min_level, number))

@@ -33,7 +33,7 @@ module nrc_ahb_regs (
   localparam logic [31:0] ID_VALUE = 32'h4E52_4301;
   localparam logic [7:0] SCALE_RESET = 8'd64;
   localparam int CONFIG_WIDTH = 1 + 80 + 8 + 32;
-  localparam int STATUS_WIDTH = 1 + 16 + 16 + 8 + 24 + 16 + 16;
+  localparam int STATUS_WIDTH = 1 + 1 + 16 + 16 + 8 + 24 + 16 + 16;
 
   // Word index of each register (offset / 4)
   localparam logic [4:0] INDEX_ID = 5'd0;
@@ -217,7 +217,27 @@ module nrc_ahb_regs (
     end
   end
 
+  // Count hclk cycles since the last acknowledge
+  // The core is taken as responding while transfers keep completing and the last snapshot
+  // was taken out of reset. A transfer takes well under 20 hclk cycles, so 64 cycles without
+  // one means the core clock has stopped.
+  logic [6:0] silence_q;
+  logic       core_responding;
+
+  always_ff @(posedge hclk) begin
+    if (hrst) begin
+      silence_q <= 7'd64;
+    end else if (take_status) begin
+      silence_q <= 7'd0;
+    end else if (!silence_q[6]) begin
+      silence_q <= silence_q + 7'd1;
+    end
+  end
+
+  assign core_responding = ~silence_q[6];
+
   // Split the status image
+  logic        status_core_running;
   logic        status_frame_open;
   logic [15:0] status_frames;
   logic [15:0] status_overruns;
@@ -226,7 +246,7 @@ module nrc_ahb_regs (
   logic [15:0] status_readout_cycles;
   logic [15:0] status_readout_cells;
 
-  assign {status_frame_open, status_frames, status_overruns, status_mbist_done, status_mbist_fail, status_readout_cycles, status_readout_cells} = status_q;
+  assign {status_core_running, status_frame_open, status_frames, status_overruns, status_mbist_done, status_mbist_fail, status_readout_cycles, status_readout_cells} = status_q;
 
   // Read data
   always_comb begin
@@ -237,7 +257,7 @@ module nrc_ahb_regs (
         INDEX_CTRL: ahb_hrdata = {31'd0, enable_q};
         INDEX_CFAR_SCALE: ahb_hrdata = {24'd0, scale_q};
         INDEX_MIN_LEVEL: ahb_hrdata = min_level_q;
-        INDEX_STATUS: ahb_hrdata = {29'd0, |status_mbist_fail, &status_mbist_done, status_frame_open};
+        INDEX_STATUS: ahb_hrdata = {28'd0, core_responding & status_core_running, |status_mbist_fail, &status_mbist_done, status_frame_open};
         INDEX_FRAMES: ahb_hrdata = {16'd0, status_frames};
         INDEX_OVERRUNS: ahb_hrdata = {16'd0, status_overruns};
         INDEX_MBIST_DONE: ahb_hrdata = {24'd0, status_mbist_done};
@@ -273,7 +293,7 @@ module nrc_ahb_regs (
   // Take the status snapshot with each acknowledge
   always_ff @(posedge clk) begin
     if (capture) begin
-      snapshot_q <= {sts_frame_open, sts_frames, sts_overruns, sts_mbist_done, sts_mbist_fail, sts_readout_cycles, sts_readout_cells};
+      snapshot_q <= {~rst, sts_frame_open, sts_frames, sts_overruns, sts_mbist_done, sts_mbist_fail, sts_readout_cycles, sts_readout_cells};
     end
   end
 

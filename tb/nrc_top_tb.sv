@@ -11,7 +11,8 @@ module nrc_top_tb;
   localparam int ONE_FRAME = HOLDBACK + FRAME_SAMPLES;
   localparam int EXPECT_WORDS = 4096;
   localparam int SETTING_WORDS = 2 + SLICES;
-  localparam int CONFIG_WORDS = 1 + 3 * SETTING_WORDS;
+  localparam int CONFIG_HEADER = 3;
+  localparam int CONFIG_WORDS = CONFIG_HEADER + 3 * SETTING_WORDS;
   localparam logic [63:0] SEGMENT_MARK = 64'hc000_0000_0000_0000;
   localparam logic [63:0] END_MARK = 64'hffff_ffff_ffff_ffff;
 
@@ -530,10 +531,15 @@ module nrc_top_tb;
     ahb_hsize = xfer_size[index];
   endtask
 
+  // Find setting number in the configuration file
+  function automatic int setting_base(input int number);
+    return CONFIG_HEADER + number * SETTING_WORDS;
+  endfunction
+
   // Write setting number of the run's configuration file, back to back
   task automatic configure(input int number, input logic enable);
     int base;
-    base = 1 + number * SETTING_WORDS;
+    base = setting_base(number);
     ahb_put(0, REG_CFAR_SCALE, 1'b1, settings[base], 3'b010);
     ahb_put(1, REG_MIN_LEVEL, 1'b1, settings[base + 1], 3'b010);
     for (int s = 0; s < SLICES; s++) begin
@@ -670,8 +676,9 @@ module nrc_top_tb;
   task automatic load_cases(input logic with_expect);
     $readmemh("tests/cases/top_stream.hex", stream);
     $readmemh({"tests/cases/top_", test_name, "_cfg.hex"}, settings);
-    if (settings[0] != 32'(LANES)) begin
-      fail($sformatf("cases were made for %0d lanes, the design has %0d", settings[0], LANES));
+    if (settings[0] != 32'(LANES) || settings[1] != 32'(HOLDBACK) || settings[2] != 32'(DELAY_MAX)) begin
+      fail($sformatf("cases were made for LANES %0d, HOLDBACK %0d, DELAY_MAX %0d; run model/gen_top_cases.py",
+                     settings[0], settings[1], settings[2]));
     end
     if (with_expect) begin
       $readmemh({"tests/cases/top_", test_name, "_exp.hex"}, expect_words);
@@ -697,8 +704,8 @@ module nrc_top_tb;
 
     // Change scale and minimum level in frame 1, for frame 2
     wait_samples(HOLDBACK + FRAME_SAMPLES + FRAME_SAMPLES / 2);
-    ahb_write(REG_CFAR_SCALE, settings[1 + SETTING_WORDS], 1'b0);
-    ahb_write(REG_MIN_LEVEL, settings[2 + SETTING_WORDS], 1'b0);
+    ahb_write(REG_CFAR_SCALE, settings[setting_base(1)], 1'b0);
+    ahb_write(REG_MIN_LEVEL, settings[setting_base(1) + 1], 1'b0);
     wait_stream_end();
     wait_frames(3, 4000);
     close_segment();
@@ -889,7 +896,7 @@ module nrc_top_tb;
     // Refuse delays above the limit and keep the old value
     ahb_write(REG_DELAY + 12'h8, 32'(DELAY_MAX + 1), 1'b1);
     ahb_expect(REG_DELAY + 12'h8, 32'(DELAY_MAX - 6));
-    ahb_write(REG_DELAY + 12'h8, 32'h3ff, 1'b1);
+    ahb_write(REG_DELAY + 12'h8, 32'hffff_ffff, 1'b1);
     ahb_expect(REG_DELAY + 12'h8, 32'(DELAY_MAX - 6));
     ahb_write(REG_DELAY + 12'h8, 32'h8000_0005, 1'b1);
     ahb_expect(REG_DELAY + 12'h8, 32'(DELAY_MAX - 6));
@@ -981,7 +988,7 @@ module nrc_top_tb;
     // Change two delays in the middle of frame 0
     wait_samples(HOLDBACK + FRAME_SAMPLES / 2);
     configure(1, 1'b1);
-    base = 1 + SETTING_WORDS;
+    base = setting_base(1);
     for (int s = 0; s < SLICES; s++) begin
       ahb_expect(REG_DELAY + 12'(4 * s), settings[base + 2 + s]);
     end
@@ -989,7 +996,7 @@ module nrc_top_tb;
     // Change slice 5 so close to the end of frame 1 that either boundary may take it
     late_at = 2 * ONE_FRAME - 60 + $urandom_range(90);
     wait_samples(late_at);
-    ahb_write(REG_DELAY + 12'(4 * 5), settings[1 + 2 * SETTING_WORDS + 2 + 5], 1'b0);
+    ahb_write(REG_DELAY + 12'(4 * 5), settings[setting_base(2) + 2 + 5], 1'b0);
     $display("[%0t] DELAY5 written at sample %0d, the boundary is at %0d", $time, late_at, 2 * ONE_FRAME);
     wait_frames(2, 4000);
     close_segment();

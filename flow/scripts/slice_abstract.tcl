@@ -15,7 +15,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 
 # Drop the port drivers from the slice's constraints. write_timing_model counts the clock
-# port's driving cell into every arc, which made hold at the top look about 23 ps better.
+# port's driving cell into every arc, so hold at the top would read better than flat timing.
 set sdc_in [open $::env(NRC_SLICE_SDC)]
 set sdc_out [open $out/nrc_slice_views.$corner.sdc w]
 set dropped 0
@@ -33,22 +33,31 @@ if {$dropped == 0} {
 }
 read_sdc $out/nrc_slice_views.$corner.sdc
 
-# Estimate the wires once the cells are placed, and propagate a built tree
+# Count the placed logic cells, since taps and ties are placed already at the floorplan
 set block [ord::get_db_block]
+set cells 0
 set placed 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
-    set placed 1
-    break
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  if {[$inst isPlaced]} {
+    incr placed
   }
 }
-if {$placed} {
+
+# Estimate the wires once the cells are placed
+if {$placed > 0.9 * $cells} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
-  puts "Slice abstract: wires estimated from placement"
+  puts "Slice abstract: $placed of $cells cells placed, wires estimated"
 } else {
-  puts "Slice abstract: cells not placed, arcs without wire delay"
+  puts "Slice abstract: $placed of $cells cells placed, arcs without wire delay"
 }
+
+# Propagate a built clock tree
 if {[regexp {/[456]_[^/]*\.odb$} $source]} {
   set_propagated_clock [all_clocks]
 }

@@ -379,7 +379,7 @@ module nrc_regs_unit_ahb;
   task automatic status_check();
     logic [31:0] data;
     read_word(12'h010, data);
-    if (data !== {29'd0, |sts_mbist_fail, &sts_mbist_done, sts_frame_open}) fail($sformatf("STATUS %08h", data));
+    if (data !== {28'd0, 1'b1, |sts_mbist_fail, &sts_mbist_done, sts_frame_open}) fail($sformatf("STATUS %08h", data));
     read_word(12'h014, data);
     if (data !== {16'd0, sts_frames}) fail($sformatf("FRAMES %08h", data));
     read_word(12'h018, data);
@@ -447,7 +447,7 @@ module nrc_regs_unit_ahb;
     begin_group("reset_values");
     check_config_registers();
     read_word(12'h010, data);
-    if (data !== 32'd0) fail("STATUS not 0");
+    if ((data & ~32'h8) !== 32'd0) fail("STATUS not 0 apart from the responding bit");
     wait_mirror($time, latency);
     end_group("reset_values");
 
@@ -593,6 +593,16 @@ module nrc_regs_unit_ahb;
       wait_hclk(20);
       status_check();
     end
+
+    // Hold the core in reset long enough for the responding bit to fall
+    rst_n = 1'b0;
+    wait_hclk(80);
+    read_word(12'h010, data);
+    if (data[3] !== 1'b0) fail("STATUS still shows the core responding during a long core reset");
+    rst_n = 1'b1;
+    wait_hclk(30);
+    read_word(12'h010, data);
+    if (data[3] !== 1'b1) fail("STATUS does not show the core responding after the reset");
     end_group("core_reset");
 
     begin_group("fabric_reset");
