@@ -13,10 +13,10 @@ TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_RESULTS = $(TOP_BUILD)/results
 TOP_ABSTRACT = $(TOP_BUILD)/abstract
 
-# Take the top's own RTL. Of the slice's files it keeps the shared primitives and nrc_slice.sv,
-# whose ports the black box needs, and leaves out the units that only the slice holds.
+# Take the top's own RTL. Of the slice's files it keeps the shared primitives only: the slice
+# enters synthesis as the black box of its Liberty view, which also gives its ports.
 TOP_DESIGN ?= $(NRC_ROOT)/design.json
-TOP_SHARED_RTL = rtl/nrc_pkg.sv rtl/nrc_sync.sv rtl/nrc_reset_sync.sv rtl/nrc_clock_gate.sv rtl/nrc_slice.sv
+TOP_SHARED_RTL = rtl/nrc_pkg.sv rtl/nrc_sync.sv rtl/nrc_reset_sync.sv rtl/nrc_clock_gate.sv
 TOP_RTL ?= $(addprefix $(NRC_ROOT)/,$(shell python3 -c 'import json, sys; \
 	top = json.load(open(sys.argv[1]))["files"]; \
 	slice = set(json.load(open(sys.argv[2]))["files"]) - set(sys.argv[3:]); \
@@ -135,8 +135,6 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum $(TOP_STAMPS)/floorplan.done
 	@echo "flow: top placement"
 	$(TOP_ORFS) do-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_report.tcl RUN_LOG_NAME_STEM=3_report
-	cd $(TOP_RESULTS) && klayout -zz -r $(NRC_ROOT)/flow/scripts/top_picture.py \
-		-rd def=3_place.def -rd picture=$(TOP_BUILD)/place.png
 	cp $< $@
 
 slice-abstract: $(TOP_STAMPS)/abstract.done

@@ -6,7 +6,7 @@ module nrc_top_tb;
 
   import nrc_pkg::*;
 
-  // Case sizes
+  // Size the case data
   localparam int STREAM_SAMPLES = 3 * HOLDBACK + 3 * FRAME_SAMPLES;
   localparam int ONE_FRAME = HOLDBACK + FRAME_SAMPLES;
   localparam int EXPECT_WORDS = 4096;
@@ -31,7 +31,7 @@ module nrc_top_tb;
   localparam logic [11:0] REG_DELAY = 12'h040;
   localparam logic [31:0] ID_VALUE = 32'h4e52_4301;
 
-  // Mirror latency is bounded by 40 clk plus 12 hclk cycles; wait well beyond it
+  // Wait well beyond the mirror latency bound of 40 clk plus 12 hclk cycles
   localparam real SETTLE_NS = 1000.0;
   localparam real HCLK_PERIOD_NS = 4.0;
 
@@ -146,14 +146,20 @@ module nrc_top_tb;
   int xfer_waits [16];
 
   // Clock generators
+  // Split the clk period into whole picoseconds, so that an odd period such as 0.941 ns
+  // is kept exactly instead of rounding both halves up.
   initial begin
+    real high_ns;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.941;
     end
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
     clk = 1'b0;
     forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
+      #(period_ns - high_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
     end
   end
 
@@ -179,7 +185,7 @@ module nrc_top_tb;
     cycle <= cycle + 1;
   end
 
-  // Drive out_ready: 0 high, 1 low, 2 random
+  // Drive out_ready by ready_mode (0 high, 1 low, 2 random)
   always @(negedge clk) begin
     if (ready_mode == 1) begin
       out_ready <= 1'b0;
@@ -190,7 +196,7 @@ module nrc_top_tb;
     end
   end
 
-  // Build an overrun trailer from the full one
+  // Build the overrun trailer from the full one
   function automatic logic [63:0] overrun_trailer(input logic [63:0] full, input int kept);
     logic [63:0] word;
     word = full;
@@ -407,7 +413,7 @@ module nrc_top_tb;
     @(negedge clk);
   endtask
 
-  // Run the transfer list back to back; the first address phase may already be driven
+  // Run the transfer list back to back, from an address phase already driven if predriven is set
   task automatic ahb_sequence(input int count, input logic predriven);
     int address_phase;
     int data_phase;
@@ -479,7 +485,7 @@ module nrc_top_tb;
     xfer_size[index] = size;
   endtask
 
-  // Check the response of transfer index; a DELAY write takes one wait state to check its data
+  // Check the response of a transfer, allowing for the wait state of a DELAY write
   task automatic ahb_check_response(input int index, input logic error, input logic in_reset);
     int base;
     logic delay_write;
@@ -585,7 +591,7 @@ module nrc_top_tb;
     end
   endtask
 
-  // Run transfers on the first four hclk edges after hresetn rises: three are ignored
+  // Run transfers on the first four hclk edges after hresetn rises, of which three are ignored
   task automatic first_fabric_accesses();
     ahb_put(0, REG_CTRL, 1'b1, 32'h1, 3'b010);
     ahb_put(1, REG_ID, 1'b0, 32'h0, 3'b010);
@@ -643,7 +649,7 @@ module nrc_top_tb;
     check_fabric_accesses();
   endtask
 
-  // Power-up reset; the resets run uses the minimum lengths
+  // Apply the power-up reset, at the minimum lengths in the resets run
   task automatic power_up(input logic minimum, input logic hold_core);
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -691,22 +697,31 @@ module nrc_top_tb;
     ahb_expect(REG_OVERRUNS, 32'(overruns));
   endtask
 
-  // Run: sustained workload, three frames back to back
+  // Run the sustained workload of three frames back to back
   task automatic run_workload();
     logic [31:0] readout_cycles;
     logic [31:0] readout_cells;
     longint frame_cycles;
+    realtime overlap_from;
+    realtime overlap_to;
     load_cases(1'b1);
     configure(0, 1'b1);
     settle(SETTLE_NS);
     open_segment(0);
     start_stream(HOLDBACK + 3 * FRAME_SAMPLES, 1'b0);
 
+    // Mark the start of readout overlapping correlation, at the end of frame 0
+    wait_samples(ONE_FRAME);
+    overlap_from = $realtime;
+
     // Change scale and minimum level in frame 1, for frame 2
     wait_samples(HOLDBACK + FRAME_SAMPLES + FRAME_SAMPLES / 2);
     ahb_write(REG_CFAR_SCALE, settings[setting_base(1)], 1'b0);
     ahb_write(REG_MIN_LEVEL, settings[setting_base(1) + 1], 1'b0);
     wait_stream_end();
+    overlap_to = $realtime;
+    $display("FIGURE overlap_from_ns %0d", longint'(overlap_from));
+    $display("FIGURE overlap_to_ns %0d", longint'(overlap_to));
     wait_frames(3, 4000);
     close_segment();
 
@@ -719,7 +734,7 @@ module nrc_top_tb;
     $display("FIGURE frame_cycles %0d", frame_cycles);
     $display("FIGURE readout_cycles %0d", readout_cycles);
     $display("FIGURE frame_cells %0d", readout_cells);
-    if (frame_cycles > FRAME_SAMPLES) begin
+    if (frame_cycles > longint'(FRAME_SAMPLES)) begin
       fail($sformatf("frames come out every %0d cycles", frame_cycles));
     end
     if (readout_cells != 32'(FILTERS * SLICES * LANES)) begin
@@ -730,7 +745,7 @@ module nrc_top_tb;
     end
   endtask
 
-  // Run: gates adjacent, out of order and overlapping, with gaps and backpressure
+  // Run gates adjacent, out of order and overlapping, with sample gaps and backpressure
   task automatic run_gates();
     load_cases(1'b1);
     configure(0, 1'b1);
@@ -744,7 +759,7 @@ module nrc_top_tb;
     close_segment();
   endtask
 
-  // Run: output stalled across a whole frame, so frame 0 is dropped
+  // Stall the output across a whole frame, so that frame 0 is dropped
   task automatic run_overrun();
     load_cases(1'b1);
     configure(0, 1'b1);
@@ -752,7 +767,7 @@ module nrc_top_tb;
     open_segment(0);
     start_stream(HOLDBACK + 2 * FRAME_SAMPLES, 1'b0);
 
-    // Stall the link early in frame 0's output, until frame 1 has ended
+    // Stall the link early in frame 0's output until frame 1 has ended
     while (words_seen < 5 && stream_position < stream_end) begin
       @(negedge clk);
     end
@@ -771,14 +786,14 @@ module nrc_top_tb;
     expect_counters(2, 1);
   endtask
 
-  // Run: each reset alone and together in mid-traffic, and rst_n swept across a mirror transfer
+  // Apply each reset alone and both together in mid-traffic, then sweep rst_n across a mirror transfer
   task automatic run_resets();
     int reset_at;
     int offset;
     logic [31:0] value;
     load_cases(1'b1);
 
-    // Frame after power-up, then rst_n alone early in frame 1
+    // Check the frame after power-up, then pulse rst_n alone early in frame 1
     configure(0, 1'b1);
     settle(SETTLE_NS);
     open_segment(0);
@@ -790,7 +805,7 @@ module nrc_top_tb;
     stop_stream();
     open_segment(1);
 
-    // Frame after rst_n; hresetn alone within it, so it ends and the ingress stops
+    // Check the frame after rst_n, with hresetn alone inside it, so that the ingress stops after it
     settle(SETTLE_NS);
     expect_counters(0, 0);
     start_stream(ONE_FRAME, 1'b0);
@@ -809,7 +824,7 @@ module nrc_top_tb;
       fail($sformatf("STATUS is %08x after the last frame with enable 0", value));
     end
 
-    // Both resets in mid-traffic
+    // Pulse both resets in mid-traffic
     configure(0, 1'b1);
     settle(SETTLE_NS);
     open_segment(2);
@@ -831,7 +846,7 @@ module nrc_top_tb;
     end
     $display("[%0t] rst_n swept over 40 phases", $time);
 
-    // Frame after the sweep
+    // Check the frame after the sweep
     settle(SETTLE_NS);
     ahb_read(REG_STATUS, value);
     if (value[3] !== 1'b1) begin
@@ -843,11 +858,11 @@ module nrc_top_tb;
     close_segment();
   endtask
 
-  // Run: registers, reset values, illegal accesses and back-to-back transfers
+  // Check registers, reset values, illegal accesses and back-to-back transfers
   task automatic run_ahb();
     logic [31:0] value;
 
-    // Reset values while the core is still held in reset
+    // Read reset values while the core is still held in reset
     ahb_expect(REG_ID, ID_VALUE);
     ahb_expect(REG_CTRL, 32'h0);
     ahb_expect(REG_CFAR_SCALE, 32'd64);
@@ -973,9 +988,27 @@ module nrc_top_tb;
     ahb_htrans = 2'b00;
     @(negedge hclk);
     ahb_expect(REG_MIN_LEVEL, 32'h0102_0304);
+
+    // Ignore a BUSY transfer
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b01;
+    ahb_haddr = REG_CFAR_SCALE;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'b010;
+    @(posedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      fail("BUSY transfer is not answered OKAY");
+    end
+    @(negedge hclk);
+    ahb_hwdata = 32'h0000_0011;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    @(negedge hclk);
+    ahb_expect(REG_CFAR_SCALE, 32'h33);
   endtask
 
-  // Run: start delays change during a frame and apply from the next one, after a hold-back
+  // Change start delays during a frame and near a frame boundary
   task automatic run_delay_change();
     int base;
     int late_at;
@@ -1001,7 +1034,7 @@ module nrc_top_tb;
     wait_frames(2, 4000);
     close_segment();
 
-    // Frame 2 keeps the old delays, or follows a hold-back with the new one
+    // Accept frame 2 with the old delays, or after a hold-back with the new one
     open_alternatives(1, 2);
     wait_stream_end();
     wait_frames(3, 4000);
@@ -1013,7 +1046,7 @@ module nrc_top_tb;
     end
   endtask
 
-  // Run: memory BIST entered in mid-traffic, then a whole frame
+  // Enter memory BIST in mid-traffic, then check a whole frame
   task automatic run_bist_mid();
     int waited;
     logic [31:0] value;
@@ -1052,7 +1085,7 @@ module nrc_top_tb;
     mbist_en = 1'b0;
     open_segment(1);
 
-    // Whole frame after BIST
+    // Check a whole frame after BIST
     settle(SETTLE_NS);
     start_stream(ONE_FRAME, 1'b0);
     wait_stream_end();
@@ -1060,7 +1093,7 @@ module nrc_top_tb;
     close_segment();
   endtask
 
-  // Run: BIST on faulty bank memories
+  // Run BIST on faulty bank memories
   task automatic run_bist_fault();
     int waited;
     logic [23:0] banks;
@@ -1167,7 +1200,7 @@ module nrc_top_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    $display("nrc_top_tb: test %s, clk period %0.3f ns", test_name, period_ns);
+    $display("nrc_top_tb: test %s", test_name);
 
     if (test_name == "resets") begin
       watchdog_ns = 150000.0;
@@ -1193,8 +1226,8 @@ module nrc_top_tb;
 
     // Let the link drain, then give the verdict
     repeat (50) @(negedge clk);
-    $display("nrc_top_tb: %0d output words, %0d frames, %0d dropped, %0d errors",
-             words_seen, frames_done, overruns_seen, errors);
+    $display("nrc_top_tb: %0d output words, %0d frames, %0d dropped, %0d errors, clk period %0.3f ns",
+             words_seen, frames_done, overruns_seen, errors, period_ns);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -36,7 +36,6 @@ export TOP_STRAP_PITCH = 10.8
 export PRE_FLOORPLAN_TCL = $(NRC_ROOT)/flow/scripts/top_outline.tcl
 export FOOTPRINT_TCL = $(NRC_ROOT)/flow/scripts/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(NRC_ROOT)/flow/scripts/scan_swap.tcl
-export MACRO_PLACEMENT_TCL = $(NRC_ROOT)/flow/scripts/top_macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(NRC_ROOT)/flow/scripts/top_pdn.tcl

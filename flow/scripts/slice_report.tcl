@@ -64,10 +64,22 @@ line $report "cell_area_um2 [format %.1f $cell_area] macro_area_um2 [format %.1f
 line $report "utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"
 
 # Report timing at the slow corner for setup and the fast one for hold
-line $report "setup_wns_slow_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner slow] max]]]"
-line $report "setup_tns_slow_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_corner_cmd [sta::find_corner slow] max]]]"
-line $report "hold_wns_fast_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner fast] min]]]"
+proc slack_summary {side scene} {
+  set worst 0.0
+  set total 0.0
+  set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+  }
+  return [list [format %.1f $worst] [format %.1f $total] [llength $paths]]
+}
+lassign [slack_summary max slow] worst total count
+line $report "setup_slow_wns_ps $worst tns_ps $total failing_endpoints $count"
+lassign [slack_summary min fast] worst total count
+line $report "hold_fast_wns_ps $worst tns_ps $total failing_endpoints $count"
 close $report
 
-report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end
-report_checks -path_delay max -corner slow -fields {slew cap fanout}
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -scenes slow -fields {slew cap fanout}

@@ -97,8 +97,8 @@ foreach name $east {
   set y [expr {$y + $spacing}]
 }
 
-# Place the AHB pins over the west half of the north strip and the clock, reset, test and
-# BIST pins after them, so that no pin stands beside a strip corner
+# Place the AHB pins from the west end of the north strip, then the clock, reset, test and
+# BIST pins
 set x [expr {[dict get $geometry west] + 10.0}]
 foreach name [concat $ahb $control] {
   place_pin -pin_name $name -layer M5 -location [list [on_track $x] $height] -pin_size {0.024 0.2} -force_to_die_boundary

@@ -30,12 +30,12 @@ set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 
 # Choose the slice pitch on the strap grid, with a channel inside the limits
-set slice_pitch [expr {ceil(($slice_width + $::env(TOP_CHANNEL_MIN)) / $pitch) * $pitch}]
+set slice_pitch [expr {ceil(($slice_width + $::env(TOP_CHANNEL_MIN)) / $pitch - 1e-9) * $pitch}]
 set channel [expr {$slice_pitch - $slice_width}]
 if {$channel > $::env(TOP_CHANNEL_MAX) + 1e-6} {
   utl::error FLW 931 "top_outline: a slice [format %.3f $slice_width] um wide leaves a channel of [format %.3f $channel] um on the [format %.1f $pitch] um grid"
 }
-set row_channel [expr {ceil($channel / 1.08) * 1.08}]
+set row_channel [expr {ceil($channel / 1.08 - 1e-9) * 1.08}]
 if {$row_channel > $::env(TOP_CHANNEL_MAX) + 1e-6} {
   set row_channel [expr {floor($::env(TOP_CHANNEL_MAX) / 1.08) * 1.08}]
 }
@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
     set region west
   } elseif {[regexp {^(u_merge|u_magnitude|u_cfar|u_rle|u_outlink)/} $name]} {
     set region east
-  } elseif {[regexp {^g_link\[([4-7])\]} $name]} {
+  } elseif {[regexp {^g_link\\?\[[4-7]\\?\]} $name]} {
     set region south
   } else {
     set region north

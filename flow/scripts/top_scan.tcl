@@ -1,0 +1,181 @@
+# Top scan stitching
+
+# Chains 0 to 3 run on the core clock through slices 0 to 7, as the RTL connects them, and go on
+# from slice 7's scan_out[k] through the top's own core flops to the port scan_out[k]. Chain 4
+# takes the fabric flops from scan_in[4] to scan_out[4]. The flops are stitched in the order of
+# a serpentine over vertical bands of the placement, and the core flops are split into four
+# runs of equal length. Synchronizer first stages are no scan flops and stay off the chains.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {20.0 * $dbu}]
+
+# Find the driver of a net, as an instance terminal, or the port that drives it
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return ""
+}
+
+# Trace a clock pin back through buffers, inverters and clock gates to its port
+proc scan_clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [scan_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [$driver getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Return the net on an instance pin, with a new one if the pin is open
+proc scan_pin_net {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Order flops along a serpentine over vertical bands
+proc scan_serpentine {flops band} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set column [expr {int($x / $band)}]
+    if {$column % 2} {
+      set y [expr {-$y}]
+    }
+    lappend keyed [list $column $y $x $flop]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $item 3]
+  }
+  return $ordered
+}
+
+# Drive a scan output port from a net, through its port buffer if it has one, and remove the
+# tie cell that held it at zero
+proc scan_drive_port {block port net} {
+  set bterm [$block findBTerm $port]
+  set target [$bterm getNet]
+  set buffer ""
+  set driver [scan_driver $target]
+  while {$driver ne "" && ![string match *dbBTerm* $driver] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+    set target [[$buffer findITerm A] getNet]
+    set driver [scan_driver $target]
+  }
+  if {$buffer ne ""} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+  } else {
+    $bterm disconnect
+    $bterm connect $net
+  }
+  if {$driver ne "" && ![string match *dbBTerm* $driver]} {
+    set tie [$driver getInst]
+    if {[string match TIE* [[$tie getMaster] getName]] && [llength [$target getITerms]] == 1 && [llength [$target getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $target
+    }
+  }
+}
+
+# Sort the scan flops by clock
+set core {}
+set fabric {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [scan_clock_root [[$inst findITerm CLK] getNet]]
+  if {$root eq "clk"} {
+    lappend core $inst
+  } elseif {$root eq "hclk"} {
+    lappend fabric $inst
+  } else {
+    utl::error FLW 940 "top_scan: cannot trace the clock of [$inst getName] to clk or hclk"
+  }
+}
+puts "Top scan: [llength $core] core flops, [llength $fabric] fabric flops"
+
+# Find the end of each slice chain on slice 7
+set last_slice ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "nrc_slice" && [regexp {g_slice\\?\[7\\?\]} [$inst getName]]} {
+    set last_slice $inst
+  }
+}
+if {$last_slice eq ""} {
+  utl::error FLW 941 "top_scan: slice 7 not found"
+}
+
+# Find the source of chain 4, past an input buffer
+set scan_in4 [[$block findBTerm {scan_in[4]}] getNet]
+if {$scan_in4 eq "NULL"} {
+  set scan_in4 [odb::dbNet_create $block {scan_in[4]}]
+  [$block findBTerm {scan_in[4]}] connect $scan_in4
+}
+set loads [lsearch -all -inline -not [$scan_in4 getITerms] NULL]
+if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set scan_in4 [scan_pin_net $block [[[lindex $loads 0] getInst] findITerm Y] scan_in4_buffered]
+}
+
+# Stitch the chains
+set core [scan_serpentine $core $band]
+set count [llength $core]
+set chain_file [open $::env(SCAN_CHAIN_FILE) w]
+for {set chain 0} {$chain < 5} {incr chain} {
+  if {$chain < 4} {
+    set first [expr {$chain * $count / 4}]
+    set last [expr {($chain + 1) * $count / 4 - 1}]
+    set flops [lrange $core $first $last]
+    set source [scan_pin_net $block [$last_slice findITerm "scan_out\[$chain\]"] "scan_slices_out_$chain"]
+    puts $chain_file "chain $chain clk scan_in\[$chain\] g_slice\[0..7\] [llength $flops] scan_out\[$chain\]"
+  } else {
+    set flops [scan_serpentine $fabric $band]
+    set source $scan_in4
+    puts $chain_file "chain $chain hclk scan_in\[4\] [llength $flops] scan_out\[4\]"
+  }
+  set net $source
+  set position 0
+  foreach flop $flops {
+    set scan_input [$flop findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+    }
+    $scan_input connect $net
+    puts $chain_file "$chain $position [$flop getName]"
+    set net [scan_pin_net $block [$flop findITerm QN] "scan_chain_${chain}_$position"]
+    incr position
+  }
+  scan_drive_port $block "scan_out\[$chain\]" $net
+  puts "Top scan: chain $chain stitched with [llength $flops] top flops"
+}
+close $chain_file
