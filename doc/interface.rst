@@ -481,6 +481,9 @@ Where requests meet
    * - Any write during a hold-back
      - The hold-back and the frame after it use the configuration latched when the hold-back
        began. The write applies at the end of that frame.
+   * - ``CTRL.enable`` cleared during a hold-back
+     - The hold-back ends and no frame starts. Setting the enable again starts a new hold-back
+       of 1088 samples with the configuration latched then.
    * - Readout against an overrun
      - When a frame ends before the merge has taken every cell of the frame before it, that
        older frame is dropped. Run words already sent stay sent, the open run is discarded,

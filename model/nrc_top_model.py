@@ -118,6 +118,9 @@ def schedule(sample_count, mirror_at, first_number=0):
 
         # Count the hold-back
         if state == "HOLD":
+            if not mirror_at(index)[0]:
+                state = "IDLE"
+                continue
             if hold_count < HOLDBACK:
                 hold_count += 1
                 index += 1
