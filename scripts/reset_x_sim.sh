@@ -124,7 +124,6 @@ judge() {
   local late
   local early
   if ! grep -q "^RESULT PASS" "$log"; then
-    grep "FAIL" "$log" | head -5 | sed 's/^/    /'
     fail "$name: no RESULT PASS line, see $log"
     return
   fi
@@ -168,7 +167,7 @@ for design in $levels; do
 
   # Run every case, two at a time at most
   if [ "$design" = nrc_slice ]; then
-    cases="rtl"
+    cases="sequence"
   else
     cases=$top_cases
   fi
