@@ -5,6 +5,7 @@ module nrc_link_slice #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_mode,
 
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -52,14 +53,32 @@ module nrc_link_slice #(
     end
   end
 
-  // Data flops
-  always_ff @(posedge clk) begin
-    if (load_main & (skid_valid_q | take_in)) begin
-      main_data_q <= skid_valid_q ? skid_data_q : in_data;
-    end
-    if (~load_main & take_in) begin
-      skid_data_q <= in_data;
-    end
+  // Load each entry through its own clock gate, which saves a hold multiplexer on every bit
+  logic main_clk;
+  logic skid_clk;
+
+  nrc_clock_gate u_main_gate (
+    .clk        (clk),
+    .enable     (load_main & (skid_valid_q | take_in)),
+    .force_open (rst),
+    .test_mode  (test_mode),
+    .gated_clk  (main_clk)
+  );
+
+  nrc_clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (~load_main & take_in),
+    .force_open (rst),
+    .test_mode  (test_mode),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data_q <= skid_valid_q ? skid_data_q : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= in_data;
   end
 
   assign in_ready = ready_q;

@@ -5,6 +5,7 @@ module nrc_merge #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 test_mode,
   input  logic                 advance,
 
   // Result links after the strip register slices
@@ -32,7 +33,6 @@ module nrc_merge #(
   output logic [10:0]          cell_range,
   output logic                 cell_start,
   output logic                 cell_last,
-  output logic [1:0]           cell_segment,
 
   // Settings of the frame in the pipeline, and the frame of the token in flight
   output logic [7:0]           frame_scale,
@@ -61,6 +61,7 @@ module nrc_merge #(
     ) u_link_slice (
       .clk       (clk),
       .rst       (rst),
+      .test_mode (test_mode),
       .in_valid  (link_valid[link]),
       .in_data   ({link_frame[link], link_data[link]}),
       .in_ready  (link_ready[link]),
@@ -189,17 +190,33 @@ module nrc_merge #(
 
   assign res_drop = res_drop_q;
 
-  // Capture the frame settings at its first cell
+  // Follow the slot of the expected parity until the first cell is taken. The slot was written
+  // at the frame start, long before its first beat, so the delays are settled by then.
   logic [79:0] frame_delay_q;
+  logic [7:0]  continuous_q;
+
+  always_ff @(posedge clk) begin
+    if (~reading_q) begin
+      frame_delay_q <= slot_delay[parity_q];
+    end
+  end
+
+  // Mark the slice boundaries that continue the range
+  always_ff @(posedge clk) begin
+    continuous_q[0] <= 1'b0;
+    for (int slice = 1; slice < 8; slice++) begin
+      continuous_q[slice] <= {1'b0, frame_delay_q[10*slice +: 10]} == 11'(frame_delay_q[10*(slice-1) +: 10] + LANES);
+    end
+  end
+
+  // Hold the settings for the cells in the pipeline from the first cell on
   logic [7:0]  frame_scale_q;
   logic [31:0] frame_min_level_q;
   logic [15:0] frame_number_q;
   logic [15:0] token_frame_q;
-  logic [7:0]  continuous_q;
 
   always_ff @(posedge clk) begin
     if (take & ~reading_q) begin
-      frame_delay_q <= slot_delay[parity_q];
       frame_scale_q <= slot_scale[parity_q];
       frame_min_level_q <= slot_min_level[parity_q];
       frame_number_q <= slot_frame[parity_q];
@@ -209,104 +226,63 @@ module nrc_merge #(
     end
   end
 
-  // Mark the slice boundaries that continue the range. No cell of slice 1 arrives within a
-  // cycle of the capture, so the extra register stage is safe.
-  always_ff @(posedge clk) begin
-    continuous_q[0] <= 1'b0;
-    for (int slice = 1; slice < 8; slice++) begin
-      continuous_q[slice] <= {1'b0, frame_delay_q[10*slice +: 10]} == 11'(frame_delay_q[10*(slice-1) +: 10] + LANES);
-    end
-  end
-
   assign frame_scale = frame_scale_q;
   assign frame_min_level = frame_min_level_q;
   assign frame_tag = frame_number_q[3:0];
   assign token_frame = token_frame_q;
 
-  // Stage 0: register the taken cell or token
-  logic                 stage0_cell_q;
-  logic                 stage0_token_q;
-  logic                 stage0_drop_q;
-  logic [63:0]          stage0_data_q;
-  logic [2:0]           stage0_filter_q;
-  logic [2:0]           stage0_slice_q;
-  logic [LANE_BITS-1:0] stage0_lane_q;
-  logic                 stage0_last_q;
+  // Register the taken cell or token with its absolute range and segment start
+  logic stage_clk;
 
-  always_ff @(posedge clk) begin
+  nrc_clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (advance),
+    .force_open (rst),
+    .test_mode  (test_mode),
+    .gated_clk  (stage_clk)
+  );
+
+  logic        stage_cell_q;
+  logic        stage_token_q;
+  logic        stage_drop_q;
+  logic [63:0] stage_data_q;
+  logic [2:0]  stage_filter_q;
+  logic [10:0] stage_range_q;
+  logic        stage_start_q;
+  logic        stage_last_q;
+  logic [9:0]  slice_delay;
+
+  assign slice_delay = frame_delay_q[10*slice_q +: 10];
+
+  always_ff @(posedge stage_clk) begin
     if (rst) begin
-      stage0_cell_q <= 1'b0;
-      stage0_token_q <= 1'b0;
-      stage0_drop_q <= 1'b0;
-    end else if (advance) begin
-      stage0_cell_q <= take;
-      stage0_token_q <= issue_token;
-      stage0_drop_q <= issue_drop;
+      stage_cell_q <= 1'b0;
+      stage_token_q <= 1'b0;
+      stage_drop_q <= 1'b0;
+    end else begin
+      stage_cell_q <= take;
+      stage_token_q <= issue_token;
+      stage_drop_q <= issue_drop;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      stage0_data_q <= selected_data;
-      stage0_filter_q <= filter_q;
-      stage0_slice_q <= slice_q;
-      stage0_lane_q <= lane_q;
-      stage0_last_q <= last_lane & last_slice;
-    end
+  always_ff @(posedge stage_clk) begin
+    stage_data_q <= selected_data;
+    stage_filter_q <= filter_q;
+    stage_range_q <= {1'b0, slice_delay} + 11'(lane_q);
+    stage_start_q <= (lane_q == '0) & ((slice_q == '0) | ~continuous_q[slice_q]);
+    stage_last_q <= last_lane & last_slice;
   end
 
-  // Stage 1: absolute range, segment start and segment number
-  logic                 stage1_cell_q;
-  logic                 stage1_token_q;
-  logic                 stage1_drop_q;
-  logic [63:0]          stage1_data_q;
-  logic [2:0]           stage1_filter_q;
-  logic [10:0]          stage1_range_q;
-  logic                 stage1_start_q;
-  logic                 stage1_last_q;
-  logic [1:0]           segment_q;
-  logic [9:0]           slice_delay;
-  logic                 segment_start;
-
-  assign slice_delay = frame_delay_q[10*stage0_slice_q +: 10];
-  assign segment_start = (stage0_lane_q == '0) & ((stage0_slice_q == '0) | ~continuous_q[stage0_slice_q]);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage1_cell_q <= 1'b0;
-      stage1_token_q <= 1'b0;
-      stage1_drop_q <= 1'b0;
-      segment_q <= '0;
-    end else if (advance) begin
-      stage1_cell_q <= stage0_cell_q;
-      stage1_token_q <= stage0_token_q;
-      stage1_drop_q <= stage0_drop_q;
-      if (stage0_cell_q & segment_start) begin
-        segment_q <= segment_q + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance & stage0_cell_q) begin
-      stage1_data_q <= stage0_data_q;
-      stage1_filter_q <= stage0_filter_q;
-      stage1_range_q <= {1'b0, slice_delay} + 11'(stage0_lane_q);
-      stage1_start_q <= segment_start;
-      stage1_last_q <= stage0_last_q;
-    end
-  end
-
-  assign cell_valid = stage1_cell_q;
-  assign cell_token = stage1_token_q;
-  assign cell_drop = stage1_drop_q;
-  assign cell_i = stage1_data_q[31:0];
-  assign cell_q = stage1_data_q[63:32];
-  assign cell_filter = stage1_filter_q;
-  assign cell_range = stage1_range_q;
-  assign cell_start = stage1_start_q;
-  assign cell_last = stage1_last_q;
-  assign cell_segment = segment_q;
+  assign cell_valid = stage_cell_q;
+  assign cell_token = stage_token_q;
+  assign cell_drop = stage_drop_q;
+  assign cell_i = stage_data_q[31:0];
+  assign cell_q = stage_data_q[63:32];
+  assign cell_filter = stage_filter_q;
+  assign cell_range = stage_range_q;
+  assign cell_start = stage_start_q;
+  assign cell_last = stage_last_q;
 
   // Readout figures of the last frame read in full
   logic [15:0] cycles_q;

@@ -5,6 +5,7 @@ module nrc_outlink #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   // Words from the run-length coder
   input  logic        word_valid,
@@ -52,10 +53,25 @@ module nrc_outlink #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_write) begin
-      fifo_q[write_pointer_q] <= word_data;
+  // Write each entry through its own clock gate
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    nrc_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (fifo_write & (write_pointer_q == POINTER_BITS'(entry))),
+      .force_open (rst),
+      .test_mode  (test_mode),
+      .gated_clk  (entry_clk)
+    );
+
+    logic [63:0] entry_q;
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= word_data;
     end
+
+    assign fifo_q[entry] = entry_q;
   end
 
   // Advance the detection pipeline only with room for one more word in flight. The enable
@@ -77,6 +93,7 @@ module nrc_outlink #(
   ) u_output_stage (
     .clk       (clk),
     .rst       (rst),
+    .test_mode (test_mode),
     .in_valid  (count_q != '0),
     .in_data   (fifo_q[read_pointer_q]),
     .in_ready  (stage_ready),

@@ -3,6 +3,7 @@
 module nrc_rle (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        advance,
 
   // Decided cells
@@ -98,15 +99,24 @@ module nrc_rle (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (in_token) begin
-        word_q <= trailer_word;
-      end else if (close_open) begin
-        word_q <= open_word;
-      end else begin
-        word_q <= here_word;
-      end
+  // Load the word register on the pipeline advance
+  logic word_clk;
+
+  nrc_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (advance),
+    .force_open (rst),
+    .test_mode  (test_mode),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (in_token) begin
+      word_q <= trailer_word;
+    end else if (close_open) begin
+      word_q <= open_word;
+    end else begin
+      word_q <= here_word;
     end
   end
 

@@ -275,6 +275,7 @@ module nrc_top (
     ) u_link_strip (
       .clk       (clk),
       .rst       (func_rst_q),
+      .test_mode (test_mode),
       .in_valid  (res_valid[slice]),
       .in_data   ({res_frame[slice], res_data[slice]}),
       .in_ready  (res_ready[slice]),
@@ -295,7 +296,6 @@ module nrc_top (
   logic [10:0] cell_range;
   logic        cell_start;
   logic        cell_last;
-  logic [1:0]  cell_segment;
   logic [7:0]  frame_scale;
   logic [31:0] frame_min_level;
   logic [3:0]  frame_tag;
@@ -305,6 +305,7 @@ module nrc_top (
   nrc_merge u_merge (
     .clk                (clk),
     .rst                (func_rst_q),
+    .test_mode          (test_mode),
     .advance            (advance),
     .link_valid         (link_valid),
     .link_frame         (link_frame),
@@ -326,7 +327,6 @@ module nrc_top (
     .cell_range         (cell_range),
     .cell_start         (cell_start),
     .cell_last          (cell_last),
-    .cell_segment       (cell_segment),
     .frame_scale        (frame_scale),
     .frame_min_level    (frame_min_level),
     .frame_tag          (frame_tag),
@@ -346,11 +346,11 @@ module nrc_top (
   logic [10:0] magnitude_range;
   logic        magnitude_start;
   logic        magnitude_last;
-  logic [1:0]  magnitude_segment;
 
   nrc_magnitude u_magnitude (
     .clk           (clk),
     .rst           (func_rst_q),
+    .test_mode     (test_mode),
     .advance       (advance),
     .in_cell       (cell_valid),
     .in_token      (cell_token),
@@ -361,7 +361,6 @@ module nrc_top (
     .in_range      (cell_range),
     .in_start      (cell_start),
     .in_last       (cell_last),
-    .in_segment    (cell_segment),
     .out_cell      (magnitude_cell),
     .out_token     (magnitude_token),
     .out_drop      (magnitude_drop),
@@ -369,8 +368,7 @@ module nrc_top (
     .out_filter    (magnitude_filter),
     .out_range     (magnitude_range),
     .out_start     (magnitude_start),
-    .out_last      (magnitude_last),
-    .out_segment   (magnitude_segment)
+    .out_last      (magnitude_last)
   );
 
   // Threshold
@@ -387,6 +385,7 @@ module nrc_top (
   nrc_cfar u_cfar (
     .clk             (clk),
     .rst             (func_rst_q),
+    .test_mode       (test_mode),
     .advance         (advance),
     .in_cell         (magnitude_cell),
     .in_token        (magnitude_token),
@@ -396,7 +395,6 @@ module nrc_top (
     .in_range        (magnitude_range),
     .in_start        (magnitude_start),
     .in_last         (magnitude_last),
-    .in_segment      (magnitude_segment),
     .frame_scale     (frame_scale),
     .frame_min_level (frame_min_level),
     .out_cell        (decided_cell),
@@ -417,6 +415,7 @@ module nrc_top (
   nrc_rle u_rle (
     .clk          (clk),
     .rst          (func_rst_q),
+    .test_mode    (test_mode),
     .advance      (advance),
     .in_cell      (decided_cell),
     .in_token     (decided_token),
@@ -439,6 +438,7 @@ module nrc_top (
   nrc_outlink u_outlink (
     .clk        (clk),
     .rst        (func_rst_q),
+    .test_mode  (test_mode),
     .word_valid (word_valid),
     .word_data  (word_data),
     .advance    (advance),

@@ -10,6 +10,7 @@ module nrc_detect_unit_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic test_mode = 1'b0;
 
   always #1 clk = ~clk;
 
@@ -53,6 +54,7 @@ module nrc_detect_unit_tb;
     ) u_link_strip (
       .clk       (clk),
       .rst       (rst),
+      .test_mode (test_mode),
       .in_valid  (res_valid[slice]),
       .in_data   ({res_frame[slice], res_data[slice]}),
       .in_ready  (res_ready[slice]),
@@ -72,7 +74,6 @@ module nrc_detect_unit_tb;
   logic [10:0] cell_range;
   logic        cell_start;
   logic        cell_last;
-  logic [1:0]  cell_segment;
   logic [7:0]  frame_scale;
   logic [31:0] frame_min_level;
   logic [3:0]  frame_tag;
@@ -86,6 +87,7 @@ module nrc_detect_unit_tb;
   nrc_merge u_merge (
     .clk                (clk),
     .rst                (rst),
+    .test_mode          (test_mode),
     .advance            (advance),
     .link_valid         (link_valid),
     .link_frame         (link_frame),
@@ -107,7 +109,6 @@ module nrc_detect_unit_tb;
     .cell_range         (cell_range),
     .cell_start         (cell_start),
     .cell_last          (cell_last),
-    .cell_segment       (cell_segment),
     .frame_scale        (frame_scale),
     .frame_min_level    (frame_min_level),
     .frame_tag          (frame_tag),
@@ -126,11 +127,11 @@ module nrc_detect_unit_tb;
   logic [10:0] magnitude_range;
   logic        magnitude_start;
   logic        magnitude_last;
-  logic [1:0]  magnitude_segment;
 
   nrc_magnitude u_magnitude (
     .clk           (clk),
     .rst           (rst),
+    .test_mode     (test_mode),
     .advance       (advance),
     .in_cell       (cell_valid),
     .in_token      (cell_token),
@@ -141,7 +142,6 @@ module nrc_detect_unit_tb;
     .in_range      (cell_range),
     .in_start      (cell_start),
     .in_last       (cell_last),
-    .in_segment    (cell_segment),
     .out_cell      (magnitude_cell),
     .out_token     (magnitude_token),
     .out_drop      (magnitude_drop),
@@ -149,8 +149,7 @@ module nrc_detect_unit_tb;
     .out_filter    (magnitude_filter),
     .out_range     (magnitude_range),
     .out_start     (magnitude_start),
-    .out_last      (magnitude_last),
-    .out_segment   (magnitude_segment)
+    .out_last      (magnitude_last)
   );
 
   logic        decided_cell;
@@ -166,6 +165,7 @@ module nrc_detect_unit_tb;
   nrc_cfar u_cfar (
     .clk             (clk),
     .rst             (rst),
+    .test_mode       (test_mode),
     .advance         (advance),
     .in_cell         (magnitude_cell),
     .in_token        (magnitude_token),
@@ -175,7 +175,6 @@ module nrc_detect_unit_tb;
     .in_range        (magnitude_range),
     .in_start        (magnitude_start),
     .in_last         (magnitude_last),
-    .in_segment      (magnitude_segment),
     .frame_scale     (frame_scale),
     .frame_min_level (frame_min_level),
     .out_cell        (decided_cell),
@@ -195,6 +194,7 @@ module nrc_detect_unit_tb;
   nrc_rle u_rle (
     .clk          (clk),
     .rst          (rst),
+    .test_mode    (test_mode),
     .advance      (advance),
     .in_cell      (decided_cell),
     .in_token     (decided_token),
@@ -216,6 +216,7 @@ module nrc_detect_unit_tb;
   nrc_outlink u_outlink (
     .clk        (clk),
     .rst        (rst),
+    .test_mode  (test_mode),
     .word_valid (word_valid),
     .word_data  (word_data),
     .advance    (advance),
@@ -533,6 +534,29 @@ module nrc_detect_unit_tb;
       for (int frame = 0; frame < 3; frame++) begin
         $display("  frame %0d with %s gates", frame_number, test_name);
         run_frame(frame_number, test_name, 1'b0, frame == 1);
+        frame_number++;
+      end
+    end else if (test_name == "flat") begin
+      // Put every cell exactly on the threshold at scale 16, then just above and below it
+      for (int frame = 0; frame < 3; frame++) begin
+        $display("  frame %0d with a flat profile at scale %0d", frame_number, 15 + frame);
+        set_delays(frame == 1 ? "gap" : "adjacent");
+        for (int filter = 0; filter < 8; filter++) begin
+          for (int slice = 0; slice < 8; slice++) begin
+            for (int lane = 0; lane < L; lane++) begin
+              frame_i[filter][slice][lane] = (filter == 3) ? -32'sd2147483647 : 32'sd1000;
+              frame_q[filter][slice][lane] = (filter == 5) ? 32'sd2147483647 : -32'sd1000;
+            end
+          end
+        end
+        frame_scale_value = 15 + frame;
+        frame_min_value = 0;
+        model_frame(frame_number, 1'b0);
+        write_slot(frame_number);
+        pulse_frame_end(frame_number);
+        repeat (5) @(posedge clk);
+        push_bank(frame_number, 1'b0);
+        wait_trailers(expected_count.size());
         frame_number++;
       end
     end else if (test_name == "profile_end") begin

@@ -4,16 +4,18 @@ set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 work="${root}/build/top_rtl/unit"
-tests="${TESTS:-adjacent gap overlap profile_end overrun throughput}"
+tests="${TESTS:-adjacent gap overlap flat profile_end overrun throughput}"
 seed="${SEED:-1}"
 extra="${EXTRA_ARGS:-}"
 mkdir -p "${work}"
 
 # Build the testbench once
 echo "building detect unit testbench in ${work}"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --unroll-count 4 --unroll-stmts 20 \
   --Mdir "${work}/obj" --top-module nrc_detect_unit_tb -o detect_unit \
   "${root}/rtl/nrc_pkg.sv" \
+  "${root}/tests/models/ICGx1_ASAP7_75t_R.v" \
+  "${root}/rtl/nrc_clock_gate.sv" \
   "${root}/rtl/nrc_link_slice.sv" \
   "${root}/rtl/nrc_merge.sv" \
   "${root}/rtl/nrc_magnitude.sv" \
