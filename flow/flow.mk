@@ -49,7 +49,7 @@ define slice_checksum
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: $(notdir $@) changed"; fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-check slice-check-faults slice-clean nrc-flow-force
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-check slice-check-faults slice-early slice-clean nrc-flow-force
 
 nrc-flow-force:
 
@@ -85,7 +85,7 @@ slice-synth: $(SLICE_STAMPS)/synth.done
 slice-floorplan: $(SLICE_STAMPS)/floorplan.done
 slice-place: $(SLICE_STAMPS)/place.done
 
-# Clock tree, outside the checksummed stages while the flow is brought up
+# Clock tree and timing repair, rerun on every call
 slice-cts: $(SLICE_STAMPS)/place.done
 	$(SLICE_ORFS) do-cts
 
@@ -103,6 +103,10 @@ slice-check-faults: $(SLICE_STAMPS)/place.done
 		--config $(NRC_ROOT)/flow/nrc_slice/config.mk \
 		--chains $(SLICE_RESULTS)/scan_chains.txt \
 		--work $(SLICE_BUILD)/faults
+
+# Constraints and taps of the placed slice, in every mode
+slice-early: $(SLICE_STAMPS)/place.done
+	cd $(NRC_ROOT) && signoff run signoff/nrc_slice.toml --early $(SLICE_RESULTS)/3_place.odb
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)

@@ -99,6 +99,7 @@ def dump(odb_path, out_path):
         "macros": [],
         "cells": [],
         "flops": [],
+        "gates": [],
         "pins": [],
         "chains": [],
         "layers_used": [],
@@ -117,7 +118,9 @@ def dump(odb_path, out_path):
         data["cells"].append(corners)
         if not name.startswith(PHYSICAL):
             data["cell_area"] += micron(master.getWidth(), dbu) * micron(master.getHeight(), dbu)
-        if master.isSequential() and not name.startswith("ICG"):
+        if name.startswith("ICG"):
+            data["gates"].append({"name": inst.getName(), "test": clock_root(inst.findITerm("SE"))})
+        elif master.isSequential():
             clock = inst.findITerm("CLK")
             data["flops"].append({"name": inst.getName(), "master": name,
                                   "clock": clock_root(clock) if clock else ""})
@@ -267,6 +270,10 @@ def check(data, settings, chain_file):
     scanned_meta = [f["name"] for f in flops if f["master"].startswith("SDFH") and "meta_q" in f["name"]]
     checker.report("scan flops", not plain and not scanned_meta,
                    f"{len(flops)} flops, {len(plain)} unscanned, {len(scanned_meta)} synchronizer first stages scanned")
+    gates = data["gates"]
+    loose = [g["name"] for g in gates if g["test"] != "test_mode"]
+    checker.report("clock gates", gates and not loose,
+                   f"{len(gates)} ICG cells, {len(loose)} with the test enable off test_mode")
     chains = data["chains"]
     expected_chains = int(settings.get("SCAN_CHAINS", "0"))
     checker.report("scan chain count", len(chains) == expected_chains == 4,

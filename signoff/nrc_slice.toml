@@ -16,3 +16,58 @@ model = ["tests/models/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tests/models/fakeram_256x64.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/nrc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nrc_slice.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/nrc_slice.bist.sdc"]
+
+# Scan stitched by the flow
+[[inserted]]
+ports = ["scan_out[*]", "scan_in[*]", "scan_en", "test_mode"]
+stage = "placement"
+reason = "the flow swaps flip-flops for scan flip-flops and stitches the chains after global placement"
+
+# Port budgets from the top floorplan
+[[timing.port]]
+name = "smp_in_*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "smp_out_*"
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "res_*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "mbist_*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.3]

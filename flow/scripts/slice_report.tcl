@@ -64,22 +64,26 @@ line $report "cell_area_um2 [format %.1f $cell_area] macro_area_um2 [format %.1f
 line $report "utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"
 
 # Report timing at the slow corner for setup and the fast one for hold
-proc slack_summary {side scene} {
-  set worst 0.0
+proc slack_summary {side scene args} {
+  set worst [get_property [find_timing_paths -path_delay $side -scenes $scene {*}$args] slack]
   set total 0.0
-  set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-  foreach path $paths {
-    set slack [get_property $path slack]
-    set worst [expr {min($worst, $slack)}]
-    set total [expr {$total + $slack}]
+  set failing [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 {*}$args]
+  foreach path $failing {
+    set total [expr {$total + [get_property $path slack]}]
   }
-  return [list [format %.1f $worst] [format %.1f $total] [llength $paths]]
+  return [list [format %.1f $worst] [format %.1f $total] [llength $failing]]
 }
 lassign [slack_summary max slow] worst total count
 line $report "setup_slow_wns_ps $worst tns_ps $total failing_endpoints $count"
 lassign [slack_summary min fast] worst total count
 line $report "hold_fast_wns_ps $worst tns_ps $total failing_endpoints $count"
+
+# Report the SRAM paths, which must keep 100 ps of setup slack at the slow corner
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *]]
+lassign [slack_summary max slow -through $sram_pins] worst total count
+line $report "sram_setup_slow_wns_ps $worst"
 close $report
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -scenes slow -fields {slew cap fanout}
+report_checks -path_delay max -scenes slow -through $sram_pins -format end -group_path_count 5
