@@ -3,7 +3,7 @@
 package nrc_pkg;
 
   // Array size
-  localparam int LANES = 16;
+  localparam int LANES = 12;
   localparam int SLICES = 8;
 
   // Frame structure
