@@ -48,3 +48,8 @@ cases:
 
 clean:
 	rm -rf build/*
+
+# Placement gate of the slice: constraints, endpoints, macros and supplies
+.PHONY: slice-gate
+slice-gate: $(SLICE_STAMPS)/place.done
+	$(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/place_gate.tcl

@@ -40,16 +40,29 @@ SLICE_FLOORPLAN_INPUTS = $(SLICE_STAMPS)/synth.sum \
 	$(NRC_ROOT)/flow/scripts/slice_pdn.tcl
 SLICE_PLACE_INPUTS = $(SLICE_STAMPS)/floorplan.sum \
 	$(NRC_ROOT)/flow/scripts/scan_stitch.tcl \
+	$(NRC_ROOT)/flow/scripts/slice_connect.tcl \
 	$(NRC_ROOT)/flow/scripts/slice_report.tcl
+SLICE_CTS_INPUTS = $(SLICE_STAMPS)/place.sum \
+	$(NRC_ROOT)/flow/scripts/slice_cts.tcl \
+	$(NRC_ROOT)/flow/scripts/post_cts.tcl \
+	$(NRC_ROOT)/flow/scripts/slice_timing.tcl
+SLICE_ROUTE_INPUTS = $(SLICE_STAMPS)/cts.sum \
+	$(NRC_ROOT)/flow/scripts/slice_route.tcl
+SLICE_FINAL_INPUTS = $(SLICE_STAMPS)/route.sum \
+	$(NRC_ROOT)/flow/scripts/slice_final.tcl
+SLICE_VIEWS_INPUTS = $(SLICE_STAMPS)/final.sum \
+	$(NRC_ROOT)/constraints/nrc_slice.func.sdc \
+	$(NRC_ROOT)/flow/scripts/slice_views.tcl
+SLICE_VIEWS = $(SLICE_BUILD)/views
 
 # Write the checksum of a stage's inputs, and touch the file only when it changes
 define slice_checksum
 	@mkdir -p $(SLICE_STAMPS)
-	@{ echo '$(SLICE_ORFS)'; sha256sum $(1); } > $@.new
+	@{ echo '$(subst NUM_CORES=$(SLICE_THREADS),,$(SLICE_ORFS))'; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: $(notdir $@) changed"; fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-check slice-check-faults slice-early slice-clean nrc-flow-force
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-check slice-check-faults slice-early slice-clean nrc-flow-force
 
 nrc-flow-force:
 
@@ -61,6 +74,18 @@ $(SLICE_STAMPS)/floorplan.sum: $(SLICE_STAMPS)/synth.sum nrc-flow-force
 
 $(SLICE_STAMPS)/place.sum: $(SLICE_STAMPS)/floorplan.sum nrc-flow-force
 	$(call slice_checksum,$(SLICE_PLACE_INPUTS))
+
+$(SLICE_STAMPS)/cts.sum: $(SLICE_STAMPS)/place.sum nrc-flow-force
+	$(call slice_checksum,$(SLICE_CTS_INPUTS))
+
+$(SLICE_STAMPS)/route.sum: $(SLICE_STAMPS)/cts.sum nrc-flow-force
+	$(call slice_checksum,$(SLICE_ROUTE_INPUTS))
+
+$(SLICE_STAMPS)/final.sum: $(SLICE_STAMPS)/route.sum nrc-flow-force
+	$(call slice_checksum,$(SLICE_FINAL_INPUTS))
+
+$(SLICE_STAMPS)/views.sum: $(SLICE_STAMPS)/final.sum nrc-flow-force
+	$(call slice_checksum,$(SLICE_VIEWS_INPUTS))
 
 # Synthesis, with the netlist copied to the name that sign-off reads
 $(SLICE_STAMPS)/synth.done: $(SLICE_STAMPS)/synth.sum
@@ -85,9 +110,48 @@ slice-synth: $(SLICE_STAMPS)/synth.done
 slice-floorplan: $(SLICE_STAMPS)/floorplan.done
 slice-place: $(SLICE_STAMPS)/place.done
 
-# Clock tree and timing repair, rerun on every call
-slice-cts: $(SLICE_STAMPS)/place.done
+# Clock tree and timing repair
+$(SLICE_STAMPS)/cts.done: $(SLICE_STAMPS)/cts.sum $(SLICE_STAMPS)/place.done
+	@echo "flow: slice clock tree and timing repair"
 	$(SLICE_ORFS) do-cts
+	cp $< $@
+
+# Global route with repair, detailed route with antenna repair, and filler cells
+$(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/route.sum $(SLICE_STAMPS)/cts.done
+	@echo "flow: slice global route"
+	$(SLICE_ORFS) do-grt
+	@echo "flow: slice detailed route and fill"
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+# Final database, reports and GDS
+$(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/final.sum $(SLICE_STAMPS)/route.done
+	@echo "flow: slice final database and GDS"
+	$(SLICE_ORFS) do-finish
+	$(SLICE_ORFS) do-gds
+	$(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/slice_final.tcl RUN_LOG_NAME_STEM=slice_final
+	test -s $(SLICE_BUILD)/reports/slice_final.rpt
+	test -s $(SLICE_RESULTS)/6_final.odb
+	test -s $(SLICE_RESULTS)/6_final.gds
+	cp $< $@
+
+# Views for the top, one openroad session a corner
+$(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/views.sum $(SLICE_STAMPS)/final.done
+	@echo "flow: slice views for the top"
+	rm -rf $(SLICE_VIEWS)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/slice_views.tcl NRC_VIEW_DIR=$(SLICE_VIEWS) NRC_VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+	$(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/slice_views.tcl NRC_VIEW_DIR=$(SLICE_VIEWS) NRC_VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
+	$(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/slice_views.tcl NRC_VIEW_DIR=$(SLICE_VIEWS) NRC_VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
+	test -s $(SLICE_VIEWS)/nrc_slice.lef
+	test -s $(SLICE_VIEWS)/nrc_slice_slow.lib
+	test -s $(SLICE_VIEWS)/nrc_slice_fast.lib
+	test -s $(SLICE_VIEWS)/nrc_slice_typical.lib
+	cp $< $@
+
+slice-cts: $(SLICE_STAMPS)/cts.done
+slice-route: $(SLICE_STAMPS)/route.done
+slice-final: $(SLICE_STAMPS)/final.done
+slice-views: $(SLICE_STAMPS)/views.done
 
 # Floorplan and scan targets on the placed slice
 slice-check: $(SLICE_STAMPS)/place.done

@@ -30,6 +30,7 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram7_256x32.lib \
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 export SLICE_UTILIZATION = 0.53
@@ -55,12 +56,18 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(NRC_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(NRC_ROOT)/flow/scripts/slice_connect.tcl
 export SCAN_CHAINS = 4
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
-# Clock tree, with timing repair after the SDC is read again
+# Clock tree in LVT, with timing repair after the SDC is read again
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(NRC_ROOT)/flow/scripts/slice_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NRC_ROOT)/flow/scripts/post_cts.tcl
+
+# Routing, with a timing report on the global routes
+export POST_GLOBAL_ROUTE_TCL = $(NRC_ROOT)/flow/scripts/slice_route.tcl
