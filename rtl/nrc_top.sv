@@ -94,6 +94,21 @@ module nrc_top (
   logic [7:0]  slice_mbist_done_q;
   logic [23:0] slice_mbist_fail_q;
 
+  // Register the status on its way to the register file, which stands in the north strip
+  logic        status_frame_open_q;
+  logic [15:0] status_frames_q;
+  logic [15:0] status_overruns_q;
+  logic [15:0] status_readout_cycles_q;
+  logic [15:0] status_readout_cells_q;
+
+  always_ff @(posedge clk) begin
+    status_frame_open_q <= frame_open;
+    status_frames_q <= sts_frames;
+    status_overruns_q <= sts_overruns;
+    status_readout_cycles_q <= sts_readout_cycles;
+    status_readout_cells_q <= sts_readout_cells;
+  end
+
   nrc_ahb_regs u_ahb_regs (
     .hclk               (hclk),
     .hrst               (fabric_rst),
@@ -115,13 +130,13 @@ module nrc_top (
     .cfg_delay          (cfg_delay),
     .cfg_scale          (cfg_scale),
     .cfg_min_level      (cfg_min_level),
-    .sts_frame_open     (frame_open),
-    .sts_frames         (sts_frames),
-    .sts_overruns       (sts_overruns),
+    .sts_frame_open     (status_frame_open_q),
+    .sts_frames         (status_frames_q),
+    .sts_overruns       (status_overruns_q),
     .sts_mbist_done     (slice_mbist_done_q),
     .sts_mbist_fail     (slice_mbist_fail_q),
-    .sts_readout_cycles (sts_readout_cycles),
-    .sts_readout_cells  (sts_readout_cells)
+    .sts_readout_cycles (status_readout_cycles_q),
+    .sts_readout_cells  (status_readout_cells_q)
   );
 
   // Sample ingress and frame schedule
@@ -210,15 +225,37 @@ module nrc_top (
       assign chain_tx_q[slice] = pass_tx_q[slice-1];
     end
 
+    // Carry the controls to each slice through two register stages of its own, so that the
+    // long wire across the die is split and every slice sees them in the same cycle.
+    (* keep *) logic       far_rst_n_q;
+    (* keep *) logic       far_mbist_en_q;
+    (* keep *) logic       far_drop_q;
+    (* keep *) logic [9:0] far_delay_q;
+    (* keep *) logic       near_rst_n_q;
+    (* keep *) logic       near_mbist_en_q;
+    (* keep *) logic       near_drop_q;
+    (* keep *) logic [9:0] near_delay_q;
+
+    always_ff @(posedge clk) begin
+      far_rst_n_q <= slice_rst_n_q;
+      far_mbist_en_q <= slice_mbist_en_q;
+      far_drop_q <= res_drop;
+      far_delay_q <= slice_delay[10*slice +: 10];
+      near_rst_n_q <= far_rst_n_q;
+      near_mbist_en_q <= far_mbist_en_q;
+      near_drop_q <= far_drop_q;
+      near_delay_q <= far_delay_q;
+    end
+
     nrc_slice u_slice (
       .clk           (clk),
-      .rst_n         (slice_rst_n_q),
+      .rst_n         (near_rst_n_q),
       .test_mode     (test_mode),
       .scan_en       (scan_en),
       .scan_in       (scan_chain[slice]),
       .scan_out      (scan_chain[slice+1]),
-      .cfg_delay     (slice_delay[10*slice +: 10]),
-      .mbist_en      (slice_mbist_en_q),
+      .cfg_delay     (near_delay_q),
+      .mbist_en      (near_mbist_en_q),
       .mbist_done    (slice_mbist_done[slice]),
       .mbist_fail    (slice_mbist_fail[slice]),
       .smp_in_valid  (chain_valid[slice]),
@@ -237,7 +274,7 @@ module nrc_top (
       .res_frame     (res_frame[slice]),
       .res_data      (res_data[slice]),
       .res_ready     (res_ready[slice]),
-      .res_drop      (res_drop)
+      .res_drop      (near_drop_q)
     );
   end
 
@@ -285,6 +322,45 @@ module nrc_top (
     );
   end
 
+  // Carry the frame end and the frame slots from the west column to the merge in the east
+  // column through two register stages. Both are delayed alike, so the merge sees them in the
+  // same order as the ingress wrote them.
+  logic             merge_frame_end_a_q;
+  logic             merge_frame_end_b_q;
+  logic             merge_end_parity_a_q;
+  logic             merge_end_parity_b_q;
+  logic [1:0][79:0] merge_slot_delay_a_q;
+  logic [1:0][79:0] merge_slot_delay_b_q;
+  logic [1:0][7:0]  merge_slot_scale_a_q;
+  logic [1:0][7:0]  merge_slot_scale_b_q;
+  logic [1:0][31:0] merge_slot_min_a_q;
+  logic [1:0][31:0] merge_slot_min_b_q;
+  logic [1:0][15:0] merge_slot_frame_a_q;
+  logic [1:0][15:0] merge_slot_frame_b_q;
+
+  always_ff @(posedge clk) begin
+    if (func_rst_q) begin
+      merge_frame_end_a_q <= 1'b0;
+      merge_frame_end_b_q <= 1'b0;
+    end else begin
+      merge_frame_end_a_q <= frame_end;
+      merge_frame_end_b_q <= merge_frame_end_a_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_end_parity_a_q <= frame_end_parity;
+    merge_end_parity_b_q <= merge_end_parity_a_q;
+    merge_slot_delay_a_q <= slot_delay;
+    merge_slot_delay_b_q <= merge_slot_delay_a_q;
+    merge_slot_scale_a_q <= slot_scale;
+    merge_slot_scale_b_q <= merge_slot_scale_a_q;
+    merge_slot_min_a_q <= slot_min_level;
+    merge_slot_min_b_q <= merge_slot_min_a_q;
+    merge_slot_frame_a_q <= slot_frame;
+    merge_slot_frame_b_q <= merge_slot_frame_a_q;
+  end
+
   // Merge
   logic        advance;
   logic        cell_valid;
@@ -312,12 +388,12 @@ module nrc_top (
     .link_data          (link_data),
     .link_ready         (link_ready),
     .res_drop           (res_drop),
-    .frame_end          (frame_end),
-    .frame_end_parity   (frame_end_parity),
-    .slot_delay         (slot_delay),
-    .slot_scale         (slot_scale),
-    .slot_min_level     (slot_min_level),
-    .slot_frame         (slot_frame),
+    .frame_end          (merge_frame_end_b_q),
+    .frame_end_parity   (merge_end_parity_b_q),
+    .slot_delay         (merge_slot_delay_b_q),
+    .slot_scale         (merge_slot_scale_b_q),
+    .slot_min_level     (merge_slot_min_b_q),
+    .slot_frame         (merge_slot_frame_b_q),
     .cell_valid         (cell_valid),
     .cell_token         (cell_token),
     .cell_drop          (cell_drop),
