@@ -432,7 +432,7 @@ parity on ``res_frame``. The slice sustains one beat per cycle while ``res_ready
 
 For each filter the merge takes the ``L`` cells of slice 0, then those of slice 1 and so on to
 slice 7. The detection logic therefore sees each filter's range profile of ``8L`` cells in
-order with no gap, and all ``64L`` cells (1,024 at L = 16) of a frame. The merge expects
+order with no gap, and all ``64L`` cells (768 at L = 12) of a frame. The merge expects
 parity 0 after a reset and flips its expectation after every frame that completes or is
 dropped. It consumes and discards every beat whose parity differs, so a profile never joins
 two frames.
@@ -590,36 +590,37 @@ Sizes
 
 The sizing parameter is ``LANES`` (L), planned at 16 and accepted from 12 to 24. It is set
 once, from the first synthesis, so that the slice comes nearest 26,000 placed instances and
-the top's own logic nearest 12,000. Every field in this document holds the largest accepted
-L.
+the top's own logic nearest 12,000. The first synthesis gave about 11,700 cells of fixed logic
+and 1,900 cells a lane, so L = 12 (about 34,500 cells) comes nearest, and the design uses
+L = 12. Every field in this document holds the largest accepted L.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
 
    * - Quantity
-     - At L = 16
+     - At L = 12
      - Rule
    * - range bins covered
-     - 128
+     - 96
      - ``8L``
    * - cells per slice and frame
-     - 128
+     - 96
      - ``8L``, bank addresses up to 191 at L = 24
    * - cells per frame
-     - 1,024
+     - 768
      - ``64L``
    * - Doppler port cycles per block
-     - 256
+     - 192
      - ``16L`` of 1,024
    * - frame interval
      - 16,384 cycles
      - 16 blocks of 1,024 samples
    * - reset delays ``DELAY[s]``
-     - 0, 16, ..., 112
+     - 0, 12, ..., 84
      - ``s * L``, adjacent gates
    * - largest absolute range
-     - 1,031
+     - 1,034
      - ``DELAY_MAX + L - 1``, in 11 bits
 
 
@@ -629,7 +630,7 @@ Floorplan
 Slice
 -----
 
-The slice is a rectangle about 152 by 76 um, routed on M1 to M6. The three macros stand on
+The slice is a rectangle of 172.8 by 77.76 um, routed on M1 to M6. The three macros stand on
 the south edge, flush with it, so that no short rows form beside them.
 
 .. list-table::
@@ -673,9 +674,9 @@ is mirrored north to south, so the macros of both rows face the channel between 
 the control pins face the outer strips. Channels between slices are at most 12 um wide.
 
 The top's M7 power straps repeat every 10.8 um, and every slice stands at an x position that
-is a multiple of that pitch, so every instance sees the same M7 landings. With the slice 152
-um wide, a slice pitch of 162.0 um (15 x 10.8) leaves a channel of 10.0 um. The next pitch,
-172.8 um, would leave 20.8 um and break the 12 um limit.
+is a multiple of that pitch, so every instance sees the same M7 landings. With the slice
+172.8 um wide, a slice pitch of 183.6 um (17 x 10.8) leaves a channel of 10.8 um. The next
+pitch, 194.4 um, would leave 21.6 um and break the 12 um limit.
 
 .. list-table::
    :header-rows: 1
@@ -792,22 +793,23 @@ the first placement's cell area grown by the growth measured there.
 
    * - Item
      - Area
-   * - core, 152 x 76 um
-     - 11,552 um^2
+   * - core, 172.8 x 77.76 um less one row at the north and south edges
+     - 13,344 um^2
    * - at 53% utilization
-     - 6,123 um^2
+     - 7,072 um^2
    * - macros, 8.36 x 42 + 2 x 16.72 x 42 um
      - 1,756 um^2
    * - standard cells on the final layout
-     - 4,367 um^2
-   * - standard cells at first placement, with 16% growth
-     - about 3,760 um^2
+     - 5,316 um^2
+   * - standard cells at first placement, measured
+     - 4,550 um^2 (17% below the final budget)
 
-The aspect ratio of two follows from the data flow: the lanes run west to east in range
-order, and the height must hold the 42 um macros plus enough rows above them for the control
-along the north edge. You must update the outline once the first placement has been
-measured, keeping the width a value that leaves the channel at or under 12 um on the
-10.8 um pitch.
+The outline is computed by the floorplan script from the synthesized cell area, with a growth
+factor of 1.15 and an aspect ratio of 2, and rounded to the 10.8 um pitch in x and the row
+height in y. The aspect ratio of two follows from the data flow: the lanes run west to east in
+range order, and the height must hold the 42 um macros plus enough rows above them for the
+control along the north edge. The first placement (run ``slice-l12`` in runs/) measured 47.3%
+utilization, which leaves room for the clock tree, hold buffers and repair.
 
 Slice port budgets
 ------------------

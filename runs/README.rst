@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS and TNS are setup slack at SS
+with 5% derates and the uncertainty, hold is the worst hold slack at FF, both in ps. Cells are
+placed standard cells without taps, endcaps, fill or decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um^2)
+     - Record
+   * - slice-l16-area
+     - slice
+     - 712f24c
+     - placement
+     - +119.8
+     - 0
+     - n/a
+     - not run
+     - not run
+     - 56,108
+     - 7,013
+     - first synthesis
+   * - slice-l16
+     - slice
+     - 712f24c
+     - placement
+     - +31.4
+     - 0
+     - -13.0
+     - not run
+     - not run
+     - 40,512
+     - 5,535
+     - first synthesis
+   * - slice-l12
+     - slice
+     - 2f55d64
+     - placement
+     - -30.5
+     - -69.2
+     - -13.2
+     - not run
+     - not run
+     - 33,026
+     - 4,550
+     - slice at twelve lanes
+   * - top-first
+     - top
+     - 02e301e
+     - placement
+     - -1256.1
+     - -204,044
+     - +18.6 (ideal clocks)
+     - not run
+     - not run
+     - 29,068
+     - 5,034
+     - top placement
+
+Hold before the clock tree is shown for information only: the tree and its repair set it.
