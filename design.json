@@ -67,7 +67,8 @@
       "+test=ahb",
       "+test=delay_change",
       "+test=bist_mid",
-      "+test=bist_fault +sram_fault_bank"
+      "+test=bist_fault +sram_fault_bank",
+      "+test=crossing +hclk_ns=1.6"
     ],
     "timescale": "1ns/1ps"
   },

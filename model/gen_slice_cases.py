@@ -110,6 +110,7 @@ def run_plans(holdback, frame_samples, delay_max):
         frame("delays", 3 * h + 2 * f, delay_max, 5000),
         frame("backpressure", h, 517, 9000),
         frame("backpressure", h + f, 517, 9000),
+        frame("backpressure", h + 2 * f, 517, 9000),
         frame("drop", h, 64, 12000),
         frame("drop", h + f, 64, 12000),
         frame("bist", h, 800, 3000),

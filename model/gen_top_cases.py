@@ -59,8 +59,11 @@ SCALE_OVERRUN = 20
 # Gate layouts
 ADJACENT = [24 + L * s for s in range(model.SLICES)]
 GATES = [200, 200 + L, 40, 40 + L, 40 + L + 8, 600, model.DELAY_MAX, 0]
+# Slices 3 and 5 of CHANGED sit at delays of 3 modulo 4 over the targets at 140 and 611. At
+# that phase each delay-line read meets a write and is deferred by a cycle.
 CHANGED = list(ADJACENT)
-CHANGED[3] = 1000
+CHANGED[3] = 135
+CHANGED[5] = 603
 CHANGED[6] = 8
 LATE = list(CHANGED)
 LATE[5] = model.DELAY_MAX
@@ -186,6 +189,9 @@ def main():
         "bist_mid": ([WORKLOAD],
                      [first, first],
                      ["first frame, then the first frame again after memory BIST"]),
+        "crossing": ([WORKLOAD],
+                     [first],
+                     ["first frame with hclk at another ratio to clk"]),
     }
 
     # Write every run

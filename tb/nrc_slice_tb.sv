@@ -17,12 +17,16 @@ module nrc_slice_tb;
   localparam int CELLS_MAX = PLAN_MAX * FRAME_CELLS;
 
   // Run limits
-  localparam int WATCHDOG_CYCLES = 120000;
+  localparam int WATCHDOG_CYCLES = 200000;
   localparam int READOUT_TIMEOUT = 6000;
   localparam int BIST_TIMEOUT = 8000;
   localparam int ERROR_LIMIT = 3;
   localparam int RESET_CYCLES = 4;
   localparam int DROP_AFTER_BEATS = 40;
+
+  // Reset instants in BIST, in cycles after mbist_en rises, around the end of the second element
+  localparam int BIST_RESET_FIRST = 755;
+  localparam int BIST_RESET_LAST = 785;
 
   // Ports
   logic        clk;
@@ -118,6 +122,7 @@ module nrc_slice_tb;
   int          ready_percent;
   int          stall_after_beats;
   logic        drop_pops;
+  logic        bist_cleared;
 
   // Monitor state
   int          expect_entry [$];
@@ -362,10 +367,33 @@ module nrc_slice_tb;
     rst_n = 1'b1;
     smp_in_valid = 1'b0;
     forget_frames();
+    bist_cleared = 1'b1;
     idle_cycles(3);
     quiet_window = 1'b0;
     pass_check = 1'b1;
     judging = 1'b1;
+  endtask
+
+  // Cut a BIST run short with rst_n at its minimum length, dropping mbist_en in the same cycle
+  task automatic reset_in_bist(input int run_cycles);
+    drive_idle();
+    mbist_en = 1'b1;
+    pass_check = 1'b0;
+    bist_cleared = 1'b0;
+    idle_cycles(run_cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    mbist_en = 1'b0;
+    idle_cycles(RESET_CYCLES - 1);
+    @(negedge clk);
+    rst_n = 1'b1;
+    forget_frames();
+    bist_cleared = 1'b1;
+    idle_cycles(3);
+    pass_check = 1'b1;
+
+    // Leave time for a read check of the cut run to reach mbist_fail
+    idle_cycles(12);
   endtask
 
   // Run BIST with mbist_en held until done, then check the result bits
@@ -374,6 +402,7 @@ module nrc_slice_tb;
     drive_idle();
     mbist_en = 1'b1;
     pass_check = 1'b0;
+    bist_cleared = 1'b0;
     waited = 0;
     while (waited < BIST_TIMEOUT && !(waited > 4 && mbist_done === 1'b1)) begin
       drive_idle();
@@ -481,6 +510,11 @@ module nrc_slice_tb;
       if (!rst_n && (mbist_done !== 1'b0 || mbist_fail !== 3'b000)) begin
         fail("BIST results not cleared by reset");
       end
+    end
+
+    // Check that BIST results stay cleared from a reset until the next BIST run
+    if (judging && bist_cleared && (mbist_done !== 1'b0 || mbist_fail !== 3'b000)) begin
+      fail($sformatf("BIST results set after rst_n without a BIST run: done %b fail %b", mbist_done, mbist_fail));
     end
 
     // Check the result link rules
@@ -629,6 +663,8 @@ module nrc_slice_tb;
     drain();
   endtask
 
+  // Keep the readout of frames 1 and 2 slow enough to run into the next frame's Doppler
+  // updates, so that each bank is read while the other one is written.
   task automatic test_backpressure();
     idle_percent = 3;
     ready_percent = 50;
@@ -637,7 +673,19 @@ module nrc_slice_tb;
     drive_until(run_sof(1));
     wait_beats(FRAME_CELLS / 2);
     ready_percent = 15;
-    drive_until(run_sof(1) + FRAME_SAMPLES);
+    drive_until(run_sof(2));
+    ready_percent = 5;
+    drive_until(run_sof(2) + BLOCK_SAMPLES + 32 * LANES);
+    if (frames_checked != 1 || beat_index == 0) begin
+      fail($sformatf("readout of frame 1 not in progress at block 1 of frame 2: %0d frames, %0d beats",
+                     frames_checked, beat_index));
+    end
+    drive_until(run_sof(2) + FRAME_SAMPLES - BLOCK_SAMPLES);
+    if (frames_checked != 2) begin
+      fail("readout of frame 1 did not finish within frame 2");
+    end
+    ready_percent = 15;
+    drive_until(run_sof(2) + FRAME_SAMPLES);
     drain();
   endtask
 
@@ -657,6 +705,10 @@ module nrc_slice_tb;
   endtask
 
   task automatic test_bist();
+    $display("bist: rst_n at %0d to %0d cycles into a run", BIST_RESET_FIRST, BIST_RESET_LAST);
+    for (int run_cycles = BIST_RESET_FIRST; run_cycles <= BIST_RESET_LAST; run_cycles++) begin
+      reset_in_bist(run_cycles);
+    end
     run_bist(3'b000);
     set_delay(run_delay(0));
     drive_until(run_sof(0) + FRAME_SAMPLES);
@@ -748,6 +800,7 @@ module nrc_slice_tb;
     ready_percent = 100;
     stall_after_beats = 0;
     drop_pops = 1'b0;
+    bist_cleared = 1'b0;
     quiet_after_drop = 1'b0;
     previous_valid = 1'b0;
     previous_ready = 1'b0;

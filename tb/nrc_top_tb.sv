@@ -33,10 +33,15 @@ module nrc_top_tb;
 
   // Wait well beyond the mirror latency bound of 40 clk plus 12 hclk cycles
   localparam real SETTLE_NS = 1000.0;
-  localparam real HCLK_PERIOD_NS = 4.0;
+
+  // BIST re-entry: samples that refill every delay line, then the idle time before each entry
+  localparam int REFILL_SAMPLES = 1200;
+  localparam int BIST_IDLE_CYCLES = 1500;
+  localparam int BIST_ENTRIES = 4;
 
   // Clocks, resets and test pins
   real period_ns;
+  real hclk_period_ns;
   logic clk;
   logic hclk;
   logic rst_n;
@@ -163,11 +168,15 @@ module nrc_top_tb;
     end
   end
 
+  // Run hclk at 4.0 ns unless +hclk_ns asks for another ratio to clk
   initial begin
+    if (!$value$plusargs("hclk_ns=%f", hclk_period_ns)) begin
+      hclk_period_ns = 4.0;
+    end
     hclk = 1'b0;
     #0.37;
     forever begin
-      #(HCLK_PERIOD_NS / 2.0);
+      #(hclk_period_ns / 2.0);
       hclk = ~hclk;
     end
   end
@@ -1091,6 +1100,60 @@ module nrc_top_tb;
     wait_stream_end();
     wait_frames(frames_done + 1, 4000);
     close_segment();
+
+    // Enter BIST again after each refill, one cycle later each time
+    // The refill leaves sample data in every reference word, so an access that does not belong
+    // to the March test and reads one fails the run.
+    for (int entry = 0; entry < BIST_ENTRIES; entry++) begin
+      start_stream(REFILL_SAMPLES, 1'b0);
+      repeat (BIST_IDLE_CYCLES + entry) @(negedge clk);
+      mbist_en = 1'b1;
+
+      // Wait for the new run to clear the result of the last one
+      waited = 0;
+      while (mbist_done !== 1'b0 && waited < 50) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      if (mbist_done !== 1'b0) begin
+        fail($sformatf("BIST entry %0d does not clear mbist_done", entry));
+      end
+      while (mbist_done !== 1'b1 && waited < 20000) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      $display("[%0t] BIST entry %0d after %0d idle cycles: done %b fail %b after %0d cycles", $time, entry,
+               BIST_IDLE_CYCLES + entry, mbist_done, mbist_fail, waited);
+      if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) begin
+        fail($sformatf("BIST entry %0d ends with done %b fail %b", entry, mbist_done, mbist_fail));
+      end
+      mbist_en = 1'b0;
+    end
+  endtask
+
+  // Run the first frame with hclk at another ratio to clk
+  // The core takes the image about three clk cycles after the request rises. With hclk at 1.6 ns
+  // that is after the next hclk edge, so the image must stay stable while the request is up.
+  task automatic run_crossing();
+    logic [31:0] value;
+    load_cases(1'b1);
+    $display("[%0t] hclk period %0.3f ns, clk period %0.3f ns", $time, hclk_period_ns, period_ns);
+    configure(0, 1'b1);
+    for (int s = 0; s < SLICES; s++) begin
+      ahb_expect(REG_DELAY + 12'(4 * s), settings[setting_base(0) + 2 + s]);
+    end
+    settle(SETTLE_NS);
+    open_segment(0);
+    start_stream(ONE_FRAME, 1'b0);
+    wait_stream_end();
+    wait_frames(1, 4000);
+    close_segment();
+    settle(SETTLE_NS);
+    expect_counters(1, 0);
+    ahb_read(REG_STATUS, value);
+    if (value[3] !== 1'b1) begin
+      fail($sformatf("STATUS is %08x after the frame", value));
+    end
   endtask
 
   // Run BIST on faulty bank memories
@@ -1206,6 +1269,8 @@ module nrc_top_tb;
       watchdog_ns = 150000.0;
     end else if (test_name == "workload") begin
       watchdog_ns = 80000.0;
+    end else if (test_name == "bist_mid") begin
+      watchdog_ns = 100000.0;
     end else if (test_name == "ahb" || test_name == "bist_fault") begin
       watchdog_ns = 30000.0;
     end else begin
@@ -1221,6 +1286,7 @@ module nrc_top_tb;
       "delay_change": run_delay_change();
       "bist_mid": run_bist_mid();
       "bist_fault": run_bist_fault();
+      "crossing": run_crossing();
       default: fail({"unknown test ", test_name});
     endcase
 
