@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 THREADS ?= 8
 SIGNOFF_OUT := build/signoff_runs
 
-.PHONY: all ci lock bench bench-slice bench-top mutants mutants-slice mutants-top unit cases \
+.PHONY: all ci reset-x lock bench bench-slice bench-top mutants mutants-slice mutants-top unit cases \
         early early-slice early-top docs clean
 
 all: bench
@@ -45,6 +45,7 @@ cases:
 	python3 model/gen_top_cases.py --check
 
 -include flow/flow.mk
+-include flow/top.mk
 
 clean:
 	rm -rf build/*
@@ -53,3 +54,23 @@ clean:
 .PHONY: slice-gate
 slice-gate: $(SLICE_STAMPS)/place.done
 	$(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/place_gate.tcl
+
+# Four-state reset simulation of both levels on the RTL
+reset-x:
+	bash scripts/reset_x_sim.sh --level all --jobs 2
+
+# Continuous integration: benches, mutants, unit tests, the slice through placement with its
+# gate and floorplan check, and the early sign-off of both levels
+ci:
+	$(MAKE) lock
+	$(MAKE) bench
+	$(MAKE) mutants
+	$(MAKE) unit
+	$(MAKE) reset-x
+	$(MAKE) slice-place
+	$(MAKE) slice-gate
+	$(MAKE) slice-check
+	$(MAKE) slice-check-faults
+	$(MAKE) slice-early
+	$(MAKE) top-early
+	@echo "ci: all steps passed"

@@ -68,7 +68,7 @@ finding it covers is still unchecked there.
        can start at 1 or X.
      - serious
      - Every clock gate is forced open while its domain's reset is asserted.
-     - top ``test=resets``, four-state reset simulation (not built yet)
+     - top ``test=resets``, four-state reset simulation (``make reset-x``)
    * - R8
      - Fed over all its M6 pins, the slice hides about 1% of drop along M6 between M7
        landings, and both levels still pass.
@@ -110,7 +110,8 @@ finding it covers is still unchecked there.
    * - m5
      - A core sized for 53% at first placement ends at 56 to 62% after 8 to 24% growth.
      - minor
-     - 53% is judged on the final layout and the core is sized for it, about 152 by 76 um.
+     - 53% is judged on the final layout and the core is sized for it, 172.8 by 77.76 um at
+       twelve lanes.
      - utilization script on the final slice (not built yet)
    * - N1
      - A delay written during frame N takes effect at frame N+1, but frame N is read out

@@ -136,12 +136,15 @@ $(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/final.sum $(SLICE_STAMPS)/route.done
 	cp $< $@
 
 # Views for the top, one openroad session a corner
+SLICE_VIEW_RUN = $(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/slice_views.tcl \
+	NRC_VIEW_DIR=$(SLICE_VIEWS) NRC_VIEW_SDC=$(NRC_ROOT)/constraints/nrc_slice.func.sdc
+
 $(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/views.sum $(SLICE_STAMPS)/final.done
 	@echo "flow: slice views for the top"
 	rm -rf $(SLICE_VIEWS)
-	$(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/slice_views.tcl NRC_VIEW_DIR=$(SLICE_VIEWS) NRC_VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
-	$(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/slice_views.tcl NRC_VIEW_DIR=$(SLICE_VIEWS) NRC_VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
-	$(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/slice_views.tcl NRC_VIEW_DIR=$(SLICE_VIEWS) NRC_VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
+	$(SLICE_VIEW_RUN) NRC_VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+	$(SLICE_VIEW_RUN) NRC_VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
+	$(SLICE_VIEW_RUN) NRC_VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
 	test -s $(SLICE_VIEWS)/nrc_slice.lef
 	test -s $(SLICE_VIEWS)/nrc_slice_slow.lib
 	test -s $(SLICE_VIEWS)/nrc_slice_fast.lib

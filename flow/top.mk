@@ -63,17 +63,22 @@ ABSTRACT_INPUTS = $(SLICE_ABSTRACT_ODB) \
 	$(NRC_ROOT)/flow/scripts/slice_abstract.tcl
 TOP_SYNTH_INPUTS = $(TOP_RTL) \
 	$(TOP_STAMPS)/abstract.sum \
+	$(NRC_ROOT)/flow/scripts/top_keep.tcl \
 	$(NRC_ROOT)/flow/nrc_top/config.mk \
 	$(NRC_ROOT)/flow/nrc_top/flow.sdc \
 	$(NRC_ROOT)/constraints/nrc_top.func.sdc
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sum \
 	$(NRC_ROOT)/flow/scripts/top_outline.tcl \
 	$(NRC_ROOT)/flow/scripts/top_floorplan.tcl \
+	$(NRC_ROOT)/flow/scripts/top_fences.tcl \
 	$(NRC_ROOT)/flow/scripts/scan_swap.tcl \
 	$(NRC_ROOT)/flow/scripts/top_pdn.tcl \
 	$(NRC_ROOT)/scripts/bump_map.py
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sum \
+	$(NRC_ROOT)/flow/scripts/top_stages.tcl \
 	$(NRC_ROOT)/flow/scripts/top_scan.tcl \
+	$(NRC_ROOT)/flow/scripts/top_fence_members.tcl \
+	$(NRC_ROOT)/flow/scripts/top_repair.tcl \
 	$(NRC_ROOT)/flow/scripts/top_report.tcl \
 	$(NRC_ROOT)/flow/scripts/top_picture.py
 
@@ -87,26 +92,33 @@ endef
 .PHONY: slice-abstract top-synth top-floorplan top-place top-early top-clean
 
 $(TOP_STAMPS)/abstract.sum: nrc-flow-force
-	$(call top_checksum,$(ABSTRACT_INPUTS),$(ABSTRACT_ORFS))
+	$(call top_checksum,$(ABSTRACT_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(ABSTRACT_ORFS)))
 
 $(TOP_STAMPS)/synth.sum: $(TOP_STAMPS)/abstract.sum nrc-flow-force
-	$(call top_checksum,$(TOP_SYNTH_INPUTS),$(TOP_ORFS))
+	$(call top_checksum,$(TOP_SYNTH_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)))
 
 $(TOP_STAMPS)/floorplan.sum: $(TOP_STAMPS)/synth.sum nrc-flow-force
-	$(call top_checksum,$(TOP_FLOORPLAN_INPUTS),$(TOP_ORFS))
+	$(call top_checksum,$(TOP_FLOORPLAN_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)))
 
 $(TOP_STAMPS)/place.sum: $(TOP_STAMPS)/floorplan.sum nrc-flow-force
-	$(call top_checksum,$(TOP_PLACE_INPUTS),$(TOP_ORFS))
+	$(call top_checksum,$(TOP_PLACE_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)))
 
-# Slice views, one session a corner
-$(TOP_STAMPS)/abstract.done: $(TOP_STAMPS)/abstract.sum $(SLICE_STAMPS)/$(SLICE_ABSTRACT_STAGE).done
+# Slice views, one session a corner. The flow reads the slow and fast views, and sign-off
+# also wants the typical one. The abstract's checksum covers the slice database, so a new
+# slice placement renews the views. Set TOP_SLICE_PREREQ empty on the command line to cut the
+# views from the slice database as it stands, without bringing the slice flow up to date.
+TOP_SLICE_PREREQ ?= $(SLICE_STAMPS)/$(SLICE_ABSTRACT_STAGE).done
+$(TOP_STAMPS)/abstract.done: $(TOP_STAMPS)/abstract.sum $(TOP_SLICE_PREREQ)
 	@echo "flow: slice abstract from $(SLICE_ABSTRACT_ODB)"
+	test -s $(SLICE_ABSTRACT_ODB)
 	rm -f $(TOP_ABSTRACT)/nrc_slice*.lib $(TOP_ABSTRACT)/nrc_slice.lef
 	$(ABSTRACT_ORFS) run NRC_ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
 	$(ABSTRACT_ORFS) run NRC_ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
+	$(ABSTRACT_ORFS) run NRC_ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical
 	test -s $(TOP_ABSTRACT)/nrc_slice.lef
 	test -s $(TOP_ABSTRACT)/nrc_slice_slow.lib
 	test -s $(TOP_ABSTRACT)/nrc_slice_fast.lib
+	test -s $(TOP_ABSTRACT)/nrc_slice_typical.lib
 	cp $< $@
 
 # Synthesis with the slice as a black box, then the top's own cell count
@@ -130,10 +142,16 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sum $(TOP_STAMPS)/synth.do
 	python3 $(NRC_ROOT)/scripts/bump_map.py --def $(TOP_RESULTS)/2_floorplan.def --out $(TOP_BUILD)/bumps
 	cp $< $@
 
-# Placement, scan stitching, and the placed timing at the slow corner
+# Placement, scan stitching, setup repair on the legal placement, and the placed timing at
+# the slow corner
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum $(TOP_STAMPS)/floorplan.done
 	@echo "flow: top placement"
 	$(TOP_ORFS) do-place
+	@echo "flow: top setup repair after placement"
+	rm -f $(TOP_RESULTS)/3_6_place_repaired.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_repair.tcl RUN_LOG_NAME_STEM=3_6_repair
+	test -s $(TOP_RESULTS)/3_6_place_repaired.odb
+	cp $(TOP_RESULTS)/3_6_place_repaired.odb $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_report.tcl RUN_LOG_NAME_STEM=3_report
 	cp $< $@
 
@@ -144,7 +162,7 @@ top-place: $(TOP_STAMPS)/place.done
 
 # Constraints and taps of the placed top
 top-early: $(TOP_STAMPS)/place.done
-	signoff run signoff/nrc_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(NRC_ROOT)/build/top_flow/early
+	signoff run signoff/nrc_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_BUILD)/early
 
 top-clean:
 	rm -rf $(TOP_BUILD)

@@ -1,6 +1,7 @@
 # Range-gate slice sign-off
 
-include = "signoff/nrc_slice.limits.toml"
+# The IR run is fed at the top's M7 landing points, generated from the routed slice
+include = ["signoff/nrc_slice.limits.toml", "signoff/nrc_slice.landings.toml"]
 design = "designs/nrc_slice.json"
 patience = 4
 
@@ -32,8 +33,9 @@ sdc = ["constraints/nrc_slice.bist.sdc"]
 
 # Scan stitched by the flow
 [[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out[*]", "scan_in[*]", "scan_en", "test_mode"]
-stage = "placement"
+stage = "layout"
 reason = "the flow swaps flip-flops for scan flip-flops and stitches the chains after global placement"
 
 # Port budgets from the top floorplan

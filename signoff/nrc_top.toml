@@ -16,3 +16,61 @@ model = ["tests/models/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tests/models/fakeram_256x64.v"]
+
+# Slice as a hardened block, from its placed abstract
+[[macro]]
+name = "nrc_slice"
+lef = "build/nrc_top/abstract/nrc_slice.lef"
+lib = { slow = "build/nrc_top/abstract/nrc_slice_slow.lib", typical = "build/nrc_top/abstract/nrc_slice_typical.lib", fast = "build/nrc_top/abstract/nrc_slice_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/nrc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nrc_top.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/nrc_top.bist.sdc"]
+
+# Scan stitched by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out[*]", "scan_in[*]", "scan_en", "test_mode"]
+stage = "layout"
+reason = "the flow swaps flip-flops for scan flip-flops and stitches the chains after global placement"
+
+# Test and BIST port budgets
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "mbist_*"
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.3]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "core reset pin, synchronized into clk by a three-stage chain"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func", "bist"]
+reason = "fabric reset pin, synchronized into hclk by a three-stage chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "test pin, asynchronous to clk"

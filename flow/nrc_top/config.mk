@@ -17,6 +17,7 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(NRC_ROOT)/flow/scripts/top_keep.tcl
 
 # The slice is a hardened block, seen through its abstract. Its Liberty also makes it a black
 # box in synthesis, so none of its RTL is mapped here.
@@ -38,6 +39,7 @@ export FOOTPRINT_TCL = $(NRC_ROOT)/flow/scripts/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(NRC_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACEMENT_TCL = $(NRC_ROOT)/flow/scripts/top_fences.tcl
 export PDN_TCL = $(NRC_ROOT)/flow/scripts/top_pdn.tcl
 
 # Routing layers, with M8 and M9 left to the power grid
@@ -46,11 +48,18 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# Placement
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Placement. Timing-driven global placement stops in its first kept repair with RSZ-2008
+# (wire step options empty) on a sample input buffer, so the placement is driven by wire length,
+# and timing is repaired after it. Routability is left out, because the slices' obstructions
+# overflow three quarters of the routing tiles whatever the cells do.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(NRC_ROOT)/flow/scripts/top_scan.tcl
+export TOP_STAGE_PATTERN = ^(g_slice.*\.(far|near)_|merge_(frame_end|end_parity|slot)_|func_rst_q|slice_(rst_n|mbist_en)_q)
+export POST_GLOBAL_PLACE_TCL = $(NRC_ROOT)/flow/scripts/top_stages.tcl
+export PRE_DETAIL_PLACE_TCL = $(NRC_ROOT)/flow/scripts/top_fence_members.tcl
+# Cells that global placement leaves over a slice must travel past it to a row, up to 216 um
+export DETAIL_PLACEMENT_ARGS = -max_displacement {4000 800}
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 15

@@ -14,13 +14,15 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 
-# Drop the port drivers from the slice's constraints. write_timing_model counts the clock
-# port's driving cell into every arc, so hold at the top would read better than flat timing.
+# Drop the port drivers and the case analysis from the slice's constraints. write_timing_model
+# counts the clock port's driving cell into every arc, so hold at the top would read better
+# than flat timing. Without case analysis the views keep the scan and BIST arcs, and each of the
+# top's modes holds its own pins.
 set sdc_in [open $::env(NRC_SLICE_SDC)]
 set sdc_out [open $out/nrc_slice_views.$corner.sdc w]
 set dropped 0
 foreach line [split [read $sdc_in] \n] {
-  if {[regexp {^\s*set_driving_cell\s} $line]} {
+  if {[regexp {^\s*(set_driving_cell|set_case_analysis)\s} $line]} {
     incr dropped
     continue
   }
@@ -29,7 +31,7 @@ foreach line [split [read $sdc_in] \n] {
 close $sdc_in
 close $sdc_out
 if {$dropped == 0} {
-  utl::warn FLW 920 "slice_abstract: no set_driving_cell found in $::env(NRC_SLICE_SDC)"
+  utl::warn FLW 920 "slice_abstract: no driver or case analysis found in $::env(NRC_SLICE_SDC)"
 }
 read_sdc $out/nrc_slice_views.$corner.sdc
 

@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # Count the top's own cells, apart from the slices and the taps
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set counts [dict create slices 0 taps 0 cells 0 flops 0]
+set counts [dict create slices 0 taps 0 cells 0 buffers 0 flops 0]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
     dict incr counts taps
   } else {
     dict incr counts cells
+    if {[regexp {^(BUF|HB)} [$master getName]]} {
+      dict incr counts buffers
+    }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isSequential] && ![string match ICG* [$master getName]]} {
       dict incr counts flops
@@ -38,9 +41,9 @@ foreach inst [$block getInsts] {
 set report [open $reports/top_place_timing.rpt w]
 set die [$block getDieArea]
 puts $report "Die [expr {double([$die dx]) / $dbu}] x [expr {double([$die dy]) / $dbu}] um"
-puts $report "Top cells [dict get $counts cells] ([dict get $counts flops] flops, [format %.1f $cell_area] um2), taps [dict get $counts taps], slices [dict get $counts slices]"
-puts $report "WNS [format %.1f [sta::worst_slack_cmd max]] ps, TNS [format %.1f [sta::total_negative_slack_cmd max]] ps at SS, wires estimated from placement"
-puts $report "Hold WNS [format %.1f [sta::worst_slack_cmd min]] ps at SS"
+puts $report "Top cells [dict get $counts cells] ([dict get $counts buffers] buffers, [dict get $counts flops] flops, [format %.1f $cell_area] um2), taps [dict get $counts taps], slices [dict get $counts slices]"
+puts $report "Setup WNS [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps, TNS [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]] ps at SS, wires estimated from placement"
+puts $report "Hold WNS [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps at SS, ideal clocks"
 close $report
 report_checks -path_delay max -group_path_count 20 -format end >> $reports/top_place_timing.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $reports/top_place_timing.rpt
@@ -51,5 +54,5 @@ puts [exec head -4 $reports/top_place_timing.rpt]
 write_def $results/3_place.def
 exec klayout -zz -r $::env(NRC_ROOT)/flow/scripts/top_picture.py \
   -rd def_=$results/3_place.def \
-  -rd lefs "$::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)" \
+  -rd "lefs=$::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)" \
   -rd picture=$::env(WORK_HOME)/place.png >@ stdout 2>@ stderr

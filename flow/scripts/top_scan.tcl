@@ -86,7 +86,7 @@ proc scan_drive_port {block port net} {
   set target [$bterm getNet]
   set buffer ""
   set driver [scan_driver $target]
-  while {$driver ne "" && ![string match *dbBTerm* $driver] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+  while {$driver ne "" && ![string match *dbBTerm* $driver] && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
     set buffer [$driver getInst]
     set target [[$buffer findITerm A] getNet]
     set driver [scan_driver $target]
@@ -143,7 +143,7 @@ if {$scan_in4 eq "NULL"} {
   [$block findBTerm {scan_in[4]}] connect $scan_in4
 }
 set loads [lsearch -all -inline -not [$scan_in4 getITerms] NULL]
-if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
   set scan_in4 [scan_pin_net $block [[[lindex $loads 0] getInst] findITerm Y] scan_in4_buffered]
 }
 
@@ -163,6 +163,19 @@ for {set chain 0} {$chain < 5} {incr chain} {
     set source $scan_in4
     puts $chain_file "chain $chain hclk scan_in\[4\] [llength $flops] scan_out\[4\]"
   }
+
+  # End the chain at its flop nearest the output port, because in functional mode the last
+  # flop's output is timed to the port
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  lassign [$port getFirstPinLocation] found port_x port_y
+  if {$found && [llength $flops] > 1} {
+    lassign [[lindex $flops 0] getLocation] first_x first_y
+    lassign [[lindex $flops end] getLocation] last_x last_y
+    if {abs($first_x - $port_x) + abs($first_y - $port_y) < abs($last_x - $port_x) + abs($last_y - $port_y)} {
+      set flops [lreverse $flops]
+    }
+  }
+
   set net $source
   set position 0
   foreach flop $flops {
