@@ -74,3 +74,14 @@ ci:
 	$(MAKE) slice-early
 	$(MAKE) top-early
 	@echo "ci: all steps passed"
+
+# Scan shift through every chain of the routed slice
+.PHONY: slice-scan-shift slice-landings
+slice-scan-shift:
+	bash scripts/scan_shift_sim.sh $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/scan_chains.txt --build build/scan_shift/slice
+
+# Landing points of the top's M7 straps on the routed slice, for its IR run
+slice-landings:
+	SLICE_ODB=$(SLICE_RESULTS)/6_final.odb LANDINGS_FILE=signoff/nrc_slice.landings.toml \
+		openroad -exit -no_splash -threads 1 flow/scripts/slice_landings.tcl
+	git diff --exit-code signoff/nrc_slice.landings.toml

@@ -28,6 +28,15 @@ def read_chains(path):
                     elif word.isdigit():
                         chain["length"] = int(word)
                 chains.append(chain)
+            elif len(words) == 3 and words[0].isdigit() and words[1].isdigit():
+                # The flow's own format: chain, position, instance on each line
+                index = int(words[0])
+                position = int(words[1])
+                while len(chains) <= index:
+                    chains.append({"index": len(chains), "in": None, "out": None, "length": None, "flops": []})
+                if position != len(chains[index]["flops"]):
+                    sys.exit(f"scan-shift: {path}: chain {index} position {position} out of order")
+                chains[index]["flops"].append(words[2])
             elif chains:
                 chains[-1]["flops"].extend(words)
             else:
