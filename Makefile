@@ -85,3 +85,8 @@ slice-landings:
 	SLICE_ODB=$(SLICE_RESULTS)/6_final.odb LANDINGS_FILE=signoff/nrc_slice.landings.toml \
 		openroad -exit -no_splash -threads 1 flow/scripts/slice_landings.tcl
 	git diff --exit-code signoff/nrc_slice.landings.toml
+
+# Picture of the routed slice for the README
+.PHONY: slice-picture
+slice-picture:
+	klayout -zz -rd gds=$(SLICE_RESULTS)/6_final.gds -rd png=doc/images/slice_route.png -r flow/scripts/slice_picture.py
