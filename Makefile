@@ -72,7 +72,7 @@ ci:
 	$(MAKE) slice-check
 	$(MAKE) slice-check-faults
 	$(MAKE) slice-early
-	$(MAKE) top-early
+	$(MAKE) top-early-synth
 	@echo "ci: all steps passed"
 
 # Scan shift through every chain of the routed slice
@@ -90,3 +90,8 @@ slice-landings:
 .PHONY: slice-picture
 slice-picture:
 	klayout -zz -rd gds=$(SLICE_RESULTS)/6_final.gds -rd png=doc/images/slice_route.png -r flow/scripts/slice_picture.py
+
+# Early sign-off of the top on its synthesized netlist, with the slice as a hardened block
+.PHONY: top-early-synth
+top-early-synth: $(TOP_STAMPS)/synth.done
+	signoff run signoff/nrc_top.toml --early $(TOP_RESULTS)/1_synth.v -j $(THREADS) --out build/signoff_runs/top_early_synth

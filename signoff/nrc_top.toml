@@ -74,3 +74,21 @@ reason = "fabric reset pin, synchronized into hclk by a three-stage chain"
 scheme = "synchroniser"
 from = ["mbist_en"]
 reason = "test pin, asynchronous to clk"
+
+# Functional port budgets in shift mode, as the SDC keeps them there
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
