@@ -12,9 +12,11 @@ specification.
 Status
 ======
 
-The repository holds the RTL, the reference model and the sign-off configurations. Routing,
-GDS and sign-off of both levels are the next step and have not been run. Every view in the
-table below is therefore not built yet, and no figure in these notes comes from a layout.
+The slice is routed to GDS, and its full sign-off passes every layout, timing, DRC and LVS
+check. Its IR drop, fed at the top's M7 landing points, and its utilization are still open.
+The top is placed only: its clock tree, routing, GDS and sign-off are the next step, so every
+view of the top in the table below is not built yet. The README lists the figures and the
+runs they come from.
 
 
 Hand-off views

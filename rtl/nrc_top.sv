@@ -70,14 +70,28 @@ module nrc_top (
   assign fabric_rst = ~fabric_rst_n;
 
   // Register the functional reset and the slice controls
-  logic func_rst_q;
   logic slice_rst_n_q;
   logic slice_mbist_en_q;
 
   always_ff @(posedge clk) begin
-    func_rst_q <= core_rst | mbist_en_sync;
     slice_rst_n_q <= core_rst_n;
     slice_mbist_en_q <= mbist_en_sync;
+  end
+
+  // Give the ingress in the west column and the detection path in the east column each its
+  // own copy of the functional reset, loaded in the same cycle, since one register cannot
+  // reach both ends of the die in a cycle.
+  logic ingress_rst_q;
+  logic detect_rst_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    ingress_rst_q <= core_rst | mbist_en_sync;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    detect_rst_q <= core_rst | mbist_en_sync;
   end
 
   // Register file
@@ -156,7 +170,7 @@ module nrc_top (
 
   nrc_ingress u_ingress (
     .clk              (clk),
-    .rst              (func_rst_q),
+    .rst              (ingress_rst_q),
     .test_mode        (test_mode),
     .smp_valid        (smp_valid),
     .smp_rx_i         (smp_rx_i),
@@ -247,13 +261,17 @@ module nrc_top (
       near_delay_q <= far_delay_q;
     end
 
+    // Chain the scan through the north row west to east and back through the south row east
+    // to west, so that no hop crosses the die.
+    localparam int SCAN_POSITION = (slice < 4) ? slice : 11 - slice;
+
     nrc_slice u_slice (
       .clk           (clk),
       .rst_n         (near_rst_n_q),
       .test_mode     (test_mode),
       .scan_en       (scan_en),
-      .scan_in       (scan_chain[slice]),
-      .scan_out      (scan_chain[slice+1]),
+      .scan_in       (scan_chain[SCAN_POSITION]),
+      .scan_out      (scan_chain[SCAN_POSITION+1]),
       .cfg_delay     (near_delay_q),
       .mbist_en      (near_mbist_en_q),
       .mbist_done    (slice_mbist_done[slice]),
@@ -307,11 +325,18 @@ module nrc_top (
   logic [7:0]       link_ready;
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_link
+    logic link_rst_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      link_rst_q <= core_rst | mbist_en_sync;
+    end
+
     nrc_link_slice #(
       .WIDTH (65)
     ) u_link_strip (
       .clk       (clk),
-      .rst       (func_rst_q),
+      .rst       (link_rst_q),
       .test_mode (test_mode),
       .in_valid  (res_valid[slice]),
       .in_data   ({res_frame[slice], res_data[slice]}),
@@ -339,7 +364,7 @@ module nrc_top (
   logic [1:0][15:0] merge_slot_frame_b_q;
 
   always_ff @(posedge clk) begin
-    if (func_rst_q) begin
+    if (detect_rst_q) begin
       merge_frame_end_a_q <= 1'b0;
       merge_frame_end_b_q <= 1'b0;
     end else begin
@@ -380,7 +405,7 @@ module nrc_top (
 
   nrc_merge u_merge (
     .clk                (clk),
-    .rst                (func_rst_q),
+    .rst                (detect_rst_q),
     .test_mode          (test_mode),
     .advance            (advance),
     .link_valid         (link_valid),
@@ -425,7 +450,7 @@ module nrc_top (
 
   nrc_magnitude u_magnitude (
     .clk           (clk),
-    .rst           (func_rst_q),
+    .rst           (detect_rst_q),
     .test_mode     (test_mode),
     .advance       (advance),
     .in_cell       (cell_valid),
@@ -460,7 +485,7 @@ module nrc_top (
 
   nrc_cfar u_cfar (
     .clk             (clk),
-    .rst             (func_rst_q),
+    .rst             (detect_rst_q),
     .test_mode       (test_mode),
     .advance         (advance),
     .in_cell         (magnitude_cell),
@@ -490,7 +515,7 @@ module nrc_top (
 
   nrc_rle u_rle (
     .clk          (clk),
-    .rst          (func_rst_q),
+    .rst          (detect_rst_q),
     .test_mode    (test_mode),
     .advance      (advance),
     .in_cell      (decided_cell),
@@ -513,7 +538,7 @@ module nrc_top (
   // Output link
   nrc_outlink u_outlink (
     .clk        (clk),
-    .rst        (func_rst_q),
+    .rst        (detect_rst_q),
     .test_mode  (test_mode),
     .word_valid (word_valid),
     .word_data  (word_data),
