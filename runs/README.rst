@@ -68,5 +68,53 @@ placed standard cells without taps, endcaps, fill or decap.
      - 29,068
      - 5,034
      - top placement
+   * - top-r4
+     - top
+     - 8b5efc5
+     - placement
+     - -216.4
+     - -3,525
+     - n/a
+     - not run
+     - not run
+     - 31,426
+     - 5,328
+     - top placement
+   * - top-r5
+     - top
+     - 6ddc227
+     - placement
+     - -5.2
+     - -5.8
+     - +17.9 (ideal clocks)
+     - not run
+     - not run
+     - 31,518
+     - 5,346
+     - top placement
+   * - slice-r1
+     - slice
+     - dcb9a71
+     - GDS
+     - +10.3
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 36,911
+     - 4,916
+     - slice routing
+   * - slice-r2
+     - slice
+     - 6ddc227
+     - GDS, full sign-off
+     - +10.3
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 36,911
+     - 4,916
+     - slice routing
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.
