@@ -95,3 +95,16 @@ slice-picture:
 .PHONY: top-early-synth
 top-early-synth: $(TOP_STAMPS)/synth.done
 	signoff run signoff/nrc_top.toml --early $(TOP_RESULTS)/1_synth.v -j $(THREADS) --out build/signoff_runs/top_early_synth
+
+# Whole rebuild and sign-off of every level, with the project's own scripts. The top is not
+# routed yet, so its sign-off fails on every layout check (signoff/pending lists them).
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-final
+	$(MAKE) slice-views
+	$(MAKE) slice-landings
+	signoff run signoff/nrc_slice.toml -j $(THREADS)
+	$(MAKE) slice-scan-shift
+	$(MAKE) reset-x
+	$(MAKE) top-place
+	signoff run signoff/nrc_top.toml -j $(THREADS)
