@@ -75,14 +75,16 @@ finding it covers is still unchecked there.
      - serious
      - The M7 pitch is fixed at 10.8 um, slices stand on multiples of it, and the slice's IR
        run is fed at the landing points.
-     - slice IR at the M7 landings, per-instance IR script (both not built yet)
+     - slice IR at the M7 landings (run slice-r2, 0.63% VDD), per-instance IR script (not
+       built yet)
    * - R9
      - From ``out_ready`` through the stall logic and 400 um of wire to slice 0's SRAM enable
        takes 1.07 to 1.13 ns against 941 ps.
      - serious
      - ``out_ready`` is registered in the output link, and every result link has register
        slices in the strip and at the merge.
-     - placed timing of the top at SS (not built yet)
+     - placed timing of the top at SS (run top-r5, -5.2 ps); routed and flat timing not
+       built yet
    * - m1
      - A delay changed mid-frame leaves lane ``r`` at the old delay for ``r`` samples, and
        earlier blocks were at the old range.
@@ -101,7 +103,8 @@ finding it covers is still unchecked there.
      - minor
      - Macro pins are registered on both sides, and 100 ps of SS setup slack is kept on
        macro paths, reported as an estimate.
-     - SS timing report of the macro paths (not built yet)
+     - SRAM paths in the slice's placement and final reports (at least 582 ps at SS in run
+       slice-r2, an estimate)
    * - m4
      - The Doppler datapath needs about 225 of 336 um^2 in a 12 um channel, 67% locally.
      - minor
@@ -112,7 +115,7 @@ finding it covers is still unchecked there.
      - minor
      - 53% is judged on the final layout and the core is sized for it, 172.8 by 77.76 um at
        twelve lanes.
-     - utilization script on the final slice (not built yet)
+     - utilization on the final slice (50.3% in run slice-r2, still open)
    * - N1
      - A delay written during frame N takes effect at frame N+1, but frame N is read out
        ``16L`` cycles later and would be coded with the new delays. A write landing between
