@@ -769,7 +769,8 @@ drop along M6 between landings. In the top's run each slice instance draws its o
 workload power, SRAMs included (1.8 mW per 256x64 and 0.7 mW per 256x32, both estimates from
 the requirements), spread over its M7 landings. A project script adds the top's drop at each
 instance to the slice's worst drop, scales the sum to 1.25 times peak, and records each
-instance against its position in the bump array.
+instance against its position in the bump array. It fails if the top's total power leaves out any slice
+instance, since the top's grid would then be judged without its main load.
 
 The peak workload is the bench run that correlates full-scale uncorrelated noise in every
 slice, with Doppler updates and readout overlapping. The power window covers that overlap

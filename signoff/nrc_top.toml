@@ -92,3 +92,13 @@ name = "ahb_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.req_q", "u_ahb_regs.ack_q"]
+reason = "request and acknowledge of the four-phase handshake that mirrors the registers into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.image_q", "u_ahb_regs.snapshot_q"]
+reason = "configuration image and status snapshot, held stable while the request or the acknowledge is up and captured on its synchronized edge"
