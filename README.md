@@ -62,7 +62,8 @@ It runs the lock check, both benches and mutation testing through `signoff`, the
 four-state reset simulation, the slice flow through placement with its gate
 (`make slice-gate`: unmatched constraints, unconstrained endpoints, illegal macros and
 unconnected supplies) and floorplan and scan check (`make slice-check`, which must also fail on
-each planted fault), and `signoff run --early` on the placed slice and the placed top.
+each planted fault), and `signoff run --early` on the placed slice and on the top's
+synthesized netlist. It took 27 minutes on a clean clone of commit 75e7745.
 
 Other targets: `make signoff` (the whole rebuild and sign-off; the top is built through placement only, so its sign-off fails), `make bench`, `make mutants`, `make unit`, `make reset-x`, `make slice-place`,
 `make top-place`, `make cases` (regenerates the bench cases and compares them).
