@@ -72,7 +72,7 @@ ci:
 	$(MAKE) slice-check
 	$(MAKE) slice-check-faults
 	$(MAKE) slice-early
-	$(MAKE) top-early-synth
+	$(MAKE) top-early-synth SLICE_ABSTRACT_STAGE=place
 	@echo "ci: all steps passed"
 	@echo "ci: 12 passed, 0 failed"
 
@@ -92,20 +92,50 @@ slice-landings:
 slice-picture:
 	klayout -zz -rd gds=$(SLICE_RESULTS)/6_final.gds -rd png=doc/images/slice_route.png -r flow/scripts/slice_picture.py
 
-# Early sign-off of the top on its synthesized netlist, with the slice as a hardened block
+# Early sign-off of the top on its synthesized netlist, with the slice as a hardened block. With
+# SLICE_ABSTRACT_STAGE=place, as in CI, the slice enters through the abstract of its placement.
 .PHONY: top-early-synth
 top-early-synth: $(TOP_STAMPS)/synth.done
-	signoff run signoff/nrc_top.toml --early $(TOP_RESULTS)/1_synth.v -j $(THREADS) --out build/signoff_runs/top_early_synth
+	signoff run signoff/nrc_top.toml --early $(TOP_RESULTS)/1_synth.v -j $(THREADS) \
+		$(if $(filter final,$(SLICE_ABSTRACT_STAGE)),,-D slice_views=build/nrc_top/abstract) \
+		--out build/signoff_runs/top_early_synth
 
-# Whole rebuild and sign-off of every level, with the project's own scripts. The top is not
-# routed yet, so its sign-off fails on every layout check (signoff/pending lists them).
-.PHONY: signoff
-signoff:
-	$(MAKE) slice-final
-	$(MAKE) slice-views
-	$(MAKE) slice-landings
+# Utilization and SLVT share of each level's final layout
+.PHONY: slice-figures top-figures
+slice-figures:
+	FIGURES_ODB=$(SLICE_RESULTS)/6_final.odb FIGURES_LEVEL=slice FIGURES_UTIL=53 \
+		openroad -exit -no_splash -threads 1 scripts/final_figures.tcl
+top-figures:
+	FIGURES_ODB=$(TOP_RESULTS)/6_final.odb FIGURES_LEVEL=top \
+		openroad -exit -no_splash -threads 1 scripts/final_figures.tcl
+
+# Scan shift through every chain of the routed top, with the slices' netlist
+.PHONY: top-scan-shift
+top-scan-shift:
+	bash scripts/scan_shift_sim.sh $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.txt --top nrc_top \
+		--extra $(SLICE_RESULTS)/6_final.v --build build/scan_shift/top
+
+# Flat timing of the whole chip across the hierarchy, and the IR drop at each slice instance,
+# from both levels' sign-off runs
+.PHONY: flat-timing ir-per-instance
+flat-timing:
+	bash scripts/flat_timing.sh
+ir-per-instance:
+	python3 scripts/ir_per_instance.py
+
+# Whole rebuild and sign-off of every level, with the project's own scripts. Every step runs,
+# and the run fails at the end if any step failed.
+SIGNOFF_STEPS = slice-final slice-views slice-landings slice-figures slice-signoff slice-scan-shift \
+	reset-x top-final top-bumps top-figures top-signoff top-scan-shift flat-timing ir-per-instance handoff
+.PHONY: signoff slice-signoff top-signoff
+slice-signoff:
 	signoff run signoff/nrc_slice.toml -j $(THREADS)
-	$(MAKE) slice-scan-shift
-	$(MAKE) reset-x
-	$(MAKE) top-place
+top-signoff:
 	signoff run signoff/nrc_top.toml -j $(THREADS)
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: step $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"

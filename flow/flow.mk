@@ -52,7 +52,7 @@ SLICE_FINAL_INPUTS = $(SLICE_STAMPS)/route.sum \
 	$(NRC_ROOT)/flow/scripts/slice_final.tcl
 SLICE_VIEWS_INPUTS = $(SLICE_STAMPS)/final.sum \
 	$(NRC_ROOT)/constraints/nrc_slice.func.sdc \
-	$(NRC_ROOT)/flow/scripts/slice_views.tcl
+	$(NRC_ROOT)/flow/scripts/block_views.tcl
 SLICE_VIEWS = $(SLICE_BUILD)/views
 
 # Write the checksum of a stage's inputs, and touch the file only when it changes
@@ -136,7 +136,7 @@ $(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/final.sum $(SLICE_STAMPS)/route.done
 	cp $< $@
 
 # Views for the top, one openroad session a corner
-SLICE_VIEW_RUN = $(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/slice_views.tcl \
+SLICE_VIEW_RUN = $(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/block_views.tcl \
 	NRC_VIEW_DIR=$(SLICE_VIEWS) NRC_VIEW_SDC=$(NRC_ROOT)/constraints/nrc_slice.func.sdc
 
 $(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/views.sum $(SLICE_STAMPS)/final.done
@@ -177,3 +177,7 @@ slice-early: $(SLICE_STAMPS)/place.done
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)
+
+# Run one stock ORFS target on the slice as it stands, without stamps, while working
+slice-orfs-%:
+	$(SLICE_ORFS) $*

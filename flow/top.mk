@@ -23,17 +23,22 @@ TOP_RTL ?= $(addprefix $(NRC_ROOT)/,$(shell python3 -c 'import json, sys; \
 	print(" ".join(name for name in top if name not in slice))' \
 	$(TOP_DESIGN) $(SLICE_DESIGN) $(TOP_SHARED_RTL)))
 
-# The abstract is cut from the placed slice. SLICE_ABSTRACT_STAGE = floorplan takes the
-# floorplan instead, which already has the pins and the grid.
-SLICE_ABSTRACT_STAGE ?= place
+# The slice enters the top through its views. SLICE_ABSTRACT_STAGE = final (the default) takes
+# the views of the routed slice (slice-views). The stages place and floorplan cut an abstract
+# from the placed slice or its floorplan instead, which lets the top's synthesis and early
+# sign-off run before the slice is routed, as in CI.
+SLICE_ABSTRACT_STAGE ?= final
 SLICE_ABSTRACT_ODB = $(if $(filter floorplan,$(SLICE_ABSTRACT_STAGE)),$(SLICE_RESULTS)/2_floorplan.odb,$(SLICE_RESULTS)/3_place.odb)
+TOP_VIEWS = $(if $(filter final,$(SLICE_ABSTRACT_STAGE)),$(SLICE_VIEWS),$(TOP_ABSTRACT))
+NRC_SLICE_GDS = $(SLICE_RESULTS)/6_final.gds
 
 TOP_DONT_USE = $(SLICE_DONT_USE)
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(NRC_ROOT)/flow/nrc_top/config.mk \
 	NRC_ROOT=$(NRC_ROOT) \
-	NRC_ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	NRC_ABSTRACT_DIR=$(TOP_VIEWS) \
+	NRC_SLICE_GDS=$(NRC_SLICE_GDS) \
 	WORK_HOME=$(TOP_BUILD) \
 	RESULTS_DIR=$(TOP_RESULTS) \
 	LOG_DIR=$(TOP_BUILD)/logs \
@@ -57,10 +62,13 @@ ABSTRACT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
 	NRC_SLICE_ODB=$(SLICE_ABSTRACT_ODB) \
 	NRC_SLICE_SDC=$(NRC_ROOT)/constraints/nrc_slice.func.sdc
 
-ABSTRACT_INPUTS = $(SLICE_ABSTRACT_ODB) \
+ABSTRACT_INPUTS = $(if $(filter final,$(SLICE_ABSTRACT_STAGE)), \
+	$(SLICE_VIEWS)/nrc_slice.lef $(SLICE_VIEWS)/nrc_slice_slow.lib $(SLICE_VIEWS)/nrc_slice_fast.lib \
+	$(SLICE_VIEWS)/nrc_slice_typical.lib, \
+	$(SLICE_ABSTRACT_ODB) \
 	$(NRC_ROOT)/constraints/nrc_slice.func.sdc \
 	$(NRC_ROOT)/flow/nrc_top/abstract.mk \
-	$(NRC_ROOT)/flow/scripts/slice_abstract.tcl
+	$(NRC_ROOT)/flow/scripts/slice_abstract.tcl)
 TOP_SYNTH_INPUTS = $(TOP_RTL) \
 	$(TOP_STAMPS)/abstract.sum \
 	$(NRC_ROOT)/flow/scripts/top_keep.tcl \
@@ -81,6 +89,15 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sum \
 	$(NRC_ROOT)/flow/scripts/top_repair.tcl \
 	$(NRC_ROOT)/flow/scripts/top_report.tcl \
 	$(NRC_ROOT)/flow/scripts/top_picture.py
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sum \
+	$(NRC_ROOT)/flow/scripts/top_cts.tcl \
+	$(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sum \
+	$(NRC_ROOT)/flow/scripts/top_grt.tcl
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sum \
+	$(NRC_SLICE_GDS) \
+	$(NRC_ROOT)/flow/scripts/top_layer_rc.tcl \
+	$(NRC_ROOT)/flow/scripts/top_final.tcl
 
 # Write the checksum of a stage's inputs, and touch the file only when it changes
 define top_checksum
@@ -89,9 +106,9 @@ define top_checksum
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: $(notdir $@) changed"; fi
 endef
 
-.PHONY: slice-abstract top-synth top-floorplan top-place top-early top-clean
+.PHONY: slice-abstract top-synth top-floorplan top-place top-cts top-route top-final top-early top-clean
 
-$(TOP_STAMPS)/abstract.sum: nrc-flow-force
+$(TOP_STAMPS)/abstract.sum: nrc-flow-force $(TOP_SLICE_PREREQ)
 	$(call top_checksum,$(ABSTRACT_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(ABSTRACT_ORFS)))
 
 $(TOP_STAMPS)/synth.sum: $(TOP_STAMPS)/abstract.sum nrc-flow-force
@@ -103,22 +120,40 @@ $(TOP_STAMPS)/floorplan.sum: $(TOP_STAMPS)/synth.sum nrc-flow-force
 $(TOP_STAMPS)/place.sum: $(TOP_STAMPS)/floorplan.sum nrc-flow-force
 	$(call top_checksum,$(TOP_PLACE_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)))
 
-# Slice views, one session a corner. The flow reads the slow and fast views, and sign-off
-# also wants the typical one. The abstract's checksum covers the slice database, so a new
-# slice placement renews the views. Set TOP_SLICE_PREREQ empty on the command line to cut the
-# views from the slice database as it stands, without bringing the slice flow up to date.
+$(TOP_STAMPS)/cts.sum: $(TOP_STAMPS)/place.sum nrc-flow-force
+	$(call top_checksum,$(TOP_CTS_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)) $(TOP_CTS_SETTINGS))
+
+$(TOP_STAMPS)/route.sum: $(TOP_STAMPS)/cts.sum nrc-flow-force
+	$(call top_checksum,$(TOP_ROUTE_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)) $(TOP_CTS_SETTINGS))
+
+$(TOP_STAMPS)/final.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
+	$(call top_checksum,$(TOP_FINAL_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)))
+
+# The slice's views. From the routed slice they are slice-views, written one session a corner.
+# The abstract of the placed slice or its floorplan is written here the same way. The flow reads
+# the slow and fast views, and sign-off also wants the typical one. The checksums cover the
+# views or the slice database, so a new slice renews the top. Set TOP_SLICE_PREREQ empty on the
+# command line to take the slice as it stands, without bringing the slice flow up to date.
+ifeq ($(SLICE_ABSTRACT_STAGE),final)
+TOP_SLICE_PREREQ ?= $(SLICE_STAMPS)/views.done
+else
 TOP_SLICE_PREREQ ?= $(SLICE_STAMPS)/$(SLICE_ABSTRACT_STAGE).done
+endif
 $(TOP_STAMPS)/abstract.done: $(TOP_STAMPS)/abstract.sum $(TOP_SLICE_PREREQ)
+ifeq ($(SLICE_ABSTRACT_STAGE),final)
+	@echo "flow: slice views from $(SLICE_VIEWS)"
+else
 	@echo "flow: slice abstract from $(SLICE_ABSTRACT_ODB)"
 	test -s $(SLICE_ABSTRACT_ODB)
 	rm -f $(TOP_ABSTRACT)/nrc_slice*.lib $(TOP_ABSTRACT)/nrc_slice.lef
 	$(ABSTRACT_ORFS) run NRC_ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
 	$(ABSTRACT_ORFS) run NRC_ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
 	$(ABSTRACT_ORFS) run NRC_ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical
-	test -s $(TOP_ABSTRACT)/nrc_slice.lef
-	test -s $(TOP_ABSTRACT)/nrc_slice_slow.lib
-	test -s $(TOP_ABSTRACT)/nrc_slice_fast.lib
-	test -s $(TOP_ABSTRACT)/nrc_slice_typical.lib
+endif
+	test -s $(TOP_VIEWS)/nrc_slice.lef
+	test -s $(TOP_VIEWS)/nrc_slice_slow.lib
+	test -s $(TOP_VIEWS)/nrc_slice_fast.lib
+	test -s $(TOP_VIEWS)/nrc_slice_typical.lib
 	cp $< $@
 
 # Synthesis with the slice as a black box, then the top's own cell count
@@ -155,10 +190,94 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum $(TOP_STAMPS)/floorplan.done
 	$(TOP_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_report.tcl RUN_LOG_NAME_STEM=3_report
 	cp $< $@
 
+# Settings of the stages after placement. They stand here rather than in config.mk, whose
+# checksum starts the flow again from synthesis. The slices' clock pins are hung on the register
+# tree once it is built, and a buffered clock wire is costed at TOP_CLOCK_PS_PER_UM at SS, as the
+# first such tree measured. The hold margin is smaller than the slice's, because the top's tree
+# spreads wider and every hold buffer counts against the top's cell ceiling.
+TOP_CLOCK_PS_PER_UM ?= 0.62
+TOP_HOLD_MARGIN ?= 5
+TOP_CTS_SETTINGS = TOP_CLOCK_PS_PER_UM=$(TOP_CLOCK_PS_PER_UM) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN)
+
+# Clock trees and timing repair, by the top's own stage script
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum $(TOP_STAMPS)/place.done
+	@echo "flow: top clock trees and timing repair"
+	rm -f $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) $(TOP_CTS_SETTINGS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	test -s $(TOP_RESULTS)/4_1_cts.odb
+	cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
+	cp $< $@
+
+# Global route with repair, detailed route and filler cells
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum $(TOP_STAMPS)/cts.done
+	@echo "flow: top global route"
+	$(TOP_ORFS) $(TOP_CTS_SETTINGS) do-grt
+	@echo "flow: top detailed route and fill"
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+# Final database, reports, GDS with the slices' layout merged in, and the top's report
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum $(TOP_STAMPS)/route.done
+	@echo "flow: top final database and GDS"
+	test -s $(NRC_SLICE_GDS)
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	$(TOP_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_final.tcl RUN_LOG_NAME_STEM=top_final
+	test -s $(TOP_BUILD)/reports/top_final.rpt
+	test -s $(TOP_RESULTS)/6_final.odb
+	test -s $(TOP_RESULTS)/6_final.gds
+	cp $< $@
+
+# Views of the routed top, one session a corner, for whoever places it next
+TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/block_views.tcl \
+	NRC_VIEW_DIR=$(TOP_BUILD)/views NRC_VIEW_SDC=$(NRC_ROOT)/constraints/nrc_top.func.sdc \
+	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_VIEWS)/nrc_slice_typical.lib'
+.PHONY: top-views
+top-views: $(TOP_STAMPS)/final.done
+	rm -rf $(TOP_BUILD)/views
+	$(TOP_VIEW_RUN) NRC_VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+	$(TOP_VIEW_RUN) NRC_VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
+	$(TOP_VIEW_RUN) NRC_VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
+	test -s $(TOP_BUILD)/views/nrc_top.lef
+	test -s $(TOP_BUILD)/views/nrc_top_typical.lib
+
+# Hand-off: GDS, LEF, Liberty of each corner, netlist, SPEF and the constraints of every mode,
+# for both levels
+HANDOFF = $(NRC_ROOT)/build/handoff
+.PHONY: handoff
+handoff: slice-views top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/nrc_slice $(HANDOFF)/nrc_top
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/nrc_slice/nrc_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/nrc_slice/nrc_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/nrc_slice/nrc_slice.spef
+	cp $(SLICE_VIEWS)/nrc_slice.lef $(SLICE_VIEWS)/nrc_slice_*.lib $(HANDOFF)/nrc_slice/
+	cp $(NRC_ROOT)/constraints/nrc_slice.*.sdc $(HANDOFF)/nrc_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/nrc_top/nrc_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/nrc_top/nrc_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/nrc_top/nrc_top.spef
+	cp $(TOP_BUILD)/views/nrc_top.lef $(TOP_BUILD)/views/nrc_top_*.lib $(HANDOFF)/nrc_top/
+	cp $(NRC_ROOT)/constraints/nrc_top.*.sdc $(HANDOFF)/nrc_top/
+	ls -l $(HANDOFF)/nrc_slice $(HANDOFF)/nrc_top
+
+# Run one stock ORFS target on the top as it stands, without stamps, while working
+top-orfs-%:
+	$(TOP_ORFS) $*
+
 slice-abstract: $(TOP_STAMPS)/abstract.done
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done
+top-cts: $(TOP_STAMPS)/cts.done
+top-route: $(TOP_STAMPS)/route.done
+top-final: $(TOP_STAMPS)/final.done
+
+# IR sources of the top's sign-off, from the bump map of its floorplan. The file is committed,
+# so this fails when the floorplan has moved the bumps or the straps under them.
+.PHONY: top-bumps
+top-bumps: $(TOP_STAMPS)/floorplan.done
+	cp $(TOP_BUILD)/bumps/bump_sources.toml signoff/nrc_top.bumps.toml
+	git diff --exit-code signoff/nrc_top.bumps.toml
 
 # Constraints and taps of the placed top
 top-early: $(TOP_STAMPS)/place.done

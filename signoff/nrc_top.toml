@@ -1,8 +1,14 @@
 # Correlator top sign-off
 
-include = "signoff/nrc_top.limits.toml"
+# The IR run is fed at the bumps, generated from the top's floorplan
+include = ["signoff/nrc_top.limits.toml", "signoff/nrc_top.bumps.toml"]
 design = "design.json"
 patience = 8
+
+# The slice's views come from its routed layout. Before the slice is routed, as in CI, give
+# -D slice_views=build/nrc_top/abstract for the abstract of the placed slice.
+[vars]
+slice_views = "build/nrc_slice/views"
 
 [files]
 synth = "build/nrc_top/results/1_synth.v"
@@ -17,11 +23,12 @@ model = ["tests/models/fakeram7_256x32.v"]
 name = "fakeram_256x64"
 model = ["tests/models/fakeram_256x64.v"]
 
-# Slice as a hardened block, from its placed abstract
+# Slice as a hardened block
 [[macro]]
 name = "nrc_slice"
-lef = "build/nrc_top/abstract/nrc_slice.lef"
-lib = { slow = "build/nrc_top/abstract/nrc_slice_slow.lib", typical = "build/nrc_top/abstract/nrc_slice_typical.lib", fast = "build/nrc_top/abstract/nrc_slice_fast.lib" }
+lef = "$slice_views/nrc_slice.lef"
+gds = "build/nrc_slice/results/6_final.gds"
+lib = { slow = "$slice_views/nrc_slice_slow.lib", typical = "$slice_views/nrc_slice_typical.lib", fast = "$slice_views/nrc_slice_fast.lib" }
 
 # Modes
 [[mode]]

@@ -34,7 +34,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 export SLICE_UTILIZATION = 0.53
-export SLICE_GROWTH = 1.15
+# Cell growth from the scan netlist to the routed layout, as measured on run slice-r2 (9%)
+export SLICE_GROWTH = 1.09
 export SLICE_ASPECT = 2.0
 export SLICE_BANK_CHANNEL = 16.0
 export PRE_FLOORPLAN_TCL = $(NRC_ROOT)/flow/scripts/slice_outline.tcl

@@ -65,5 +65,16 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
+# Clock trees in LVT, built by the top's own stage script (top_cts.tcl), which also repairs
+# timing with the constraints read again
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Global route, with the repair legalized under the top's placement arguments and fences
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(NRC_ROOT)/flow/scripts/top_grt.tcl
+
+# The slices' layout, merged into the top's GDS in place of their abstract
+export ADDITIONAL_GDS = $(NRC_SLICE_GDS)
+
 # Final report, with resistance on the power-only layers
 export PRE_FINAL_REPORT_TCL = $(NRC_ROOT)/flow/scripts/top_layer_rc.tcl

@@ -5,7 +5,8 @@
 #   core area = (cell area x SLICE_GROWTH + macro area) / SLICE_UTILIZATION
 # The cell area is the synthesized netlist's after the scan swap, which is counted exactly here.
 # Clock buffers, hold buffers and timing repair then add 8 to 24% on ASAP7 blocks of this size,
-# the more the further timing is missed, so SLICE_GROWTH takes 15% for a block that closes.
+# the more the further timing is missed. SLICE_GROWTH takes the growth that the slice's last
+# routed run measured.
 # The outline is SLICE_ASPECT times as wide as tall. The width is rounded up to the top's M7
 # landing pitch of 10.8 um, and the height to four rows (1.08 um). The core stops one row short
 # of the south and north edges, because the power grid drops the vias of a rail that overhangs

@@ -74,7 +74,7 @@ set west [lsort -dictionary $west]
 set east [lsort -dictionary $east]
 set ahb [lsort -dictionary [lsearch -all -inline $north ahb_*]]
 set core_scan_out [lsort -dictionary [lsearch -all -inline -regexp $north {^scan_out\[[0-3]\]$}]]
-set control [lsort -dictionary [lsearch -all -inline -regexp -not $north {^(ahb_|scan_out\[[0-3]\]$)}]]
+set control [lsort -dictionary [lsearch -all -inline -regexp -not $north {^(ahb_|scan_out\[[0-3]\]$|clk$)}]]
 
 # Snap a coordinate to the M4 and M5 track grid (offset 0.012 um, pitch 0.048 um)
 proc on_track {value} {
@@ -105,6 +105,10 @@ foreach name [concat $ahb $control] {
   place_pin -pin_name $name -layer M5 -location [list [on_track $x] $height] -pin_size {0.024 0.2} -force_to_die_boundary
   set x [expr {$x + $spacing}]
 }
+# Place the core clock at the middle of the north edge, which halves the longest reach of its
+# tree over placing it among the control pins at the west end
+place_pin -pin_name clk -layer M5 -location [list [on_track [expr {$width / 2.0}]] $height] -pin_size {0.024 0.2} -force_to_die_boundary
+
 # Place the core scan outputs above the east column. The core chains end among the detection
 # flops, and in functional mode the last flop of each chain is timed to its port.
 set x [expr {$width - [dict get $geometry east] / 2.0 - $spacing * ([llength $core_scan_out] - 1) / 2.0}]
@@ -112,5 +116,5 @@ foreach name $core_scan_out {
   place_pin -pin_name $name -layer M5 -location [list [on_track $x] $height] -pin_size {0.024 0.2} -force_to_die_boundary
   set x [expr {$x + $spacing}]
 }
-puts "Top floorplan: [llength $west] pins west, [llength $east] east, [expr {[llength $ahb] + [llength $control] + [llength $core_scan_out]}] north"
+puts "Top floorplan: [llength $west] pins west, [llength $east] east, [expr {[llength $ahb] + [llength $control] + [llength $core_scan_out] + 1}] north"
 

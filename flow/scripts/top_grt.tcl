@@ -1,0 +1,33 @@
+# Top timing repair on the global routes
+
+# The stock incremental repair legalizes without the top's placement arguments and fences, so
+# the top skips it (SKIP_INCREMENTAL_REPAIR) and repairs here. ORFS sources this hook inside a
+# procedure, so shared names carry '::'.
+proc ::top_grt_legalize {} {
+  global_route -start_incremental
+  source $::env(NRC_ROOT)/flow/scripts/top_fence_members.tcl
+  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+  set violations [check_placement -verbose]
+  if {$violations ne ""} {
+    utl::error FLW 942 "top_grt: placement violations after legalization: $violations"
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_top_repair.rpt
+  estimate_parasitics -global_routing
+}
+
+# Report the slack on the global routes before repair
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair slew and load, then setup and hold
+repair_design_helper
+::top_grt_legalize
+repair_timing_helper
+::top_grt_legalize
+
+# Report the repaired slack
+report_worst_slack -max
+report_worst_slack -min
+report_tns
