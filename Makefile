@@ -38,6 +38,7 @@ unit:
 	bash tests/unit/run_bank_unit.sh
 	bash tests/unit/run_regs_unit.sh
 	bash tests/unit/run_detect_unit.sh
+	bash tests/ir_per_instance/run.sh
 
 # Regenerate the bench cases and compare them with the committed ones
 cases:
@@ -109,6 +110,13 @@ top-figures:
 	FIGURES_ODB=$(TOP_RESULTS)/6_final.odb FIGURES_LEVEL=top \
 		openroad -exit -no_splash -threads 1 scripts/final_figures.tcl
 
+# Density map of the routed slice, for the Doppler channel between the banks
+.PHONY: slice-density
+slice-density:
+	mkdir -p build/density
+	DENSITY_ODB=$(SLICE_RESULTS)/6_final.odb DENSITY_OUT=build/density/slice_final.txt \
+		openroad -exit -no_splash -threads 1 scripts/density_map.tcl
+
 # Scan shift through every chain of the routed top, with the slices' netlist
 .PHONY: top-scan-shift
 top-scan-shift:
@@ -125,7 +133,7 @@ ir-per-instance:
 
 # Whole rebuild and sign-off of every level, with the project's own scripts. Every step runs,
 # and the run fails at the end if any step failed.
-SIGNOFF_STEPS = slice-final slice-views slice-landings slice-figures slice-signoff slice-scan-shift \
+SIGNOFF_STEPS = slice-final slice-views slice-landings slice-figures slice-density slice-signoff slice-scan-shift \
 	reset-x top-final top-bumps top-figures top-signoff top-scan-shift flat-timing ir-per-instance handoff
 .PHONY: signoff slice-signoff top-signoff
 slice-signoff:

@@ -95,12 +95,12 @@ $(SLICE_STAMPS)/synth.done: $(SLICE_STAMPS)/synth.sum
 	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_synth.v
 	cp $< $@
 
-$(SLICE_STAMPS)/floorplan.done: $(SLICE_STAMPS)/floorplan.sum $(SLICE_STAMPS)/synth.done
+$(SLICE_STAMPS)/floorplan.done: $(SLICE_STAMPS)/floorplan.sum | $(SLICE_STAMPS)/synth.done
 	@echo "flow: slice floorplan, scan swap, macros, taps and power grid"
 	$(SLICE_ORFS) do-floorplan
 	cp $< $@
 
-$(SLICE_STAMPS)/place.done: $(SLICE_STAMPS)/place.sum $(SLICE_STAMPS)/floorplan.done
+$(SLICE_STAMPS)/place.done: $(SLICE_STAMPS)/place.sum | $(SLICE_STAMPS)/floorplan.done
 	@echo "flow: slice global placement, scan stitching and detailed placement"
 	$(SLICE_ORFS) do-place
 	$(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/slice_report.tcl
@@ -111,13 +111,13 @@ slice-floorplan: $(SLICE_STAMPS)/floorplan.done
 slice-place: $(SLICE_STAMPS)/place.done
 
 # Clock tree and timing repair
-$(SLICE_STAMPS)/cts.done: $(SLICE_STAMPS)/cts.sum $(SLICE_STAMPS)/place.done
+$(SLICE_STAMPS)/cts.done: $(SLICE_STAMPS)/cts.sum | $(SLICE_STAMPS)/place.done
 	@echo "flow: slice clock tree and timing repair"
 	$(SLICE_ORFS) do-cts
 	cp $< $@
 
 # Global route with repair, detailed route with antenna repair, and filler cells
-$(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/route.sum $(SLICE_STAMPS)/cts.done
+$(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/route.sum | $(SLICE_STAMPS)/cts.done
 	@echo "flow: slice global route"
 	$(SLICE_ORFS) do-grt
 	@echo "flow: slice detailed route and fill"
@@ -125,7 +125,7 @@ $(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/route.sum $(SLICE_STAMPS)/cts.done
 	cp $< $@
 
 # Final database, reports and GDS
-$(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/final.sum $(SLICE_STAMPS)/route.done
+$(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/final.sum | $(SLICE_STAMPS)/route.done
 	@echo "flow: slice final database and GDS"
 	$(SLICE_ORFS) do-finish
 	$(SLICE_ORFS) do-gds
@@ -139,7 +139,7 @@ $(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/final.sum $(SLICE_STAMPS)/route.done
 SLICE_VIEW_RUN = $(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/block_views.tcl \
 	NRC_VIEW_DIR=$(SLICE_VIEWS) NRC_VIEW_SDC=$(NRC_ROOT)/constraints/nrc_slice.func.sdc
 
-$(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/views.sum $(SLICE_STAMPS)/final.done
+$(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/views.sum | $(SLICE_STAMPS)/final.done
 	@echo "flow: slice views for the top"
 	rm -rf $(SLICE_VIEWS)
 	$(SLICE_VIEW_RUN) NRC_VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow

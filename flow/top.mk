@@ -139,7 +139,7 @@ TOP_SLICE_PREREQ ?= $(SLICE_STAMPS)/views.done
 else
 TOP_SLICE_PREREQ ?= $(SLICE_STAMPS)/$(SLICE_ABSTRACT_STAGE).done
 endif
-$(TOP_STAMPS)/abstract.done: $(TOP_STAMPS)/abstract.sum $(TOP_SLICE_PREREQ)
+$(TOP_STAMPS)/abstract.done: $(TOP_STAMPS)/abstract.sum | $(TOP_SLICE_PREREQ)
 ifeq ($(SLICE_ABSTRACT_STAGE),final)
 	@echo "flow: slice views from $(SLICE_VIEWS)"
 else
@@ -157,7 +157,7 @@ endif
 	cp $< $@
 
 # Synthesis with the slice as a black box, then the top's own cell count
-$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum $(TOP_STAMPS)/abstract.done
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum | $(TOP_STAMPS)/abstract.done
 	@echo "flow: top synthesis"
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
@@ -169,7 +169,7 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum $(TOP_STAMPS)/abstract.done
 	cp $< $@
 
 # Floorplan, slices, pins, scan swap, taps, power grid and bump map
-$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sum $(TOP_STAMPS)/synth.done
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sum | $(TOP_STAMPS)/synth.done
 	@echo "flow: top floorplan"
 	$(TOP_ORFS) do-floorplan
 	$(TOP_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_def.tcl RUN_LOG_NAME_STEM=2_5_def \
@@ -179,7 +179,7 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sum $(TOP_STAMPS)/synth.do
 
 # Placement, scan stitching, setup repair on the legal placement, and the placed timing at
 # the slow corner
-$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum $(TOP_STAMPS)/floorplan.done
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum | $(TOP_STAMPS)/floorplan.done
 	@echo "flow: top placement"
 	$(TOP_ORFS) do-place
 	@echo "flow: top setup repair after placement"
@@ -200,7 +200,7 @@ TOP_HOLD_MARGIN ?= 5
 TOP_CTS_SETTINGS = TOP_CLOCK_PS_PER_UM=$(TOP_CLOCK_PS_PER_UM) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN)
 
 # Clock trees and timing repair, by the top's own stage script
-$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum $(TOP_STAMPS)/place.done
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum | $(TOP_STAMPS)/place.done
 	@echo "flow: top clock trees and timing repair"
 	rm -f $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) $(TOP_CTS_SETTINGS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_cts.tcl RUN_LOG_NAME_STEM=4_1_cts
@@ -209,7 +209,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum $(TOP_STAMPS)/place.done
 	cp $< $@
 
 # Global route with repair, detailed route and filler cells
-$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum $(TOP_STAMPS)/cts.done
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum | $(TOP_STAMPS)/cts.done
 	@echo "flow: top global route"
 	$(TOP_ORFS) $(TOP_CTS_SETTINGS) do-grt
 	@echo "flow: top detailed route and fill"
@@ -217,7 +217,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum $(TOP_STAMPS)/cts.done
 	cp $< $@
 
 # Final database, reports, GDS with the slices' layout merged in, and the top's report
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum $(TOP_STAMPS)/route.done
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum | $(TOP_STAMPS)/route.done
 	@echo "flow: top final database and GDS"
 	test -s $(NRC_SLICE_GDS)
 	$(TOP_ORFS) do-finish

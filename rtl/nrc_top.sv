@@ -326,6 +326,9 @@ module nrc_top (
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_link
     logic link_rst_q;
+    logic strip_valid;
+    logic [64:0] strip_data;
+    logic strip_ready;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -341,10 +344,32 @@ module nrc_top (
       .in_valid  (res_valid[slice]),
       .in_data   ({res_frame[slice], res_data[slice]}),
       .in_ready  (res_ready[slice]),
-      .out_valid (link_valid[slice]),
-      .out_data  ({link_frame[slice], link_data[slice]}),
-      .out_ready (link_ready[slice])
+      .out_valid (strip_valid),
+      .out_data  (strip_data),
+      .out_ready (strip_ready)
     );
+
+    // The links of the two western columns cross half the die to the merge, too far for one
+    // cycle into the merge's clock gates, so they take one more register slice half way
+    if (slice % 4 < 2) begin : g_mid
+      nrc_link_slice #(
+        .WIDTH (65)
+      ) u_link_mid (
+        .clk       (clk),
+        .rst       (link_rst_q),
+        .test_mode (test_mode),
+        .in_valid  (strip_valid),
+        .in_data   (strip_data),
+        .in_ready  (strip_ready),
+        .out_valid (link_valid[slice]),
+        .out_data  ({link_frame[slice], link_data[slice]}),
+        .out_ready (link_ready[slice])
+      );
+    end else begin : g_direct
+      assign link_valid[slice] = strip_valid;
+      assign {link_frame[slice], link_data[slice]} = strip_data;
+      assign strip_ready = link_ready[slice];
+    end
   end
 
   // Carry the frame end and the frame slots from the west column to the merge in the east

@@ -61,7 +61,7 @@ if {[info exists ::env(NRC_STOP_AFTER_TREE)]} {
 
 # Repair slew and load, then setup and hold, and legalize
 repair_design -verbose
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 top_legalize
 estimate_parasitics -placement
 

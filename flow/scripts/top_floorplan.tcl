@@ -37,6 +37,18 @@ dict for {index inst} $slices {
     set y $south_y
     set orientation MX
   }
+
+  # Lift each slice until its M4 pins lie on the top's M4 tracks (offset 0.012 um, pitch 0.048
+  # um), as they lie on the slice's own. A mirrored slice's pin at y lands at y0 + height - y,
+  # which is half a pitch off the tracks when y0 + height is a multiple of the pitch, and the
+  # router then finds no access point on it.
+  set y_dbu [expr {round($y * $dbu)}]
+  if {$orientation eq "MX"} {
+    set lift [expr {(24 - ($y_dbu + [[$inst getMaster] getHeight])) % 48}]
+  } else {
+    set lift [expr {(0 - $y_dbu) % 48}]
+  }
+  set y [expr {double($y_dbu + $lift) / $dbu}]
   place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

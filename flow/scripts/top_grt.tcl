@@ -24,7 +24,7 @@ report_tns
 # Repair slew and load, then setup and hold
 repair_design_helper
 ::top_grt_legalize
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 ::top_grt_legalize
 
 # Report the repaired slack

@@ -5,6 +5,9 @@
 # takes the fabric flops from scan_in[4] to scan_out[4]. The flops are stitched in the order of
 # a serpentine over vertical bands of the placement, and the core flops are split into four
 # runs of equal length. Synchronizer first stages are no scan flops and stay off the chains.
+# Each clock gate's flops are stitched together, because neighbours behind different gates sit
+# on different branches of the tree, and the skew between branches made nearly every scan input
+# a hold repair.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -79,6 +82,44 @@ proc scan_serpentine {flops band} {
   return $ordered
 }
 
+# Order flops group by group, each group being the flops of one clock net in one band, with the
+# groups in the order of a serpentine over their centres and the flops of each group likewise
+proc scan_grouped {flops band} {
+  set groups [dict create]
+  foreach flop $flops {
+    set clock [[[$flop findITerm CLK] getNet] getName]
+    lassign [$flop getLocation] x y
+    if {$clock in {clk hclk}} {
+      set clock "$clock/[expr {int($x / $band)}]"
+    }
+    dict lappend groups $clock $flop
+  }
+  set keyed {}
+  dict for {clock members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set column [expr {int($centre_x / $band)}]
+    if {$column % 2} {
+      set centre_y [expr {-$centre_y}]
+    }
+    lappend keyed [list $column $centre_y $clock]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered {*}[scan_serpentine [dict get $groups [lindex $item 2]] $band]
+  }
+  puts "Top scan: [llength $flops] flops in [dict size $groups] clock groups"
+  return $ordered
+}
+
 # Drive a scan output port from a net, through its port buffer if it has one, and remove the
 # tie cell that held it at zero
 proc scan_drive_port {block port net} {
@@ -148,7 +189,7 @@ if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] g
 }
 
 # Stitch the chains
-set core [scan_serpentine $core $band]
+set core [scan_grouped $core $band]
 set count [llength $core]
 set chain_file [open $::env(SCAN_CHAIN_FILE) w]
 for {set chain 0} {$chain < 5} {incr chain} {
@@ -159,7 +200,7 @@ for {set chain 0} {$chain < 5} {incr chain} {
     set source [scan_pin_net $block [$last_slice findITerm "scan_out\[$chain\]"] "scan_slices_out_$chain"]
     puts $chain_file "chain $chain clk scan_in\[$chain\] g_slice\[0..7\] [llength $flops] scan_out\[$chain\]"
   } else {
-    set flops [scan_serpentine $fabric $band]
+    set flops [scan_grouped $fabric $band]
     set source $scan_in4
     puts $chain_file "chain $chain hclk scan_in\[4\] [llength $flops] scan_out\[4\]"
   }
