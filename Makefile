@@ -123,6 +123,12 @@ top-scan-shift:
 	bash scripts/scan_shift_sim.sh $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.txt --top nrc_top \
 		--extra $(SLICE_RESULTS)/6_final.v --build build/scan_shift/top
 
+# Memory BIST on the routed netlists of both levels, good and with a fault in single macros
+.PHONY: top-bist-netlist
+top-bist-netlist:
+	bash scripts/bist_netlist_sim.sh --top $(TOP_RESULTS)/6_final.v --slice $(SLICE_RESULTS)/6_final.v \
+		--build build/bist_netlist/final
+
 # Flat timing of the whole chip across the hierarchy, and the IR drop at each slice instance,
 # from both levels' sign-off runs
 .PHONY: flat-timing ir-per-instance
@@ -134,7 +140,8 @@ ir-per-instance:
 # Whole rebuild and sign-off of every level, with the project's own scripts. Every step runs,
 # and the run fails at the end if any step failed.
 SIGNOFF_STEPS = slice-final slice-views slice-landings slice-figures slice-density slice-signoff slice-scan-shift \
-	reset-x top-final top-bumps top-figures top-signoff top-scan-shift flat-timing ir-per-instance handoff
+	reset-x top-final top-bumps top-figures top-signoff top-scan-shift top-bist-netlist flat-timing ir-per-instance \
+	handoff
 .PHONY: signoff slice-signoff top-signoff
 slice-signoff:
 	signoff run signoff/nrc_slice.toml -j $(THREADS)

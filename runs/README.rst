@@ -116,5 +116,41 @@ placed standard cells without taps, endcaps, fill or decap.
      - 36,911
      - 4,916
      - slice routing
+   * - slice-r3
+     - slice
+     - c07c3f4
+     - GDS, full sign-off
+     - +21.0
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 37,003
+     - 4,918
+     - slice outline from the measured growth
+   * - slice-r4
+     - slice
+     - trial
+     - GDS, IR only
+     - +21.2
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 37,003
+     - 4,918
+     - slice outline from the measured growth
+   * - top-r6
+     - top
+     - c07c3f4
+     - clock tree; global route stopped (DRT-0073)
+     - -128.7
+     - -841
+     - +4.9
+     - not run
+     - not run
+     - 30,944 placed, then 3,273 hold buffers
+     - n/a
+     - top clock tree
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

@@ -55,7 +55,7 @@ export IO_PLACER_V = M5
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.60
-export TOP_STAGE_PATTERN = ^(g_slice.*\.(far|near)_|merge_(frame_end|end_parity|slot)_|(ingress|detect)_rst_q|g_link.*link_rst_q|g_link.*u_link_mid/|slice_(rst_n|mbist_en)_q)
+export TOP_STAGE_PATTERN = ^(g_slice.*\.(far|near)_|merge_(frame_end|end_parity|slot)_|(ingress|detect)_rst_q|g_link.*link_rst_q|slice_(rst_n|mbist_en)_q)
 export POST_GLOBAL_PLACE_TCL = $(NRC_ROOT)/flow/scripts/top_stages.tcl
 export PRE_DETAIL_PLACE_TCL = $(NRC_ROOT)/flow/scripts/top_fence_members.tcl
 # Cells that global placement leaves over a slice must travel past it to a row, up to 216 um

@@ -6,9 +6,10 @@
 set block [ord::get_db_block]
 set fences {}
 foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
   set group [lindex [$region getGroups] 0]
-  lappend fences [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+  foreach box [$region getBoundaries] {
+    lappend fences [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+  }
 }
 
 set added [dict create]

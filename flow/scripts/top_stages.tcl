@@ -226,5 +226,48 @@ dict for {kind distances} $report {
 }
 puts "Top stages: [llength $stages] registers settled after $pass passes"
 
+# Spread the western links' middle register slices over a 40 um box half way between their
+# slice's east edge and the east column, in the strip of their row. Wire length alone leaves a
+# middle slice beside its strip slice, with the whole distance in one cycle.
+set array_east 0
+set slice_east [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "nrc_slice"} {
+    continue
+  }
+  set array_east [expr {max($array_east, [[$inst getBBox] xMax])}]
+  if {[regexp {g_slice\\?\[([0-7])\\?\]} [$inst getName] -> index]} {
+    dict set slice_east $index [list [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+  }
+}
+set die [$block getDieArea]
+set row_height [expr {round(0.27 * $dbu)}]
+set box_width [expr {40 * $dbu}]
+foreach index {0 1 4 5} {
+  lassign [dict get $slice_east $index] east_edge slice_bottom slice_top
+  set x1 [expr {($east_edge + $array_east) / 2 - $box_width / 2}]
+  if {$index < 4} {
+    set y1 [expr {$slice_top + 2 * $row_height}]
+    set rows [expr {([$die yMax] - $y1) / $row_height - 2}]
+  } else {
+    set y1 [expr {2 * $row_height}]
+    set rows [expr {($slice_bottom - $y1) / $row_height - 2}]
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^g_link\\\\?\\\[$index\\\\?\\\]\\.g_mid\\." [$inst getName]]} {
+      continue
+    }
+    set x [expr {$x1 + ($count * 7919) % $box_width}]
+    set y [expr {$y1 + (($count * 13) % $rows) * $row_height}]
+    $inst setLocation $x $y
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 951 "top_stages: no middle register slice found for link $index"
+  }
+  puts "Top stages: link $index middle slice, $count cells at x = [format %.1f [expr {double($x1) / $dbu}]] um"
+}
+
 # Stitch the scan chains on the settled placement
 source $::env(NRC_ROOT)/flow/scripts/top_scan.tcl
