@@ -75,15 +75,17 @@ finding it covers is still unchecked there.
      - serious
      - The M7 pitch is fixed at 10.8 um, slices stand on multiples of it, and the slice's IR
        run is fed at the landing points.
-     - slice IR at the M7 landings (run slice-r2, 0.63% VDD), per-instance IR script (not
-       built yet)
+     - slice IR at the M7 landings (run slice-r3: VDD 0.58%, VSS 0.97%, over its 0.8%;
+       trial run slice-r4 with the grid fix: 0.58% and 0.63%), per-instance IR script
+       (``scripts/ir_per_instance.py``, tested on fixtures, not yet run on a routed top)
    * - R9
      - From ``out_ready`` through the stall logic and 400 um of wire to slice 0's SRAM enable
        takes 1.07 to 1.13 ns against 941 ps.
      - serious
      - ``out_ready`` is registered in the output link, and every result link has register
        slices in the strip and at the merge.
-     - placed timing of the top at SS (run top-r5, -5.2 ps); routed and flat timing not
+     - top timing after the clock tree at SS (run top-r8, -12.4 ps, after a middle register
+       slice was added to the links of the western columns); routed and flat timing not
        built yet
    * - m1
      - A delay changed mid-frame leaves lane ``r`` at the old delay for ``r`` samples, and
@@ -103,19 +105,22 @@ finding it covers is still unchecked there.
      - minor
      - Macro pins are registered on both sides, and 100 ps of SS setup slack is kept on
        macro paths, reported as an estimate.
-     - SRAM paths in the slice's placement and final reports (at least 582 ps at SS in run
-       slice-r2, an estimate)
+     - SRAM paths in the slice's placement and final reports (at least 571 ps at SS in run
+       slice-r3, an estimate)
    * - m4
      - The Doppler datapath needs about 225 of 336 um^2 in a 12 um channel, 67% locally.
      - minor
      - The channel is about 16 um, with the output stage above the SRAMs.
-     - placed density map of the slice (not built yet)
+     - density map of the routed slice (``make slice-density``, run slice-r3): the channel
+       between the banks is 12 um wide between the SRAM halos and reaches 67 to 93% in 10 um
+       bins, and it routed without violations
    * - m5
      - A core sized for 53% at first placement ends at 56 to 62% after 8 to 24% growth.
      - minor
-     - 53% is judged on the final layout and the core is sized for it, 172.8 by 77.76 um at
+     - 53% is judged on the final layout and the core is sized for it, 162.0 by 79.92 um at
        twelve lanes.
-     - utilization on the final slice (50.3% in run slice-r2, still open)
+     - utilization on the final slice (``make slice-figures``: 50.0% in run slice-r2, 51.9% in
+       run slice-r3 with the outline sized for the measured growth)
    * - N1
      - A delay written during frame N takes effect at frame N+1, but frame N is read out
        ``16L`` cycles later and would be coded with the new delays. A write landing between

@@ -135,6 +135,33 @@ Own scripts
    * - ``flow/scripts/place_gate.tcl``
      - unmatched constraints, unconstrained endpoints, macros, supply pins and grid
      - the slice before the supply fix (1,842 unconnected supply pins)
+   * - ``scripts/final_figures.tcl``
+     - utilization (within 1.5 points of a target) and SLVT share (at most 25%) of a final layout
+     - the routed slice of run slice-r2 (50.0% against 53%)
+   * - ``scripts/density_map.tcl``
+     - cell density in 10 um bins of a placed or routed layout, at most 85% of the free area
+     - the routed slice of run slice-r3 (93% beside the second Doppler bank), and a limit of 50%
+       on its placement
+   * - ``scripts/flat_timing.sh``
+     - flat timing of the top with every slice's netlist and parasitics in OpenSTA, one session
+       a mode and corner, with no negative slack, unconstrained endpoint or unannotated net
+     - a cut SPEF (syntax error, and 16,357 unannotated drivers), a 500 ps clock, a missing
+       netlist and an SDC whose mean-arrival call fails
+   * - ``scripts/ir_per_instance.py``
+     - the top's drop at each slice instance plus the slice's own worst drop, times 1.25, at
+       most 3% of the supply, with each instance's nearest bumps
+     - fixtures with one instance over 3% and with one slice missing from the top's run
+       (``tests/ir_per_instance/run.sh``)
+   * - ``scripts/bist_netlist_sim.sh``
+     - memory BIST on the routed netlists of both levels in Icarus, good and with faults in
+       single macros of every kind, each flagged in ``MBIST_FAIL``
+     - the fault cases with the fault left out (``--without-faults``), a missing netlist and a
+       netlist with an unknown cell
+
+In sign-off's own copy of the kit's sequential Liberty, one ``when`` condition is taken out of
+each clock gate's timing, which OpenSTA would otherwise read as stopping the clock at every gate
+in shift mode. The flat timing script makes the same edit in a copy under its output folder and
+fails when the line is no longer found. The kit's files are not changed.
 
 The scan-shift script has run on a stand-in stitch of the slice netlist only. The reset
 simulation has run on the RTL of both levels and on the slice's synthesized netlist.

@@ -9,43 +9,48 @@ detects targets with a cell-averaging threshold across range and sends run-lengt
 detections on a 64-bit output link at the east edge. It is built in the ASAP7 kit at 941 ps
 (1.0627 GHz) as two levels: `nrc_slice`, hardened once and placed eight times, and `nrc_top`.
 
-![Placed top level: eight slices in two rows of four, the top's logic in the strips and columns](doc/images/top_place.png)
+![Placed top level of run top-r8: eight slices in two rows of four, the top's logic in the strips and columns, the western links' middle register slices half way in each strip](doc/images/top_place.png)
 
 ## Status
 
-Figures come from the runs that the table names, recorded in `runs/` (the slice's whole
-sign-off of run slice-r2 and the top's placement of run top-r5 at commit 6ddc227). The
-slice passes its whole `signoff` run (SIGNOFF PASS, excerpt in `runs/slice-r2-signoff.txt`). The top is not signed off: it is placed only, and every
-open item is listed in `signoff/pending`.
+The figures below come from the runs that the table names, recorded in `runs/`: the slice's
+whole sign-off of run slice-r3 (commit c07c3f4) and the top's run top-r8 (commit d16434c), which
+reached the clock tree and global route in this pass. Neither level is signed off. The slice's
+`signoff` run is open on one item, its VSS drop, and every open item of both levels is listed in
+`signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +10.3 ps (func, bist), +9,069 ps (shift); top -5.2 ps at placement (target there -47 ps), not routed | slice-r2, top-r5 |
-| Hold at FF, every mode | slack >= 0 | slice +10.5 ps; top not built | slice-r2 |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.0 ps (func, bist), +9,080 ps (shift); top -12.4 ps after the clock tree, not routed | slice-r3, top-r8 |
+| Hold at FF, every mode | slack >= 0 | slice +11.3 ps; top met after the clock tree (2,088 hold buffers), not routed | slice-r3, top-r8 |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
-| SLVT share | at most 25% at each level | 0% (LVT and RVT only) at both levels | slice-r2, top-r5 |
-| Slice outline | about 2:1, 53% utilization | 172.8 x 77.76 um (2.2:1), 50.3% | slice-r2 |
-| Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.63%, VSS 0.67% | slice-r2 |
-| Top static IR drop, per slice instance | 1.6% at the workload's power | not built | |
-| Slice DRC and LVS | clean | clean, 0 router violations | slice-r2 |
-| Memory BIST on the final netlist | passes on every macro | passes on the routed slice (gate-level simulation) | slice-r2 |
-| Slice size | about 26,000 instances | 36,911 placed at LANES = 12 | slice-r2 |
-| Top's own logic | about 12,000 instances | 31,518 placed (25,700 without buffers) | top-r5 |
-| Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | CI |
+| SLVT share | at most 25% at each level | 0% (LVT and RVT only) | slice-r3 (`make slice-figures`) |
+| Slice outline | about 2:1, 53% utilization | 162.0 x 79.92 um (2.0:1), 51.9% | slice-r3 |
+| Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.58%, VSS 0.97% (fails); 0.58% and 0.63% in trial run slice-r4 with the grid fix | slice-r3, slice-r4 |
+| Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | not measured, the top is not routed | |
+| Slice DRC and LVS | clean | clean, 0 router violations | slice-r3 |
+| Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the top's synthesized netlist with the routed slice's netlist, and flags each faulty macro | `scripts/bist_netlist_sim.sh` |
+| Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r3 |
+| Top's own logic | about 12,000 instances | 28,216 synthesized, 32,318 placed | top-r8 |
+| Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top passes its bars | CI |
 
 Closed: the specification, the reference model, the whole RTL at full size (eight slices of
 twelve lanes, 24 SRAMs), both self-checking benches, mutation testing and coverage at both
-levels, the four-state reset simulation on the RTL, the slice to GDS with its whole sign-off,
-the scan shift through all four chains of the routed slice, and the top through placement.
+levels, the four-state reset simulation on the RTL, the slice to GDS with its whole sign-off
+open only on its VSS drop, the scan shift through all four chains of the routed slice, the
+top's clock tree with its repair, and the project's scripts for flat timing, per-instance IR,
+utilization and SLVT share, density and netlist BIST, each seen failing on a bad input.
 
-Open: the top's clock tree, routing, GDS, views and sign-off; the per-instance IR script
-that adds the top's drop to each slice's own, and the flat timing script across the
-hierarchy, which both need the routed top; the slice's utilization (50.3% against 53%); the
-top's size (31,518 placed cells against an estimate of 12,000 and the planned 24,000 of its
-limits) and the slice's (36,911 against 26,000). Ten surviving mutants are argued equivalent
-in `doc/verification.rst`, not proved.
+Open: the top's routing, GDS, views and whole sign-off, and the scripts that need them (flat
+timing, per-instance IR, the top's scan shift and BIST on its routed netlist); the slice's VSS
+drop, fixed in trial run slice-r4 but not yet carried to the top; the slice's utilization
+(51.9% against 53%); the top's size (28,216 synthesized cells against an estimate of 12,000 and
+the planned 24,000 of its limits) and the slice's (37,003 against 26,000). RTL freeze is not
+declared, because the top's RTL changed in this pass (a middle register slice on the links of
+the western columns). Ten surviving mutants are argued equivalent in `doc/verification.rst`,
+not proved.
 
 ## Using the repository
 
@@ -65,8 +70,11 @@ unconnected supplies) and floorplan and scan check (`make slice-check`, which mu
 each planted fault), and `signoff run --early` on the placed slice and on the top's
 synthesized netlist. It took 27 minutes on a clean clone of commit 75e7745.
 
-Other targets: `make signoff` (the whole rebuild and sign-off; the top is built through placement only, so its sign-off fails), `make bench`, `make mutants`, `make unit`, `make reset-x`, `make slice-place`,
-`make top-place`, `make cases` (regenerates the bench cases and compares them).
+Other targets: `make signoff` (the whole rebuild and sign-off of both levels with the
+project's own scripts, which runs every step and fails at the end if any failed), `make handoff`
+(GDS, LEF, Liberty of each corner, netlist, SPEF and constraints of both levels under
+`build/handoff`), `make bench`, `make mutants`, `make unit`, `make reset-x`, `make slice-final`,
+`make top-cts`, `make top-final`, `make cases` (regenerates the bench cases and compares them).
 
 | Folder | Contents |
 |---|---|
@@ -77,7 +85,7 @@ Other targets: `make signoff` (the whole rebuild and sign-off; the top is built 
 | `constraints/` | SDC of each level and mode (`func`, `shift`, `bist`) |
 | `flow/` | OpenROAD-flow-scripts settings and the project's own hooks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan and scan, reset, scan shift, bump map) |
+| `scripts/` | the project's own checks (floorplan and scan, reset, scan shift, bump map, utilization and SLVT, density, flat timing, per-instance IR, netlist BIST) |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and records of the runs that decided something |
 
