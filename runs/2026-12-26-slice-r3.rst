@@ -53,3 +53,14 @@ south in run ``slice-r4``, so the core straps reach down to y = 43.987 um.
 
 Utilization is measured by ``make slice-figures`` (scripts/final_figures.tcl), which also gave
 0.0% SLVT.
+
+Run ``slice-r4`` repeated the flow from the floorplan with the SRAM grids' halo at 1 um north
+and south, in a build folder of its own, and ran only the grid, power and IR checks on it::
+
+   PASS  ir      2 of 2 items passed
+   drop/VDD: 0.58443 % (at most 0.8), 4.09 mV at u_doppler/u_bank0/wdata_q[57]$_DFF_P_ (132.111, 43.74)
+   drop/VSS: 0.63257 % (at most 0.8), 4.43 mV at clkbuf_leaf_258_clk_regs (132.732, 34.83)
+
+Its placement and timing match run ``slice-r3`` (setup +21.2 ps, hold +11.6 ps, the same 37,003
+cells). The top of this pass was built on the views of run ``slice-r3``, so the fix reaches the
+top with the next whole run.

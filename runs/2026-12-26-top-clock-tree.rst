@@ -82,3 +82,36 @@ Global route of run ``top-r6`` stopped at pin access::
 A mirrored slice's M4 pins land at y0 + height - y, half a track pitch off the top's M4
 tracks when y0 + height is a multiple of the 48 nm pitch. The floorplan now lifts each slice
 until its pins lie on the tracks.
+
+Middle register slices
+----------------------
+
+Run ``top-r7`` added the middle register slices and left them to global placement and the
+register-stage script, which moved their flops but not their gates. The middle slices stayed
+near their strip slices and the merge's clock gates missed by 386 ps at 320 endpoints::
+
+   g_link[0].g_mid.u_link_mid/out_valid ... u_merge/g_link[0].u_link_slice/u_main_gate/u_icg/ENA   -386.3 (VIOLATED)
+
+A fence of its own for each middle slice, cut out of the strip's fence, made global placement
+diverge (GPL-0305). Run ``top-r8`` instead spreads each middle slice over a 40 um box half way
+between its slice's east edge and the east column after global placement, and leaves the
+legalization to the detailed placer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r6
+     - top-r8
+   * - setup WNS at SS after placement
+     - -8.8 ps
+     - -6.8 ps
+   * - endpoints failing hold before repair
+     - 1,207
+     - 849
+   * - hold buffers
+     - 3,273
+     - 2,088
+   * - setup WNS, TNS at SS after the clock tree
+     - -128.7 ps, -841 ps
+     - -12.4 ps, -23 ps

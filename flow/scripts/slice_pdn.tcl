@@ -27,8 +27,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the SRAMs' M4 supply pins to M5 straps of their own over each macro
-define_pdn_grid -name bank -voltage_domains CORE -macro -cells {fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
+# Join the SRAMs' M4 supply pins to M5 straps of their own over each macro. The core's M5
+# straps stop at this halo and start again at the next rail pair, so with the placement halo of
+# 2 um above the macros they missed the first row's VSS rail, which then fed its cells over
+# 10 um of M1 and M2. The grid's halo is 1 um north and south for that reason.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells {fakeram_256x64} -halo {2.0 1.0 2.0 1.0}
 add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid bank -layers {M4 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
@@ -37,7 +40,7 @@ add_pdn_connect -grid bank -layers {M5 M6}
 # x = 8.072 um and a VSS strap beside the VSS landing at 2.672 um. With the former offset the
 # SRAM's current crossed up to 7 um of the thin M6 strap to reach a landing, which made it the
 # worst VDD point of the slice. The offset assumes the SRAM stays at the west edge.
-define_pdn_grid -name reference -voltage_domains CORE -macro -cells {fakeram7_256x32} -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name reference -voltage_domains CORE -macro -cells {fakeram7_256x32} -halo {2.0 1.0 2.0 1.0}
 add_pdn_stripe -grid reference -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.48
 add_pdn_connect -grid reference -layers {M4 M5}
 add_pdn_connect -grid reference -layers {M5 M6}
