@@ -121,7 +121,8 @@ slice-density:
 .PHONY: top-scan-shift
 top-scan-shift:
 	bash scripts/scan_shift_sim.sh $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.txt --top nrc_top \
-		--extra $(SLICE_RESULTS)/6_final.v --build build/scan_shift/top
+		--extra $(SLICE_RESULTS)/6_final.v --block-chains $(SLICE_RESULTS)/scan_chains.txt \
+		--build build/scan_shift/top
 
 # Memory BIST on the routed netlists of both levels, good and with a fault in single macros
 .PHONY: top-bist-netlist

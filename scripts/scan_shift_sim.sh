@@ -2,6 +2,7 @@
 # Scan shift simulation
 #
 # Usage: scripts/scan_shift_sim.sh NETLIST CHAIN_FILE [--top MODULE] [--build DIR] [--extra FILE]...
+#          [--block-chains FILE]
 
 set -u
 
@@ -11,6 +12,7 @@ cells="$flow_home/platforms/asap7/verilog/stdcell"
 top=nrc_slice
 build="$root/build/scan_shift/run"
 extra=""
+block_chains=()
 positional=()
 
 # Read the arguments
@@ -19,6 +21,7 @@ while [ $# -gt 0 ]; do
     --top) top=$2; shift 2 ;;
     --build) build=$(realpath -m "$2"); shift 2 ;;
     --extra) extra="$extra $(realpath "$2")"; shift 2 ;;
+    --block-chains) block_chains=(--block-chains "$(realpath "$2")"); shift 2 ;;
     -*) echo "scan-shift: unknown option $1"; echo "SCAN-SHIFT FAIL"; exit 2 ;;
     *) positional+=("$1"); shift ;;
   esac
@@ -40,7 +43,9 @@ start=$(date +%s)
 
 # Map every threshold flavour to the RVT cell models, which are the only ones the platform has
 echo "scan-shift: netlist $netlist, chains $chains, top $top"
-sed -E 's/(_ASAP7_75t)_(SL|L)\b/\1_R/g' "$netlist" > "$build/mapped.v"
+
+# Map the extra netlists, such as the slice's under the top, alike
+cat "$netlist" $extra | sed -E 's/(_ASAP7_75t)_(SL|L)\b/\1_R/g' > "$build/mapped.v"
 
 # Delay every flop output by 1 ps. In zero-delay simulation a flop behind a clock gate sees its
 # edge a few delta cycles late and would take its neighbour's new value, skipping a stage.
@@ -74,7 +79,7 @@ echo "scan-shift: $scan_cells scan flip-flops in the netlist"
 
 # Write the testbench from the chain file
 python3 "$root/tests/scan/scan_shift_tb.py" --netlist "$build/netlist.v" --chains "$chains" \
-  --top "$top" --output "$build/scan_shift_tb.sv" || finish "could not write the testbench"
+  --top "$top" --output "$build/scan_shift_tb.sv" "${block_chains[@]}" || finish "could not write the testbench"
 chained=$(grep -o 'chain [0-9]* from .*, [0-9]* flops' "$build/scan_shift_tb.sv" | awk '{sum += $(NF - 1)} END {print sum + 0}')
 echo "scan-shift: $chained flip-flops on the chains"
 if [ "$chained" -ne "$scan_cells" ]; then
@@ -85,7 +90,7 @@ fi
 models=$(ls "$cells"/asap7sc7p5t_*.v "$cells/empty.v")
 # shellcheck disable=SC2086
 if ! iverilog -g2012 -o "$build/scan_shift.vvp" -s scan_shift_tb "$build/scan_shift_tb.sv" "$build/netlist.v" \
-    $models "$build/flop_delay.v" "$root/tests/models/fakeram7_256x32.v" "$root/tests/models/fakeram_256x64.v" $extra \
+    $models "$build/flop_delay.v" "$root/tests/models/fakeram7_256x32.v" "$root/tests/models/fakeram_256x64.v" \
     > "$build/compile.log" 2>&1; then
   grep -i "error" "$build/compile.log" | head -10 | sed 's/^/    /'
   finish "the netlist does not compile in Icarus, see $build/compile.log"

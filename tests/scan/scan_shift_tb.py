@@ -19,9 +19,13 @@ def read_chains(path):
             if not words or words[0].startswith("#"):
                 continue
             if words[0] == "chain":
-                chain = {"index": int(words[1]), "in": None, "out": None, "length": None, "flops": []}
+                chain = {"index": int(words[1]), "in": None, "out": None, "length": None, "flops": [],
+                         "blocks": 0}
                 for word in words[2:]:
-                    if word.startswith("scan_in"):
+                    block = re.fullmatch(r"\S+\[(\d+)\.\.(\d+)\]", word)
+                    if block:
+                        chain["blocks"] = int(block.group(2)) - int(block.group(1)) + 1
+                    elif word.startswith("scan_in"):
                         chain["in"] = word
                     elif word.startswith("scan_out"):
                         chain["out"] = word
@@ -33,7 +37,8 @@ def read_chains(path):
                 index = int(words[0])
                 position = int(words[1])
                 while len(chains) <= index:
-                    chains.append({"index": len(chains), "in": None, "out": None, "length": None, "flops": []})
+                    chains.append({"index": len(chains), "in": None, "out": None, "length": None, "flops": [],
+                                   "blocks": 0})
                 if position != len(chains[index]["flops"]):
                     sys.exit(f"scan-shift: {path}: chain {index} position {position} out of order")
                 chains[index]["flops"].append(words[2])
@@ -93,9 +98,21 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--block-chains", help="chain file of the hardened block that a chain passes through")
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
+
+    # Add the chains of the hardened blocks that each chain passes through, in series
+    if any(chain["blocks"] for chain in chains):
+        if not args.block_chains:
+            sys.exit("scan-shift: the chains pass through hardened blocks, give --block-chains")
+        block_chains = {chain["index"]: chain["length"] for chain in read_chains(args.block_chains)}
+        for chain in chains:
+            if chain["blocks"]:
+                if chain["index"] not in block_chains:
+                    sys.exit(f"scan-shift: the block has no chain {chain['index']}")
+                chain["length"] += chain["blocks"] * block_chains[chain["index"]]
     ports = read_ports(args.netlist, args.top)
     generator = random.Random(args.seed)
 
