@@ -1,7 +1,7 @@
 # Top scan stitching
 
-# Chains 0 to 3 run on the core clock through slices 0 to 7, as the RTL connects them, and go on
-# from slice 7's scan_out[k] through the top's own core flops to the port scan_out[k]. Chain 4
+# Chains 0 to 3 run on the core clock through the eight slices, as the RTL connects them, and go
+# on from the last slice's scan_out[k] through the top's own core flops to the port scan_out[k]. Chain 4
 # takes the fabric flops from scan_in[4] to scan_out[4]. The flops are stitched in the order of
 # a serpentine over vertical bands of the placement, and the core flops are split into four
 # runs of equal length. Synchronizer first stages are no scan flops and stay off the chains.
@@ -166,16 +166,33 @@ foreach inst [$block getInsts] {
 }
 puts "Top scan: [llength $core] core flops, [llength $fabric] fabric flops"
 
-# Find the end of each slice chain on slice 7
+# Find the last slice of the core chains, whose scan outputs feed no other slice. The RTL runs
+# the chains along the north row and back along the south row, so it is slice 4.
 set last_slice ""
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "nrc_slice" && [regexp {g_slice\\?\[7\\?\]} [$inst getName]]} {
+  if {[[$inst getMaster] getName] ne "nrc_slice"} {
+    continue
+  }
+  set feeds_slice 0
+  set net [[$inst findITerm {scan_out[0]}] getNet]
+  if {$net ne "NULL"} {
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] getName] eq "nrc_slice" && [$load getInst] ne $inst} {
+        set feeds_slice 1
+      }
+    }
+  }
+  if {!$feeds_slice} {
+    if {$last_slice ne ""} {
+      utl::error FLW 952 "top_scan: both [$last_slice getName] and [$inst getName] end the slice chains"
+    }
     set last_slice $inst
   }
 }
 if {$last_slice eq ""} {
-  utl::error FLW 941 "top_scan: slice 7 not found"
+  utl::error FLW 953 "top_scan: no slice ends the slice chains"
 }
+puts "Top scan: the slice chains end at [$last_slice getName]"
 
 # Find the source of chain 4, past an input buffer
 set scan_in4 [[$block findBTerm {scan_in[4]}] getNet]
