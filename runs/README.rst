@@ -152,5 +152,29 @@ placed standard cells without taps, endcaps, fill or decap.
      - 30,944 placed, then 3,273 hold buffers
      - n/a
      - top clock tree
+   * - top-r7
+     - top
+     - 5b4f69c
+     - clock tree, stopped during setup repair
+     - -386.3 (before repair)
+     - -26,080
+     - -213.3 (before repair)
+     - not run
+     - not run
+     - 33,261 placed
+     - 5,604
+     - top clock tree
+   * - top-r8
+     - top
+     - d16434c
+     - clock tree; global route still removing overflow after an hour, stopped
+     - -12.4
+     - -23
+     - +1.8
+     - not known
+     - not run
+     - 32,318 placed, then 2,088 hold buffers
+     - 5,424 placed
+     - top clock tree, top global route
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

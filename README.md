@@ -15,7 +15,7 @@ detections on a 64-bit output link at the east edge. It is built in the ASAP7 ki
 
 The figures below come from the runs that the table names, recorded in `runs/`: the slice's
 whole sign-off of run slice-r3 (commit c07c3f4) and the top's run top-r8 (commit d16434c), which
-reached the clock tree and global route in this pass. Neither level is signed off. The slice's
+reached its clock tree; its global route did not converge. Neither level is signed off. The slice's
 `signoff` run is open on one item, its VSS drop, and every open item of both levels is listed in
 `signoff/pending`.
 
@@ -44,7 +44,11 @@ top's clock tree with its repair, and the project's scripts for flat timing, per
 utilization and SLVT share, density and netlist BIST, each seen failing on a bad input.
 
 Open: the top's routing, GDS, views and whole sign-off, and the scripts that need them (flat
-timing, per-instance IR, the top's scan shift and BIST on its routed netlist); the slice's VSS
+timing, per-instance IR, the top's scan shift and BIST on its routed netlist). The top's global
+route of run top-r8 still had overflow after an hour of extra iterations, and its congestion map
+is not read yet (`runs/2026-12-26-top-route.rst`). The top's scan shift on its clock-tree netlist
+found the core chains forked at the wrong slice; the stitching is fixed (commit 6ccbb48) and not
+yet rerun. Also open: the slice's VSS
 drop, fixed in trial run slice-r4 but not yet carried to the top; the slice's utilization
 (51.9% against 53%); the top's size (28,216 synthesized cells against an estimate of 12,000 and
 the planned 24,000 of its limits) and the slice's (37,003 against 26,000). RTL freeze is not
@@ -68,7 +72,7 @@ four-state reset simulation, the slice flow through placement with its gate
 (`make slice-gate`: unmatched constraints, unconstrained endpoints, illegal macros and
 unconnected supplies) and floorplan and scan check (`make slice-check`, which must also fail on
 each planted fault), and `signoff run --early` on the placed slice and on the top's
-synthesized netlist. It took 27 minutes on a clean clone of commit 75e7745.
+synthesized netlist. It took 21 minutes on a clean clone of commit 5cd7d6f.
 
 Other targets: `make signoff` (the whole rebuild and sign-off of both levels with the
 project's own scripts, which runs every step and fails at the end if any failed), `make handoff`
