@@ -45,8 +45,9 @@ utilization and SLVT share, density and netlist BIST, each seen failing on a bad
 
 Open: the top's routing, GDS, views and whole sign-off, and the scripts that need them (flat
 timing, per-instance IR, the top's scan shift and BIST on its routed netlist). The top's global
-route of run top-r8 still had overflow after an hour of extra iterations, and its congestion map
-is not read yet (`runs/2026-12-26-top-route.rst`). The top's scan shift on its clock-tree netlist
+route of run top-r8 still had overflow after an hour of extra iterations. Its congestion map puts
+the overflow in and under the north strip, which at 10.8 um is too narrow for the east-west wires
+of the north links and the slice controls (`runs/2026-12-26-top-route.rst`). The top's scan shift on its clock-tree netlist
 found the core chains forked at the wrong slice; the stitching is fixed (commit 6ccbb48) and not
 yet rerun. Also open: the slice's VSS
 drop, fixed in trial run slice-r4 but not yet carried to the top; the slice's utilization
