@@ -64,3 +64,8 @@ and south, in a build folder of its own, and ran only the grid, power and IR che
 Its placement and timing match run ``slice-r3`` (setup +21.2 ps, hold +11.6 ps, the same 37,003
 cells). The top of this pass was built on the views of run ``slice-r3``, so the fix reaches the
 top with the next whole run.
+
+Run ``slice-r5`` is the same flow from the committed sources (commit 59db776), from the floorplan.
+Its whole sign-off passed every check, IR at VDD 0.58% and VSS 0.63%. The verdict line still read
+FAIL, only because the pending list named the IR item, which no longer failed; the row is gone
+since. Excerpt in runs/slice-r5-signoff.txt.

@@ -176,5 +176,17 @@ placed standard cells without taps, endcaps, fill or decap.
      - 32,318 placed, then 2,088 hold buffers
      - 5,424 placed
      - top clock tree, top global route
+   * - slice-r5
+     - slice
+     - 59db776
+     - GDS, full sign-off
+     - +21.2
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 37,003
+     - 4,918
+     - slice outline from the measured growth
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

@@ -14,32 +14,33 @@ detections on a 64-bit output link at the east edge. It is built in the ASAP7 ki
 ## Status
 
 The figures below come from the runs that the table names, recorded in `runs/`: the slice's
-whole sign-off of run slice-r3 (commit c07c3f4) and the top's run top-r8 (commit d16434c), which
-reached its clock tree; its global route did not converge. Neither level is signed off. The slice's
-`signoff` run is open on one item, its VSS drop, and every open item of both levels is listed in
-`signoff/pending`.
+whole sign-off of run slice-r5 (commit 59db776, excerpt in `runs/slice-r5-signoff.txt`) and the
+top's run top-r8 (commit d16434c), which reached its clock tree; its global route did not
+converge. In run slice-r5 every check of the slice passed, and its verdict read FAIL only because
+the pending list still named the IR item, which is removed since; a run that prints SIGNOFF PASS
+has not been made. The top is not signed off, and its open items are listed in `signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.0 ps (func, bist), +9,080 ps (shift); top -12.4 ps after the clock tree, not routed | slice-r3, top-r8 |
-| Hold at FF, every mode | slack >= 0 | slice +11.3 ps; top met after the clock tree (2,088 hold buffers), not routed | slice-r3, top-r8 |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top -12.4 ps after the clock tree, not routed | slice-r5, top-r8 |
+| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top met after the clock tree (2,088 hold buffers), not routed | slice-r5, top-r8 |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
 | SLVT share | at most 25% at each level | 0% (LVT and RVT only) | slice-r3 (`make slice-figures`) |
 | Slice outline | about 2:1, 53% utilization | 162.0 x 79.92 um (2.0:1), 51.9% | slice-r3 |
-| Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.58%, VSS 0.97% (fails); 0.58% and 0.63% in trial run slice-r4 with the grid fix | slice-r3, slice-r4 |
+| Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.58%, VSS 0.63% (0.97% before the grid fix, run slice-r3) | slice-r5 |
 | Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | not measured, the top is not routed | |
-| Slice DRC and LVS | clean | clean, 0 router violations | slice-r3 |
+| Slice DRC and LVS | clean | clean, 0 router violations | slice-r5 |
 | Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the top's synthesized netlist with the routed slice's netlist, and flags each faulty macro | `scripts/bist_netlist_sim.sh` |
-| Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r3 |
+| Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r5 |
 | Top's own logic | about 12,000 instances | 28,216 synthesized, 32,318 placed | top-r8 |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top passes its bars | CI |
 
 Closed: the specification, the reference model, the whole RTL at full size (eight slices of
 twelve lanes, 24 SRAMs), both self-checking benches, mutation testing and coverage at both
-levels, the four-state reset simulation on the RTL, the slice to GDS with its whole sign-off
-open only on its VSS drop, the scan shift through all four chains of the routed slice, the
+levels, the four-state reset simulation on the RTL, the slice to GDS with every check of its
+sign-off passing, the scan shift through all four chains of the routed slice, the
 top's clock tree with its repair, and the project's scripts for flat timing, per-instance IR,
 utilization and SLVT share, density and netlist BIST, each seen failing on a bad input.
 
@@ -49,8 +50,7 @@ route of run top-r8 still had overflow after an hour of extra iterations. Its co
 the overflow in and under the north strip, which at 10.8 um is too narrow for the east-west wires
 of the north links and the slice controls (`runs/2026-12-26-top-route.rst`). The top's scan shift on its clock-tree netlist
 found the core chains forked at the wrong slice; the stitching is fixed (commit 6ccbb48) and not
-yet rerun. Also open: the slice's VSS
-drop, fixed in trial run slice-r4 but not yet carried to the top; the slice's utilization
+yet rerun. Also open: the slice's utilization
 (51.9% against 53%); the top's size (28,216 synthesized cells against an estimate of 12,000 and
 the planned 24,000 of its limits) and the slice's (37,003 against 26,000). RTL freeze is not
 declared, because the top's RTL changed in this pass (a middle register slice on the links of
