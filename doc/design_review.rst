@@ -75,8 +75,8 @@ finding it covers is still unchecked there.
      - serious
      - The M7 pitch is fixed at 10.8 um, slices stand on multiples of it, and the slice's IR
        run is fed at the landing points.
-     - slice IR at the M7 landings (run slice-r3: VDD 0.58%, VSS 0.97%, over its 0.8%;
-       trial run slice-r4 with the grid fix: 0.58% and 0.63%), per-instance IR script
+     - slice IR at the M7 landings (run slice-r5: VDD 0.58%, VSS 0.63%, after a grid fix
+       for the 0.97% of run slice-r3), per-instance IR script
        (``scripts/ir_per_instance.py``, tested on fixtures, not yet run on a routed top)
    * - R9
      - From ``out_ready`` through the stall logic and 400 um of wire to slice 0's SRAM enable
