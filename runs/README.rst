@@ -188,5 +188,17 @@ placed standard cells without taps, endcaps, fill or decap.
      - 37,003
      - 4,918
      - slice outline from the measured growth
+   * - top-r9
+     - top
+     - fbfcb8a
+     - placement (the session ended during its clock tree)
+     - -5.6
+     - -7.2
+     - +18.7 (ideal clocks)
+     - not run
+     - not run
+     - 32,319
+     - 5,425
+     - top global route
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.
