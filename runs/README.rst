@@ -191,14 +191,14 @@ placed standard cells without taps, endcaps, fill or decap.
    * - top-r9
      - top
      - fbfcb8a
-     - placement (the session ended during its clock tree)
-     - -5.6
-     - -7.2
-     - +18.7 (ideal clocks)
+     - clock tree
+     - -1.1
+     - -2.2
+     - -5.3
      - not run
      - not run
-     - 32,319
-     - 5,425
+     - 32,319 placed, then 2,283 hold buffers
+     - 5,425 placed
      - top global route
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

@@ -16,7 +16,9 @@ detections on a 64-bit output link at the east edge. It is built in the ASAP7 ki
 The figures below come from the runs that the table names, recorded in `runs/`: the slice's
 whole sign-off of run slice-r5 (commit 59db776, excerpt in `runs/slice-r5-signoff.txt`) and the
 top's run top-r8 (commit d16434c), which reached its clock tree; its global route did not
-converge. In run slice-r5 every check of the slice passed, and its verdict read FAIL only because
+converge. Run top-r9 (commit fbfcb8a), with the slice of run slice-r5 and the corrected scan
+stitching, reached its clock tree at -1.1 ps setup and -5.3 ps hold at the end of the session
+and was not routed. In run slice-r5 every check of the slice passed, and its verdict read FAIL only because
 the pending list still named the IR item, which is removed since; a run that prints SIGNOFF PASS
 has not been made. The top is not signed off, and its open items are listed in `signoff/pending`.
 
