@@ -32,6 +32,16 @@ mutants-slice:
 mutants-top:
 	signoff run signoff/nrc_top.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/top_mutants
 
+# Line and branch coverage of both benches, held from RTL freeze on
+.PHONY: coverage coverage-slice coverage-top
+coverage: coverage-slice coverage-top
+
+coverage-slice:
+	signoff run signoff/nrc_slice.toml --only coverage -j $(THREADS) --out $(SIGNOFF_OUT)/slice_coverage
+
+coverage-top:
+	signoff run signoff/nrc_top.toml --only coverage -j $(THREADS) --out $(SIGNOFF_OUT)/top_coverage
+
 # Unit tests of the RTL units
 unit:
 	bash tests/unit/run_slice_unit.sh
@@ -60,12 +70,14 @@ slice-gate: $(SLICE_STAMPS)/place.done
 reset-x:
 	bash scripts/reset_x_sim.sh --level all --jobs 2
 
-# Continuous integration: benches, mutants, unit tests, the slice through placement with its
-# gate and floorplan check, and the early sign-off of both levels
+# Continuous integration: benches, mutants, coverage (held since RTL freeze), unit tests, the
+# slice through placement with its gate and floorplan check, and the early sign-off of both
+# levels
 ci:
 	$(MAKE) lock
 	$(MAKE) bench
 	$(MAKE) mutants
+	$(MAKE) coverage
 	$(MAKE) unit
 	$(MAKE) reset-x
 	$(MAKE) slice-place
@@ -75,7 +87,7 @@ ci:
 	$(MAKE) slice-early
 	$(MAKE) top-early-synth SLICE_ABSTRACT_STAGE=place
 	@echo "ci: all steps passed"
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 13 passed, 0 failed"
 
 # Scan shift through every chain of the routed slice
 .PHONY: slice-scan-shift slice-landings

@@ -56,8 +56,10 @@ while the core side may still capture it.
 Results
 =======
 
-The figures below are from ``signoff run --only lock,design,bench,mutants,coverage`` at the
-commit that the README names.
+The figures below are from ``signoff run`` on the RTL of the freeze (commit 5b4f69c, which the
+RTL has not left since): the slice's from its whole sign-off at commit 3d1439c, the top's from
+``signoff run signoff/nrc_top.toml --only coverage,mutants`` in the same working tree. CI
+runs coverage at both levels from the freeze on (``make coverage``).
 
 .. list-table::
    :header-rows: 1
@@ -71,12 +73,16 @@ commit that the README names.
      - pass
      - 27 of 30
      - 17 of 20
-     - pass (lines and branches at least 90%)
+     - lines 100% (490 of 490), branches 100% (202 of 202)
    * - top
      - pass
      - 28 of 30
      - 18 of 20
-     - pass
+     - lines 99.8% (1,059 of 1,061), branches 99.5% (412 of 414)
+
+The top's two uncovered lines and one of its branches are the default arm of a case in the
+ingress (``rtl/nrc_ingress.sv`` lines 147 and 148); the other branch is an else in the register
+file (``rtl/nrc_ahb_regs.sv`` line 268). No exclusion is used at either level.
 
 Surviving mutants
 =================

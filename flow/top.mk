@@ -84,6 +84,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sum \
 	$(NRC_ROOT)/scripts/bump_map.py
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sum \
 	$(NRC_ROOT)/flow/scripts/top_stages.tcl \
+	$(NRC_ROOT)/flow/scripts/top_loose.tcl \
+	$(NRC_ROOT)/flow/scripts/top_strips.tcl \
 	$(NRC_ROOT)/flow/scripts/top_scan.tcl \
 	$(NRC_ROOT)/flow/scripts/top_fence_members.tcl \
 	$(NRC_ROOT)/flow/scripts/top_repair.tcl \
@@ -106,7 +108,7 @@ define top_checksum
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: $(notdir $@) changed"; fi
 endef
 
-.PHONY: slice-abstract top-synth top-floorplan top-place top-cts top-route top-final top-early top-clean
+.PHONY: slice-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-clean
 
 $(TOP_STAMPS)/abstract.sum: nrc-flow-force $(TOP_SLICE_PREREQ)
 	$(call top_checksum,$(ABSTRACT_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(ABSTRACT_ORFS)))
@@ -208,10 +210,16 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum | $(TOP_STAMPS)/place.done
 	cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
 	cp $< $@
 
-# Global route with repair, detailed route and filler cells
-$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum | $(TOP_STAMPS)/cts.done
+# Global route with repair, which is where a floorplan is judged, then detailed route and
+# filler cells
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.sum | $(TOP_STAMPS)/cts.done
 	@echo "flow: top global route"
+	rm -f $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) $(TOP_CTS_SETTINGS) do-grt
+	test -s $(TOP_RESULTS)/5_1_grt.odb
+	cp $< $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum | $(TOP_STAMPS)/grt.done
 	@echo "flow: top detailed route and fill"
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
@@ -269,6 +277,7 @@ top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done
 top-cts: $(TOP_STAMPS)/cts.done
+top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
 top-final: $(TOP_STAMPS)/final.done
 

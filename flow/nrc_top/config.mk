@@ -34,6 +34,13 @@ export TOP_GROWTH = 1.20
 export TOP_CHANNEL_MIN = 8.0
 export TOP_CHANNEL_MAX = 12.0
 export TOP_STRAP_PITCH = 10.8
+# Each strip is at least 21.6 um high, for its wires. In the placement of run top-r9, 315 nets
+# lay wholly in the 10.8 um north strip where it crossed x = 430 um, and 313 in the south strip,
+# with about 100 more passing in from the slices' pins. A 10.8 um strip gives 225 M4 and 168 M6
+# tracks, 295 after the router's adjustment of 0.25, and M2 goes mostly to the cells' pins, so
+# global route overflowed there (run top-r8). At 21.6 um the same wires take about 60% of the
+# tracks.
+export TOP_STRIP_MIN = 21.6
 export PRE_FLOORPLAN_TCL = $(NRC_ROOT)/flow/scripts/top_outline.tcl
 export FOOTPRINT_TCL = $(NRC_ROOT)/flow/scripts/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(NRC_ROOT)/flow/scripts/scan_swap.tcl

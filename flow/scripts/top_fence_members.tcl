@@ -4,6 +4,11 @@
 # the clock tree join no group, and the detailed placer keeps non-members out of a fence, so
 # without this it cannot legalize the buffers that repair left inside the columns and strips.
 set block [ord::get_db_block]
+
+# First take the cells that stand between the slice rows into the strips
+source $::env(NRC_ROOT)/flow/scripts/top_strips.tcl
+::loose_to_strips $block
+
 set fences {}
 foreach region [$block getRegions] {
   set group [lindex [$region getGroups] 0]

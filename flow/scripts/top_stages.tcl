@@ -9,6 +9,9 @@
 # register drives move with it, and so does the gate that alone drives its input, unless a
 # fence holds them.
 
+# The cells outside the fences are placed first, by top_loose.tcl
+source $::env(NRC_ROOT)/flow/scripts/top_loose.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pattern $::env(TOP_STAGE_PATTERN)
@@ -268,6 +271,10 @@ foreach index {0 1 4 5} {
   }
   puts "Top stages: link $index middle slice, $count cells at x = [format %.1f [expr {double($x1) / $dbu}]] um"
 }
+
+# Take the cells outside the fences out of the channels between the slices
+source $::env(NRC_ROOT)/flow/scripts/top_strips.tcl
+::loose_to_strips $block
 
 # Stitch the scan chains on the settled placement
 source $::env(NRC_ROOT)/flow/scripts/top_scan.tcl

@@ -13,19 +13,25 @@ detections on a 64-bit output link at the east edge. It is built in the ASAP7 ki
 
 ## Status
 
-The figures below come from the runs that the table names, recorded in `runs/`: the slice's
-whole sign-off of run slice-r5 (commit 59db776, excerpt in `runs/slice-r5-signoff.txt`) and the
-top's run top-r8 (commit d16434c), which reached its clock tree; its global route did not
-converge. Run top-r9 (commit fbfcb8a), with the slice of run slice-r5 and the corrected scan
-stitching, reached its clock tree at -1.1 ps setup and -5.3 ps hold at the end of the session
-and was not routed. In run slice-r5 every check of the slice passed, and its verdict read FAIL only because
-the pending list still named the IR item, which is removed since; a run that prints SIGNOFF PASS
-has not been made. The top is not signed off, and its open items are listed in `signoff/pending`.
+The slice is signed off: `signoff run signoff/nrc_slice.toml` on the layout of run slice-r5
+printed SIGNOFF PASS (29 checks passed, 5 not applicable; excerpt in `runs/slice-r5-signoff.txt`,
+run at commit 3d1439c with the slice's inputs as at 59db776). The top is not signed off: it is
+placed and has its clock tree, and its global route has not yet converged; its open items are
+listed in `signoff/pending`. Runs top-r8 to top-r10 found why (`runs/2026-12-26-top-route.rst`,
+`runs/2026-12-26-top-r10.rst`): the slices block M2 to M6 over their whole outline, the global
+router used no M7 over them, and every wire that crosses a slice row must pass through a
+channel or an end column. The strips are now sized for their wires, and the cells outside the
+fences are placed by rule rather than left in the channels.
+
+**RTL freeze: commit 5b4f69c.** The RTL has not changed since. Both levels meet the coverage
+bars on it (slice 100% of lines and branches, top 99.8% of lines and 99.5% of branches) and the
+mutation bars (slice 27 of 30 and 17 of 20, top 28 of 30 and 18 of 20), and CI runs coverage from
+the freeze on. An RTL change from here needs a reason from a report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top -12.4 ps after the clock tree, not routed | slice-r5, top-r8 |
-| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top met after the clock tree (2,088 hold buffers), not routed | slice-r5, top-r8 |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top not routed | slice-r5 |
+| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top not routed | slice-r5 |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
@@ -37,7 +43,8 @@ has not been made. The top is not signed off, and its open items are listed in `
 | Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the top's synthesized netlist with the routed slice's netlist, and flags each faulty macro | `scripts/bist_netlist_sim.sh` |
 | Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r5 |
 | Top's own logic | about 12,000 instances | 28,216 synthesized, 32,318 placed | top-r8 |
-| Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top passes its bars | CI |
+| Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r5 sign-off, top `--only coverage,mutants` |
+| Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 99.8% and 99.5% | same |
 
 Closed: the specification, the reference model, the whole RTL at full size (eight slices of
 twelve lanes, 24 SRAMs), both self-checking benches, mutation testing and coverage at both
