@@ -85,8 +85,9 @@ finding it covers is still unchecked there.
      - ``out_ready`` is registered in the output link, and every result link has register
        slices in the strip and at the merge.
      - top timing after the clock tree at SS (run top-r8, -12.4 ps, after a middle register
-       slice was added to the links of the western columns); routed and flat timing not
-       built yet
+       slice was added to the links of the western columns; run top-r10d, -95.3 ps with the
+       taller strips and the cells moved out of the channels, not yet repaired on global
+       routes); routed and flat timing not built yet
    * - m1
      - A delay changed mid-frame leaves lane ``r`` at the old delay for ``r`` samples, and
        earlier blocks were at the old range.

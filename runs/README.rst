@@ -200,5 +200,41 @@ placed standard cells without taps, endcaps, fill or decap.
      - 32,319 placed, then 2,283 hold buffers
      - 5,425 placed
      - top global route
+   * - top-r10a
+     - top
+     - 1aeb1d3 (trial)
+     - clock tree; global route stopped in its extra iterations
+     - -65.0
+     - -140
+     - -5.9
+     - 41,062 after 3 extra iterations
+     - not run
+     - 32,894 placed, then 4,009 hold buffers
+     - 5,506 placed
+     - top strips and cells outside the fences
+   * - top-r10b
+     - top
+     - 1aeb1d3 (trial)
+     - clock tree; global route stopped
+     - -61.5
+     - -1,459
+     - +4.3
+     - 41,352 after 3 extra iterations (placed database)
+     - not run
+     - 33,071 placed, then 2,737 hold buffers
+     - 5,659 placed
+     - top strips and cells outside the fences
+   * - top-r10d
+     - top
+     - 1aeb1d3 (trial)
+     - clock tree; global route
+     - -95.3
+     - -230
+     - +4.8
+     - 2,932 after 5 extra iterations
+     - not run
+     - 34,040 placed, then 3,120 hold buffers
+     - 5,833 placed
+     - top strips and cells outside the fences
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

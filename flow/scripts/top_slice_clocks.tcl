@@ -120,7 +120,16 @@ proc top_slice_clocks_attach {} {
   puts "top_slice_clocks: [llength $candidates] nets on the register tree of clk"
 
   # For each slice, take the tree net whose arrival, plus the new buffer and the buffered wire
-  # to the slice, comes closest to the target. The wire is costed at TOP_CLOCK_PS_PER_UM.
+  # to the slice, comes closest to the target. The wire is costed at TOP_CLOCK_PS_PER_UM. Only
+  # taps on the slice's own side of the channel between the rows count: a slice's clock pin
+  # faces its strip, and a tap on the other side puts the wire across a slice row, which the
+  # global router then takes over the slices on layers that they block (run top-r10d).
+  set middle_sum 0
+  foreach entry $::top_slice_clocks {
+    set box [[$block findInst [lindex $entry 0]] getBBox]
+    set middle_sum [expr {$middle_sum + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set middle [expr {$middle_sum / [llength $::top_slice_clocks]}]
   set per_um $::env(TOP_CLOCK_PS_PER_UM)
   set index 0
   foreach entry $::top_slice_clocks {
@@ -135,6 +144,9 @@ proc top_slice_clocks_attach {} {
     set best_cost 1e9
     foreach candidate $candidates {
       lassign $candidate net driver arrival x y
+      if {($py >= $middle) != ($y >= $middle)} {
+        continue
+      }
       set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
       set estimate [expr {$arrival + 25.0 + $per_um * $distance}]
       set cost [expr {abs($estimate - $target)}]

@@ -12,8 +12,9 @@
 # terminals, passing through other such cells, that stand outside the band. Anchors in the
 # columns at the ends count for neither side, since a column reaches both strips. A cell with
 # anchors on one side moves, at its x, into that side's strip. A cell with anchors on both
-# sides carries a wire across the rows, and moves, at its y, into the nearest channel between
-# the slice columns, where its wires cross the rows on every layer. A cell with no anchor takes
+# sides carries a wire across the rows, and moves into the nearest channel between the slice
+# columns, within 30 um of the channel between the rows, where its wires cross the rows on
+# every layer and reach the end columns along the channel between the rows. A cell with no anchor takes
 # the strip of its bit's parity (even north, odd south), so that a register and the next stage
 # of the same bit share a strip, and the north strip without a bit number.
 proc ::loose_centre {inst} {
@@ -158,8 +159,9 @@ proc ::loose_to_strips {block} {
           set best $channel
         }
       }
+      set y [expr {min(max([$box yMin], $middle - 30 * $dbu), $middle + 30 * $dbu)}]
       if {$best ne ""} {
-        $inst setLocation [expr {$best - [$master getWidth] / 2}] [$box yMin]
+        $inst setLocation [expr {$best - [$master getWidth] / 2}] $y
       }
       incr moved_channel
     }

@@ -48,23 +48,21 @@ the freeze on. An RTL change from here needs a reason from a report, a review or
 
 Closed: the specification, the reference model, the whole RTL at full size (eight slices of
 twelve lanes, 24 SRAMs), both self-checking benches, mutation testing and coverage at both
-levels, the four-state reset simulation on the RTL, the slice to GDS with every check of its
-sign-off passing, the scan shift through all four chains of the routed slice, the
-top's clock tree with its repair, and the project's scripts for flat timing, per-instance IR,
-utilization and SLVT share, density and netlist BIST, each seen failing on a bad input.
+levels (RTL frozen), the four-state reset simulation on the RTL, the slice to GDS with its whole
+sign-off passing, the scan shift through all four chains of the routed slice and through all
+five chains of the top's clock-tree netlist (run top-r10b), the top's placement and clock tree,
+and the project's scripts for flat timing, per-instance IR, utilization and SLVT share, density
+and netlist BIST, each seen failing on a bad input.
 
 Open: the top's routing, GDS, views and whole sign-off, and the scripts that need them (flat
 timing, per-instance IR, the top's scan shift and BIST on its routed netlist). The top's global
-route of run top-r8 still had overflow after an hour of extra iterations. Its congestion map puts
-the overflow in and under the north strip, which at 10.8 um is too narrow for the east-west wires
-of the north links and the slice controls (`runs/2026-12-26-top-route.rst`). The top's scan shift on its clock-tree netlist
-found the core chains forked at the wrong slice; the stitching is fixed (commit 6ccbb48) and not
-yet rerun. Also open: the slice's utilization
+route has not converged yet: with the strips sized for their wires and the cells outside the
+fences kept out of the channels by rule, a five-iteration trial route of run top-r10d's clock
+tree left 2,932 overflow, most of it on a few clock and scan nets that cross both slice rows
+straight over the slices (`runs/2026-12-26-top-r10.rst`). Also open: the slice's utilization
 (51.9% against 53%); the top's size (28,216 synthesized cells against an estimate of 12,000 and
-the planned 24,000 of its limits) and the slice's (37,003 against 26,000). RTL freeze is not
-declared, because the top's RTL changed in this pass (a middle register slice on the links of
-the western columns). Ten surviving mutants are argued equivalent in `doc/verification.rst`,
-not proved.
+the planned 24,000 of its limits) and the slice's (37,003 against 26,000). Ten surviving mutants
+are argued equivalent in `doc/verification.rst`, not proved.
 
 ## Using the repository
 
