@@ -95,6 +95,7 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sum \
 	$(NRC_ROOT)/flow/scripts/top_cts.tcl \
 	$(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sum \
+	$(NRC_ROOT)/flow/scripts/top_grt_pre.tcl \
 	$(NRC_ROOT)/flow/scripts/top_grt.tcl
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sum \
 	$(NRC_SLICE_GDS) \
@@ -211,11 +212,18 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum | $(TOP_STAMPS)/place.done
 	cp $< $@
 
 # Global route with repair, which is where a floorplan is judged, then detailed route and
-# filler cells
+# filler cells. FastRoute leaves a few hundred overflow on the top after its 30 extra iterations
+# and then starts them again without a clock net's non-default rule, round after round (runs
+# top-r10d and top-r10f), so the top allows congestion and leaves the rest to the detailed
+# router, whose violations are counted at the end of routing. The kit has no antenna rules, and
+# the stage skips the antenna step, after which the parasitics estimate found no global routes
+# (EST-0005, run top-r10f).
+TOP_GLOBAL_ROUTE_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.sum | $(TOP_STAMPS)/cts.done
 	@echo "flow: top global route"
 	rm -f $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) $(TOP_CTS_SETTINGS) do-grt
+	$(TOP_ORFS) $(TOP_CTS_SETTINGS) GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" \
+		SKIP_ANTENNA_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(NRC_ROOT)/flow/scripts/top_grt_pre.tcl do-grt
 	test -s $(TOP_RESULTS)/5_1_grt.odb
 	cp $< $@
 

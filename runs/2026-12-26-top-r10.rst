@@ -112,3 +112,41 @@ passed, in 1,688 s::
 
 This is the first pass with the stitching that ends the core chains at slice 4 (run top-r8 had
 them forked at slice 7). The routed top's netlist has not been simulated.
+
+Runs top-r10e and top-r10f: crossing nets and the route
+-------------------------------------------------------
+
+Run top-r10d's trial route left 2,932 overflow after five extra iterations, and the flow's own
+global route was still removing overflow after two rounds of 30 iterations (each round ended
+by disabling a clock net's non-default rule). The remaining overflow sat on a few nets that
+joined the two strips straight over the slices: the slices' clock pins hung on register tree
+taps on the far side of the rows, branches of the tree itself, and the scan chain from the
+north row to the south row. FastRoute looks for a detour only near a net's box, so a net with no
+channel under its box stays on the blocked layers however long it iterates.
+
+Two changes followed. Each slice's clock pin is hung on a tap on its own side of the rows
+(``flow/scripts/top_slice_clocks.tcl``), and before each legalization every net that joins the
+two sides with no channel or end column under its box is split by a buffer in the nearest
+channel (``split_crossing_nets`` in ``flow/scripts/top_strips.tcl``; 8 nets at the clock tree
+stage of run top-r10e). Cells that carry a crossing stand within 30 um of the channel between
+the rows. Run top-r10e's clock tree ended at -196.7 ps setup and -27.3 ps hold (3,244 hold
+buffers), and a trial route with five extra iterations left 849 overflow, at most 4 in a tile.
+
+The flow's global route of that database (run top-r10f) again went past its 30 extra
+iterations into a second round, so it was run again with ``-allow_congestion``, to leave the
+last overflow to the detailed router.
+
+With the clock nets' non-default rules taken off before the route (127 nets;
+``flow/scripts/top_grt_pre.tcl``), the global route of run top-r10f ran its 30 extra iterations
+once and ended at 567 overflow, at most 3 in a tile, 517 of it on M6::
+
+   M6              921737        175979           19.09%             3 /  0 / 517
+   Total          7816875       1722303           22.03%             8 /  4 / 567
+
+The 37 tiles over capacity lie in the north-east corner (x = 680 to 700 um, y = 180 to 214 um),
+where the north row's result links enter the east column beside slice 3, on the links' nets
+(``g_link[].strip_data``, ``res_data``). The stage then stopped twice after the route: the
+stock incremental route after power recovery sets ``-allow_congestion`` from its own flags and
+stopped on the overflow (GRT-0116), and with every incremental route allowed congestion for this
+stage, the parasitics estimate after the antenna step found no global routes (EST-0005). The kit
+has no antenna rules, so the top skips that step (``SKIP_ANTENNA_REPAIR``).

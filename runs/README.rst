@@ -236,5 +236,29 @@ placed standard cells without taps, endcaps, fill or decap.
      - 34,040 placed, then 3,120 hold buffers
      - 5,833 placed
      - top strips and cells outside the fences
+   * - top-r10e
+     - top
+     - 451d9e9 (trial)
+     - clock tree
+     - -196.7
+     - -4,769
+     - -27.3
+     - 849 after 5 extra iterations (trial route)
+     - not run
+     - placed figures overwritten, then 3,244 hold buffers
+     - n/a
+     - top strips and cells outside the fences
+   * - top-r10f
+     - top
+     - working tree after 451d9e9
+     - global route of run top-r10e's clock tree
+     - see record
+     - see record
+     - see record
+     - 567 after 30 extra iterations
+     - not run
+     - as top-r10e
+     - n/a
+     - top strips and cells outside the fences
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

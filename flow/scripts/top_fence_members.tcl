@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # First take the cells that stand between the slice rows into the strips
 source $::env(NRC_ROOT)/flow/scripts/top_strips.tcl
 ::loose_to_strips $block
+::split_crossing_nets $block
 
 set fences {}
 foreach region [$block getRegions] {

@@ -32,15 +32,9 @@ proc stage_follower {inst} {
 }
 
 # Return the position of a terminal, at the pin on a slice and at the centre of a cell
+# (loose_iterm_point of top_loose.tcl, sourced above)
 proc stage_iterm_point {iterm} {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    set xy [$iterm getAvgXY]
-    if {[lindex $xy 0]} {
-      return [lrange $xy 1 2]
-    }
-  }
-  return [stage_centre $inst]
+  return [loose_iterm_point $iterm]
 }
 
 # Return the driver of a net as a point. A cell that moves with another register stands for

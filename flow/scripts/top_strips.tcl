@@ -168,3 +168,124 @@ proc ::loose_to_strips {block} {
   }
   puts "Top loose cells: moved $moved_north cells from between the slice rows into the north strip, $moved_south into the south strip and $moved_channel that cross the rows into the channels between the slice columns"
 }
+
+# Split every net that joins the two sides of the slice rows where no channel lies under its
+# box. FastRoute searches for a detour only near a net's box, so such a net stays on the
+# blocked layers over the slices however long it iterates (run top-r10d: the clock tree's
+# branches between the strips and the scan chain from the north row to the south row). A
+# buffer in the nearest channel between the slice columns, at the channel between the rows,
+# takes the loads on the far side of the driver, and each half then has a channel in its box.
+proc ::split_crossing_nets {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set west [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 0}]]
+  set south [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 1}]]
+  set east [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 2}]]
+  set north [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]]
+  set middle [expr {($south + $north) / 2}]
+  set edges [lsort -unique -integer [concat {*}[lmap b $boxes {list [lindex $b 0] [lindex $b 2]}]]]
+  set channels {}
+  for {set i 1} {$i + 1 < [llength $edges]} {incr i 2} {
+    lappend channels [list [lindex $edges $i] [lindex $edges [expr {$i + 1}]]]
+  }
+  set data_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  if {$data_buffer eq "NULL" || $clock_buffer eq "NULL"} {
+    utl::error FLW 963 "top_strips: buffer masters not found"
+  }
+  set split 0
+  foreach net [$block getNets] {
+    set type [$net getSigType]
+    if {$type ne "SIGNAL" && $type ne "CLOCK"} {
+      continue
+    }
+    if {[$net getBTermCount] > 0 || [$net getITermCount] < 2} {
+      continue
+    }
+    # Sort the terminals by side, and find the driver
+    set driver ""
+    set terms {}
+    set sides [dict create north 0 south 0]
+    set xs {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+          continue
+        }
+      } else {
+        lassign [::loose_centre $inst] x y
+      }
+      lappend xs $x
+      if {[$iterm isOutputSignal]} {
+        set driver [list $iterm $x $y]
+        continue
+      }
+      set side [expr {$y >= $middle ? "north" : "south"}]
+      dict incr sides $side
+      lappend terms [list $iterm $x $y $side]
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign $driver driver_iterm dx dy
+    set driver_side [expr {$dy >= $middle ? "north" : "south"}]
+    set far_side [expr {$driver_side eq "north" ? "south" : "north"}]
+    if {[dict get $sides $far_side] == 0} {
+      continue
+    }
+    # Keep nets whose box reaches an end column or holds a channel
+    set x1 [tcl::mathfunc::min {*}$xs]
+    set x2 [tcl::mathfunc::max {*}$xs]
+    if {$x1 <= $west || $x2 >= $east} {
+      continue
+    }
+    set covered 0
+    foreach channel $channels {
+      lassign $channel c1 c2
+      if {$x2 >= $c1 && $x1 <= $c2} {
+        set covered 1
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    # Buffer the far side's loads from the nearest channel
+    set centre [expr {($x1 + $x2) / 2}]
+    set best ""
+    foreach channel $channels {
+      set c [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+      if {$best eq "" || abs($c - $centre) < abs($best - $centre)} {
+        set best $c
+      }
+    }
+    set master [expr {$type eq "CLOCK" ? $clock_buffer : $data_buffer}]
+    set name "cross_buf_[$net getId]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block "cross_net_[$net getId]"]
+    $new_net setSigType $type
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    foreach term $terms {
+      lassign $term iterm x y side
+      if {$side eq $far_side} {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+    }
+    $buffer setLocation [expr {$best - [$master getWidth] / 2}] [expr {$middle - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+  if {$split} {
+    global_connect
+  }
+  puts "Top crossing nets: $split nets split by a buffer in a channel between the slice columns"
+}

@@ -9,19 +9,22 @@ detects targets with a cell-averaging threshold across range and sends run-lengt
 detections on a 64-bit output link at the east edge. It is built in the ASAP7 kit at 941 ps
 (1.0627 GHz) as two levels: `nrc_slice`, hardened once and placed eight times, and `nrc_top`.
 
-![Placed top level of run top-r8: eight slices in two rows of four, the top's logic in the strips and columns, the western links' middle register slices half way in each strip](doc/images/top_place.png)
+![Placed top level of run top-r10d: eight slices in two rows of four, the top's logic in the 21.6 um strips and the end columns, the western links' middle register slices half way along each strip, and the cells that carry wires across the rows in the channels between the slice columns](doc/images/top_place.png)
 
 ## Status
 
 The slice is signed off: `signoff run signoff/nrc_slice.toml` on the layout of run slice-r5
 printed SIGNOFF PASS (29 checks passed, 5 not applicable; excerpt in `runs/slice-r5-signoff.txt`,
 run at commit 3d1439c with the slice's inputs as at 59db776). The top is not signed off: it is
-placed and has its clock tree, and its global route has not yet converged; its open items are
-listed in `signoff/pending`. Runs top-r8 to top-r10 found why (`runs/2026-12-26-top-route.rst`,
-`runs/2026-12-26-top-r10.rst`): the slices block M2 to M6 over their whole outline, the global
-router used no M7 over them, and every wire that crosses a slice row must pass through a
-channel or an end column. The strips are now sized for their wires, and the cells outside the
-fences are placed by rule rather than left in the channels.
+placed, has its clock tree and reaches global route, and it has not been detail-routed; its open
+items are listed in `signoff/pending`. Runs top-r8 to top-r10f found why its global route did not
+converge (`runs/2026-12-26-top-route.rst`, `runs/2026-12-26-top-r10.rst`): the slices block M2
+to M6 over their whole outline, the global router used no M7 over them, and every wire that
+crosses a slice row must pass through a channel or an end column, which FastRoute finds only
+when a channel lies under the net's box. The strips are now sized for their wires, the cells
+outside the fences are placed by rule, and nets that cross the rows are split in a channel. The
+global route of run top-r10f ended at 567 overflow (from 41,000 to 120,000 in the runs before),
+all of it where the north links enter the east column.
 
 **RTL freeze: commit 5b4f69c.** The RTL has not changed since. Both levels meet the coverage
 bars on it (slice 100% of lines and branches, top 99.8% of lines and 99.5% of branches) and the
@@ -42,7 +45,7 @@ the freeze on. An RTL change from here needs a reason from a report, a review or
 | Slice DRC and LVS | clean | clean, 0 router violations | slice-r5 |
 | Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the top's synthesized netlist with the routed slice's netlist, and flags each faulty macro | `scripts/bist_netlist_sim.sh` |
 | Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r5 |
-| Top's own logic | about 12,000 instances | 28,216 synthesized, 32,318 placed | top-r8 |
+| Top's own logic | about 12,000 instances | 28,216 synthesized, 34,040 placed | top-r10d |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r5 sign-off, top `--only coverage,mutants` |
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 99.8% and 99.5% | same |
 
@@ -54,15 +57,16 @@ five chains of the top's clock-tree netlist (run top-r10b), the top's placement 
 and the project's scripts for flat timing, per-instance IR, utilization and SLVT share, density
 and netlist BIST, each seen failing on a bad input.
 
-Open: the top's routing, GDS, views and whole sign-off, and the scripts that need them (flat
-timing, per-instance IR, the top's scan shift and BIST on its routed netlist). The top's global
-route has not converged yet: with the strips sized for their wires and the cells outside the
-fences kept out of the channels by rule, a five-iteration trial route of run top-r10d's clock
-tree left 2,932 overflow, most of it on a few clock and scan nets that cross both slice rows
-straight over the slices (`runs/2026-12-26-top-r10.rst`). Also open: the slice's utilization
-(51.9% against 53%); the top's size (28,216 synthesized cells against an estimate of 12,000 and
-the planned 24,000 of its limits) and the slice's (37,003 against 26,000). Ten surviving mutants
-are argued equivalent in `doc/verification.rst`, not proved.
+Open: the top's detailed routing, GDS, views and whole sign-off, and the scripts that need them
+(flat timing, per-instance IR, the top's scan shift and BIST on its routed netlist). The global
+route stage of run top-r10f stopped after the route on two flow steps that do not allow the
+remaining overflow (GRT-0116, then EST-0005); both are handled in the flow now and the stage
+has not yet been run through (`runs/2026-12-26-top-r10.rst`). The top's timing after its clock
+tree (run top-r10e: -196.7 ps setup, -27.3 ps hold at the stage's own estimate) is not yet
+repaired on global routes. Also open: the slice's utilization (51.9% against 53%); the top's
+size (28,216 synthesized cells against an estimate of 12,000 and the planned 24,000 of its
+limits) and the slice's (37,003 against 26,000). Ten surviving mutants are argued equivalent in
+`doc/verification.rst`, not proved.
 
 ## Using the repository
 
@@ -75,12 +79,12 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the lock check, both benches and mutation testing through `signoff`, the unit tests, the
-four-state reset simulation, the slice flow through placement with its gate
+It runs the lock check, both benches, mutation testing and coverage through `signoff`, the
+unit tests, the four-state reset simulation, the slice flow through placement with its gate
 (`make slice-gate`: unmatched constraints, unconstrained endpoints, illegal macros and
 unconnected supplies) and floorplan and scan check (`make slice-check`, which must also fail on
 each planted fault), and `signoff run --early` on the placed slice and on the top's
-synthesized netlist. It took 21 minutes on a clean clone of commit 5cd7d6f.
+synthesized netlist. It took 21 minutes on a clean clone of commit 451d9e9.
 
 Other targets: `make signoff` (the whole rebuild and sign-off of both levels with the
 project's own scripts, which runs every step and fails at the end if any failed), `make handoff`
