@@ -150,3 +150,31 @@ stock incremental route after power recovery sets ``-allow_congestion`` from its
 stopped on the overflow (GRT-0116), and with every incremental route allowed congestion for this
 stage, the parasitics estimate after the antenna step found no global routes (EST-0005). The kit
 has no antenna rules, so the top skips that step (``SKIP_ANTENNA_REPAIR``).
+
+With both handled, the stage ran through the route and the power recovery, and the timing on
+the global routes, before the top's own repair, read::
+
+   worst slack max -2290.20
+   worst slack min -414.74
+   tns max -91062.97
+
+against -196.7 ps setup and -27.3 ps hold at the end of the clock tree stage, on placement
+estimates. The repair (buffering first, on 23,000 nets) was still running at the end of the
+session, and no database of this stage was kept. The cause of the gap is not found yet. One
+guess was that the moves into the strips and channels take the clock tree's own buffers once
+the tree is built; on run top-r10e's clock-tree database only 4 of its 1,144 clock buffers
+stand in the column channels, which does not support it. The arrivals at the top's registers
+on ``clk`` there spread from 419 to 1,131 ps at SS on placement estimates.
+
+A separate global route of that database with no extra iterations, timed on its routes at SS
+in the functional mode, read -335 ps at worst, on the reset distribution and the BIST flags::
+
+   g_link[0].link_rst_q$_DFF_P_/D     1473.52 1808.47 -334.95 (VIOLATED)
+   ingress_rst_q$_DFF_P_/D            1571.46 1891.11 -319.65 (VIOLATED)
+   slice_mbist_fail_q[15]$_SDFF_PN0_/D 1514.78 1763.25 -248.48 (VIOLATED)
+
+On the worst path the launching register's clock passes one of the buffers that split a
+crossing clock net (``cross_buf_36081``, 78 ps with its load), and the reset then crosses the
+die through buffers 150 to 190 ps apart. Why the flow's stage read -2,290 ps where this read
+-335 ps is not found; the flow's route had 30 extra iterations and the power recovery before
+its report. The next step is to read the stage's own worst paths before its repair.

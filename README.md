@@ -84,7 +84,7 @@ unit tests, the four-state reset simulation, the slice flow through placement wi
 (`make slice-gate`: unmatched constraints, unconstrained endpoints, illegal macros and
 unconnected supplies) and floorplan and scan check (`make slice-check`, which must also fail on
 each planted fault), and `signoff run --early` on the placed slice and on the top's
-synthesized netlist. It took 21 minutes on a clean clone of commit 451d9e9.
+synthesized netlist. It took 20 minutes on a clean clone of commit 1b95417.
 
 Other targets: `make signoff` (the whole rebuild and sign-off of both levels with the
 project's own scripts, which runs every step and fails at the end if any failed), `make handoff`
