@@ -159,8 +159,9 @@ the global routes, before the top's own repair, read::
    tns max -91062.97
 
 against -196.7 ps setup and -27.3 ps hold at the end of the clock tree stage, on placement
-estimates. The repair (buffering first, on 23,000 nets) was still running at the end of the
-session, and no database of this stage was kept. The cause of the gap is not found yet. One
+estimates. The repair's buffering step inserted 681 buffers in 413 nets; its legalization was
+still running at the end of the session, before the timing repair, and no database of this
+stage was kept. The cause of the gap is not found yet. One
 guess was that the moves into the strips and channels take the clock tree's own buffers once
 the tree is built; on run top-r10e's clock-tree database only 4 of its 1,144 clock buffers
 stand in the column channels, which does not support it. The arrivals at the top's registers
