@@ -41,6 +41,13 @@ export TOP_STRAP_PITCH = 10.8
 # global route overflowed there (run top-r8). At 21.6 um the same wires take about 60% of the
 # tracks.
 export TOP_STRIP_MIN = 21.6
+# The north strip is taller. Every wire between it and the east column passes the 21.6 um
+# window where the strip meets the column, since the slices block M2 to M6 below: the four
+# northern result links, the north-east slice's results and the status to the register file.
+# Global route of run top-r10f left 567 overflow, all of it in that window (517 on M6), and its
+# 30 extra iterations pushed other nets round the slices, to -2,290 ps on the global routes.
+# At 32.4 um the window has half as many tracks again.
+export TOP_NORTH_STRIP_MIN = 32.4
 export PRE_FLOORPLAN_TCL = $(NRC_ROOT)/flow/scripts/top_outline.tcl
 export FOOTPRINT_TCL = $(NRC_ROOT)/flow/scripts/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(NRC_ROOT)/flow/scripts/scan_swap.tcl
@@ -65,8 +72,12 @@ export PLACE_DENSITY = 0.60
 export TOP_STAGE_PATTERN = ^(g_slice.*\.(far|near)_|merge_(frame_end|end_parity|slot)_|(ingress|detect)_rst_q|g_link.*link_rst_q|slice_(rst_n|mbist_en)_q)
 export POST_GLOBAL_PLACE_TCL = $(NRC_ROOT)/flow/scripts/top_stages.tcl
 export PRE_DETAIL_PLACE_TCL = $(NRC_ROOT)/flow/scripts/top_fence_members.tcl
-# Cells that global placement leaves over a slice must travel past it to a row, up to 216 um
-export DETAIL_PLACEMENT_ARGS = -max_displacement {4000 800}
+# Cells that global placement leaves over a slice must travel past it to a row, up to 216 um.
+# The flow hands DETAIL_PLACEMENT_ARGS to the placement stage only, so the top's own scripts
+# legalize with TOP_DETAIL_PLACEMENT_ARGS, which reaches every stage (run top-r10f stopped in its
+# global route stage on the missing variable).
+export TOP_DETAIL_PLACEMENT_ARGS = -max_displacement {4000 800}
+export DETAIL_PLACEMENT_ARGS = $(TOP_DETAIL_PLACEMENT_ARGS)
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 15

@@ -26,7 +26,7 @@ estimate_parasitics -placement
 # Legalize the clock buffers. Those that stand in a column or a strip join its fence first.
 proc top_legalize {} {
   source $::env(NRC_ROOT)/flow/scripts/top_fence_members.tcl
-  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+  detailed_placement {*}$::env(TOP_DETAIL_PLACEMENT_ARGS)
   set violations [check_placement -verbose]
   if {$violations ne ""} {
     utl::error FLW 941 "top_cts: placement violations after legalization: $violations"

@@ -6,7 +6,7 @@
 proc ::top_grt_legalize {} {
   global_route -start_incremental
   source $::env(NRC_ROOT)/flow/scripts/top_fence_members.tcl
-  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+  detailed_placement {*}$::env(TOP_DETAIL_PLACEMENT_ARGS)
   set violations [check_placement -verbose]
   if {$violations ne ""} {
     utl::error FLW 942 "top_grt: placement violations after legalization: $violations"
@@ -15,11 +15,15 @@ proc ::top_grt_legalize {} {
   estimate_parasitics -global_routing
 }
 
-# Report the slack on the global routes before repair
+# Report the slack on the global routes before repair, with the worst endpoints of each kind
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
 # Repair slew and load, then setup and hold
 repair_design_helper
@@ -31,3 +35,5 @@ repair_timing_helper -max_buffer_percent 40
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end

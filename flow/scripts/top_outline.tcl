@@ -12,8 +12,8 @@
 # The strips also carry every east-west wire of the top: the slices block M2 to M6 over their
 # whole outline and M7 runs north to south, so the result links of the western slices and the
 # slice controls can cross only in the strips and the channel between the rows. A strip is
-# therefore at least TOP_STRIP_MIN high, whatever its cells need (see the setting's reason in
-# config.mk).
+# therefore at least TOP_STRIP_MIN high, whatever its cells need, and the north strip at least
+# TOP_NORTH_STRIP_MIN (see the settings' reasons in config.mk).
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -83,7 +83,8 @@ set west_width [expr {max(1, ceil([dict get $need west] / $array_height / $pitch
 set east_width [expr {max(1, ceil([dict get $need east] / $array_height / $pitch)) * $pitch}]
 set die_width [expr {$west_width + $array_width + $east_width}]
 set strip_rows [expr {int(ceil($::env(TOP_STRIP_MIN) / 1.08 - 1e-9))}]
-set north_height [expr {max($strip_rows, ceil([dict get $need north] / $die_width / 1.08)) * 1.08}]
+set north_rows [expr {max($strip_rows, int(ceil($::env(TOP_NORTH_STRIP_MIN) / 1.08 - 1e-9)))}]
+set north_height [expr {max($north_rows, ceil([dict get $need north] / $die_width / 1.08)) * 1.08}]
 set south_height [expr {max($strip_rows, ceil([dict get $need south] / $die_width / 1.08)) * 1.08}]
 set die_height [expr {$south_height + $array_height + $north_height}]
 

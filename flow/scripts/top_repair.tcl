@@ -25,7 +25,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 
 # Legalize the new buffers. Those that stand in a column or a strip join its fence first.
 source $::env(NRC_ROOT)/flow/scripts/top_fence_members.tcl
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement {*}$::env(TOP_DETAIL_PLACEMENT_ARGS)
 optimize_mirroring
 set violations [check_placement -verbose]
 if {$violations ne ""} {

@@ -173,8 +173,12 @@ proc ::loose_to_strips {block} {
 # box. FastRoute searches for a detour only near a net's box, so such a net stays on the
 # blocked layers over the slices however long it iterates (run top-r10d: the clock tree's
 # branches between the strips and the scan chain from the north row to the south row). A
-# buffer in the nearest channel between the slice columns, at the channel between the rows,
-# takes the loads on the far side of the driver, and each half then has a channel in its box.
+# pair of buffers at the two mouths of the nearest channel between the slice columns carries
+# the wire across: the one on the driver's side, in its strip, takes the far side's loads, and
+# drives the one on the far side, which drives them. Each of the three nets then lies in a strip
+# or in the channel. With a single buffer half way down the channel (run top-r11a), both halves
+# still had boxes over a slice, and FastRoute took the wires from the north-east slice's scan
+# outputs straight down over it, where the slices leave no capacity, in its first pass.
 proc ::split_crossing_nets {block} {
   set dbu [$block getDbUnitsPerMicron]
   set boxes {}
@@ -267,25 +271,36 @@ proc ::split_crossing_nets {block} {
       }
     }
     set master [expr {$type eq "CLOCK" ? $clock_buffer : $data_buffer}]
-    set name "cross_buf_[$net getId]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set new_net [odb::dbNet_create $block "cross_net_[$net getId]"]
-    $new_net setSigType $type
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new_net
+    set id [$net getId]
+    set near [odb::dbInst_create $block $master "cross_buf_$id"]
+    set far [odb::dbInst_create $block $master "cross_far_$id"]
+    set channel_net [odb::dbNet_create $block "cross_net_$id"]
+    set far_net [odb::dbNet_create $block "cross_far_net_$id"]
+    $channel_net setSigType $type
+    $far_net setSigType $type
+    [$near findITerm A] connect $net
+    [$near findITerm Y] connect $channel_net
+    [$far findITerm A] connect $channel_net
+    [$far findITerm Y] connect $far_net
     foreach term $terms {
       lassign $term iterm x y side
       if {$side eq $far_side} {
         $iterm disconnect
-        $iterm connect $new_net
+        $iterm connect $far_net
       }
     }
-    $buffer setLocation [expr {$best - [$master getWidth] / 2}] [expr {$middle - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
+    set row [expr {round(0.27 * $dbu)}]
+    set x [expr {$best - [$master getWidth] / 2}]
+    set north_y [expr {$north + $row}]
+    set south_y [expr {$south - $row - [$master getHeight]}]
+    $near setLocation $x [expr {$driver_side eq "north" ? $north_y : $south_y}]
+    $far setLocation $x [expr {$driver_side eq "north" ? $south_y : $north_y}]
+    $near setPlacementStatus PLACED
+    $far setPlacementStatus PLACED
     incr split
   }
   if {$split} {
     global_connect
   }
-  puts "Top crossing nets: $split nets split by a buffer in a channel between the slice columns"
+  puts "Top crossing nets: $split nets split by a pair of buffers at the mouths of a channel between the slice columns"
 }
