@@ -70,6 +70,12 @@ slice-gate: $(SLICE_STAMPS)/place.done
 reset-x:
 	bash scripts/reset_x_sim.sh --level all --jobs 2
 
+# Four-state reset simulation of both levels on their final netlists
+.PHONY: reset-x-netlist
+reset-x-netlist:
+	bash scripts/reset_x_sim.sh --level all --jobs 2 --build build/reset_x_netlist \
+	  --netlist slice=build/nrc_slice/results/6_final.v --netlist top=build/nrc_top/results/6_final.v
+
 # Continuous integration: benches, mutants, coverage (held since RTL freeze), unit tests, the
 # slice through placement with its gate and floorplan check, and the early sign-off of both
 # levels

@@ -54,8 +54,8 @@ finding it covers is still unchecked there.
      - serious
      - The ingress holds back the first ``sof`` by 1088 samples after each reset, BIST run
        and enable.
-     - top ``test=resets``, slice ``test=resets``, four-state reset simulation (not built
-       yet)
+     - top ``test=resets``, slice ``test=resets``, four-state reset simulation of the RTL
+       (``make reset-x``) and of the netlists (``make reset-x-netlist``, see N4)
    * - R6
      - Delays 0 to about 4 read words not yet written and show a ghost 1,024 samples away.
        Delays near 1,024 read words already overwritten.
@@ -146,6 +146,27 @@ finding it covers is still unchecked there.
      - Each slice instance draws its signed-off workload power, SRAMs included, over its M7
        landings, and the per-instance IR script fails if the top's total leaves out a slice.
      - top IR run with slice loads (not built yet, it comes with routing)
+   * - N4
+     - Found by the four-state reset simulation of the top's synthesized netlist with the
+       routed slice's netlist: with both resets from an unknown start at their minimum
+       lengths, the core reset ends after 8 ``clk`` cycles while the ``hclk`` side is still
+       unknown, since its reset reaches ``req_q`` only after the synchronizer's three edges and
+       4 ``hclk`` cycles take 16 ns. ``req_sync``, ``ack_q`` and ``capture`` in
+       ``nrc_ahb_regs`` take no reset by design, so ``capture`` samples the unknown request
+       and ``cfg_valid`` and the mirrored image become unknown, then the ingress state and
+       ``out_valid``. On the RTL, ``else if (capture)`` with an unknown condition takes the
+       ``else`` branch and hides it. On silicon the core could run on a random image with
+       ``cfg_enable`` set until the first transfer after the ``hclk`` reset.
+     - serious
+     - Not fixed yet. Proposed: synchronize the ``hresetn`` port into ``clk`` and hold
+       ``capture`` low while that copy is low, so that the core takes no request until the
+       ``hclk`` side has been reset; the core's image and ``cfg_valid`` keep their values
+       through an ``hclk`` reset alone, as the specification says. It changes the top's RTL
+       after the freeze and reruns the top's flow, so it waits for the next top run.
+     - four-state reset simulation of the netlists (``make reset-x-netlist``): the slice's
+       routed netlist passes; the top's synthesized netlist fails 4 of its 5 cases
+       (``both``, ``core_x``, ``core``, ``fabric``) with ``out_valid`` unknown, and passes
+       ``fabric_x``. Listed as a miss in ``signoff/pending`` (``reset_x_netlist``).
 
 The slice runs ``test=workload``, ``test=backpressure``, ``test=drop``, ``test=bist`` and
 ``test=bist_fault`` and the top runs ``test=workload``, ``test=ahb`` and ``test=bist_fault``

@@ -130,8 +130,11 @@ Own scripts
      - Shown failing on
    * - ``scripts/reset_x_sim.sh``
      - four-state reset simulation of both levels in Icarus, every control output known after
-       each reset
-     - a slice copy without the ``res_frame`` reset
+       each reset, on the RTL (``make reset-x``) or on netlists (``make reset-x-netlist``)
+     - a slice copy without the ``res_frame`` reset; on the netlist path, a copy of the routed
+       slice's netlist in which the inverter feeding the core reset into the ``mbist_done``
+       flip-flop has its input tied low (``unknown mbist_done``, 19,444 of 22,820 checks
+       failed)
    * - ``scripts/scan_shift_sim.sh``
      - shifts a pattern through every scan chain of a netlist
      - a netlist with one cut chain

@@ -25,8 +25,8 @@ while [ $# -gt 0 ]; do
     --rtl-dir) rtl_dir=$(cd "$2" && pwd) || exit 2; shift 2 ;;
     --netlist)
       case "$2" in
-        slice=*) slice_netlist=$(realpath "${2#slice=}") ;;
-        top=*) top_netlist=$(realpath "${2#top=}") ;;
+        slice=*) slice_netlist=$(realpath -m "${2#slice=}") ;;
+        top=*) top_netlist=$(realpath -m "${2#top=}") ;;
         *) echo "reset-x: --netlist takes slice=FILE or top=FILE"; exit 2 ;;
       esac
       shift 2 ;;
@@ -42,6 +42,15 @@ case "$level" in
   all) levels="nrc_slice nrc_top" ;;
   *) echo "reset-x: unknown level $level"; exit 2 ;;
 esac
+
+# Stop at once on a missing netlist rather than after the other level's run
+for netlist in $slice_netlist $top_netlist; do
+  if [ ! -f "$netlist" ]; then
+    echo "reset-x: FAIL missing netlist $netlist"
+    echo "RESET-X FAIL"
+    exit 1
+  fi
+done
 
 mkdir -p "$build"
 failed=0

@@ -7,13 +7,16 @@ patience = 8
 
 # The slice's views come from its routed layout. Before the slice is routed, as in CI, give
 # -D slice_views=build/nrc_top/abstract for the abstract of the placed slice.
+# The top's build folder is build/nrc_top, as the Makefile's; -D top_build=DIR judges a trial
+# run's folder instead.
 [vars]
 slice_views = "build/nrc_slice/views"
+top_build = "build/nrc_top"
 
 [files]
-synth = "build/nrc_top/results/1_synth.v"
-odb = "build/nrc_top/results/6_final.odb"
-gds = "build/nrc_top/results/6_final.gds"
+synth = "$top_build/results/1_synth.v"
+odb = "$top_build/results/6_final.odb"
+gds = "$top_build/results/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
