@@ -111,6 +111,12 @@ slice-landings:
 slice-picture:
 	klayout -zz -rd gds=$(SLICE_RESULTS)/6_final.gds -rd png=doc/images/slice_route.png -r flow/scripts/slice_picture.py
 
+# Picture of the routed top, with the slices' layout merged in, for the README
+.PHONY: top-picture
+top-picture:
+	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=doc/images/top_route.png -rd level=top \
+		-r flow/scripts/slice_picture.py
+
 # Early sign-off of the top on its synthesized netlist, with the slice as a hardened block. With
 # SLICE_ABSTRACT_STAGE=place, as in CI, the slice enters through the abstract of its placement.
 .PHONY: top-early-synth

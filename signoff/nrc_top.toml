@@ -53,6 +53,12 @@ ports = ["scan_out[*]", "scan_in[*]", "scan_en", "test_mode"]
 stage = "layout"
 reason = "the flow swaps flip-flops for scan flip-flops and stitches the chains after global placement"
 
+# AHB inputs that the register file does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the register file serves sequential and non-sequential transfers alike, so only htrans[1], which marks an active transfer, is read"
+
 # Test and BIST port budgets
 [[timing.port]]
 name = "scan_*"

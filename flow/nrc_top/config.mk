@@ -69,7 +69,10 @@ export IO_PLACER_V = M5
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.60
-export TOP_STAGE_PATTERN = ^(g_slice.*\.(far|near)_|merge_(frame_end|end_parity|slot)_|(ingress|detect)_rst_q|g_link.*link_rst_q|slice_(rst_n|mbist_en)_q)
+# Register stages that top_stages.tcl places along their paths. The slices' BIST flag registers
+# are among them: left by wire length at the far end, slice 4's flag crossed the die after the
+# slice's 498 ps from clock pin to output (-304.7 ps on the global routes of run top-r11b).
+export TOP_STAGE_PATTERN = ^(g_slice.*\.(far|near)_|merge_(frame_end|end_parity|slot)_|(ingress|detect)_rst_q|g_link.*link_rst_q|slice_(rst_n|mbist_en|mbist_fail)_q)
 export POST_GLOBAL_PLACE_TCL = $(NRC_ROOT)/flow/scripts/top_stages.tcl
 export PRE_DETAIL_PLACE_TCL = $(NRC_ROOT)/flow/scripts/top_fence_members.tcl
 # Cells that global placement leaves over a slice must travel past it to a row, up to 216 um.

@@ -1,8 +1,12 @@
-# Routed slice picture
+# Routed layout picture, of the slice or, with -rd level=top, of the top
 import pya
 
-# Show the routing layers M2 to M6 only, each in its own colour
+# Show the routing layers M2 to M6 only, each in its own colour; the top adds M7
 colours = {20: 0xff3060c0, 30: 0xff30a050, 40: 0xffd08020, 50: 0xffc03070, 60: 0xff7040b0}
+size = (800, 370)
+if globals().get("level") == "top":
+    colours[70] = 0xff208080
+    size = (1400, 428)
 
 view = pya.LayoutView()
 view.load_layout(gds, True)
@@ -22,5 +26,7 @@ while not entry.at_end():
     view.set_layer_properties(entry, properties)
     entry.next()
 view.zoom_fit()
-view.save_image(png, 800, 370)
+if globals().get("level") == "top":
+    view.zoom_box(view.active_cellview().layout().top_cell().dbbox())
+view.save_image(png, *size)
 print("wrote", png)

@@ -33,6 +33,28 @@ foreach inst [$block getInsts] {
 
 # Write cells, setup and hold at both corners
 source $::env(NRC_ROOT)/flow/scripts/slice_timing.tcl
+
+# The top has several path groups (clk, hclk and the reset's max-delay paths), and the worst path
+# of each comes back, so the worst slack is the least of them
+proc nrc_slack_summary {side corner args} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -scenes $corner {*}$args] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 975 "top_final: no $side path at the $corner corner"
+  }
+  set total 0.0
+  set failing [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0 {*}$args]
+  foreach path $failing {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  return [list [format %.1f $worst] [format %.1f $total] [llength $failing]]
+}
 set path $::env(REPORTS_DIR)/top_final.rpt
 set report [open $path w]
 puts $report "stage final"

@@ -86,13 +86,17 @@ set strip_rows [expr {int(ceil($::env(TOP_STRIP_MIN) / 1.08 - 1e-9))}]
 set north_rows [expr {max($strip_rows, int(ceil($::env(TOP_NORTH_STRIP_MIN) / 1.08 - 1e-9)))}]
 set north_height [expr {max($north_rows, ceil([dict get $need north] / $die_width / 1.08)) * 1.08}]
 set south_height [expr {max($strip_rows, ceil([dict get $need south] / $die_width / 1.08)) * 1.08}]
-set die_height [expr {$south_height + $array_height + $north_height}]
+# The core stands one row inside the die at the bottom and the top. With the core on the die's
+# edges, the grid lost every via to the rails at both edges (PDN-0195), and the cells of the
+# bottom row were left off VSS (PSM-0069 in the final report of run top-r11a).
+set margin 0.27
+set die_height [expr {$south_height + $array_height + $north_height + 2 * $margin}]
 
 # Keep the geometry for the slice placement and the pins of this session
 set ::nrc_top_geometry [dict create \
   slice_width $slice_width slice_height $slice_height slice_pitch $slice_pitch \
   channel $channel row_channel $row_channel \
-  west $west_width east $east_width north $north_height south $south_height \
+  west $west_width east $east_width north $north_height south [expr {$south_height + $margin}] \
   width $die_width height $die_height]
 
 dict for {region cells} $area {
@@ -103,4 +107,4 @@ puts "Top outline: west column [format %.1f $west_width] um, east column [format
 puts "Top outline: die [format %.3f $die_width] x [format %.3f $die_height] um"
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) $::env(DIE_AREA)
+set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $margin $die_width [expr {$die_height - $margin}]]
