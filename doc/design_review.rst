@@ -87,7 +87,9 @@ finding it covers is still unchecked there.
      - top timing after the clock tree at SS (run top-r8, -12.4 ps, after a middle register
        slice was added to the links of the western columns; run top-r10d, -95.3 ps with the
        taller strips and the cells moved out of the channels, not yet repaired on global
-       routes); routed and flat timing not built yet
+       routes); routed top of run top-r11a: flat timing across the hierarchy reads -219.1 ps at
+       SS, and none of the 15 paths of its setup report starts at ``out_ready``; the slack of
+       the ``out_ready`` path itself has not been read out
    * - m1
      - A delay changed mid-frame leaves lane ``r`` at the old delay for ``r`` samples, and
        earlier blocks were at the old range.
@@ -145,7 +147,10 @@ finding it covers is still unchecked there.
      - serious
      - Each slice instance draws its signed-off workload power, SRAMs included, over its M7
        landings, and the per-instance IR script fails if the top's total leaves out a slice.
-     - top IR run with slice loads (not built yet, it comes with routing)
+     - top IR run with slice loads: run top-r11a's sign-off counts each slice instance with
+       the 30.75 mW of the slice's own run and reads a VDD drop of 1.82% at slice 7; its VSS
+       run did not run, the bottom row being cut off from VSS, so the per-instance script fails
+       there
    * - N4
      - Found by the four-state reset simulation of the top's synthesized netlist with the
        routed slice's netlist: with both resets from an unknown start at their minimum
@@ -164,9 +169,9 @@ finding it covers is still unchecked there.
        through an ``hclk`` reset alone, as the specification says. It changes the top's RTL
        after the freeze and reruns the top's flow, so it waits for the next top run.
      - four-state reset simulation of the netlists (``make reset-x-netlist``): the slice's
-       routed netlist passes; the top's synthesized netlist fails 4 of its 5 cases
-       (``both``, ``core_x``, ``core``, ``fabric``) with ``out_valid`` unknown, and passes
-       ``fabric_x``. Listed as a miss in ``signoff/pending`` (``reset_x_netlist``).
+       routed netlist passes; the top's synthesized netlist and its routed netlist of run
+       top-r11a each fail 4 of the 5 cases (``both``, ``core_x``, ``core``, ``fabric``) with
+       ``out_valid`` unknown, and pass ``fabric_x``. Listed as a miss in ``signoff/pending`` (``reset_x_netlist``).
 
 The slice runs ``test=workload``, ``test=backpressure``, ``test=drop``, ``test=bist`` and
 ``test=bist_fault`` and the top runs ``test=workload``, ``test=ahb`` and ``test=bist_fault``

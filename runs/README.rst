@@ -260,5 +260,41 @@ placed standard cells without taps, endcaps, fill or decap.
      - as top-r10e
      - n/a
      - top strips and cells outside the fences
+   * - top-r11a
+     - top
+     - cce252d with split_crossing_nets of e95229f
+     - detailed route, GDS, whole sign-off
+     - -212.7
+     - -7,691
+     - -86.7
+     - 0 (first pass needed extra iterations)
+     - 0 router violations; deck see record
+     - 43,414 routed (15,894 buffers)
+     - 6,763 routed
+     - top global route without overflow
+   * - top-r11b
+     - top
+     - cce252d
+     - global route (detailed route stopped)
+     - -239.7
+     - -3,792
+     - -23.1
+     - 0 (first pass)
+     - not run
+     - see record
+     - n/a
+     - top global route without overflow
+   * - top-r12a
+     - top
+     - working tree after 65ab671 (core inset, BIST flags staged)
+     - global route (in progress at the end of the session)
+     - see record
+     - see record
+     - see record
+     - see record
+     - not run
+     - see record
+     - n/a
+     - top global route without overflow
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

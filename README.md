@@ -9,22 +9,33 @@ detects targets with a cell-averaging threshold across range and sends run-lengt
 detections on a 64-bit output link at the east edge. It is built in the ASAP7 kit at 941 ps
 (1.0627 GHz) as two levels: `nrc_slice`, hardened once and placed eight times, and `nrc_top`.
 
-![Placed top level of run top-r10d: eight slices in two rows of four, the top's logic in the 21.6 um strips and the end columns, the western links' middle register slices half way along each strip, and the cells that carry wires across the rows in the channels between the slice columns](doc/images/top_place.png)
+![Routed top level of run top-r11a, M2 to M7 with the slices' layout merged in: eight slices in two rows of four, the top's logic in the strips above and below them and in the end columns, the M7 straps and the column channels between the slices](doc/images/top_route.png)
 
 ## Status
 
+Figures here come from the runs named in the table, whose records in `runs/` give the commit
+each ran at; the text stands as of the commit that last changed this file.
+
 The slice is signed off: `signoff run signoff/nrc_slice.toml` on the layout of run slice-r5
 printed SIGNOFF PASS (29 checks passed, 5 not applicable; excerpt in `runs/slice-r5-signoff.txt`,
-run at commit 3d1439c with the slice's inputs as at 59db776). The top is not signed off: it is
-placed, has its clock tree and reaches global route, and it has not been detail-routed; its open
-items are listed in `signoff/pending`. Runs top-r8 to top-r10f found why its global route did not
-converge (`runs/2026-12-26-top-route.rst`, `runs/2026-12-26-top-r10.rst`): the slices block M2
-to M6 over their whole outline, the global router used no M7 over them, and every wire that
-crosses a slice row must pass through a channel or an end column, which FastRoute finds only
-when a channel lies under the net's box. The strips are now sized for their wires, the cells
-outside the fences are placed by rule, and nets that cross the rows are split in a channel. The
-global route of run top-r10f ended at 567 overflow (from 41,000 to 120,000 in the runs before),
-all of it where the north links enter the east column.
+run at commit 3d1439c with the slice's inputs as at 59db776).
+
+The top is routed and not signed off. Run top-r11a (`runs/2026-12-26-top-r11.rst`) took it from
+synthesis through a global route without overflow and a detailed route with no violation to a
+GDS with the slices' layout merged in. Its whole sign-off was run (`runs/top-r11a-signoff.txt`):
+of the checks that finished, 17 had every item of their own pass (12 of them failed only on
+pending rows, now removed), and the DRC deck, which reads the top in 341 windows, had not
+finished when these figures were written, so drc, rtl, levels and record have no verdict from it. Its
+open items, each with its figure, stand in `signoff/pending`: setup at SS (-212.7 ps, the BIST
+flag and frame slot registers across the die), hold at FF (-86.7 ps on scan inputs), clock and
+data slew, port skew, the cells of the bottom row cut off from VSS (the core stood on the die's
+edges; fixed in the flow for the next run), static IR drop (VDD 1.82% against the top's 1.6%),
+and the top's gate-level simulation, which passes from an all-ones start and stops at time 0
+from a random start, on an assertion inside slice 4 that fires before any reset. The
+four-state reset simulation of the top's netlists fails on a power-on case in the register
+handshake (design review N4), which needs an RTL change. Run top-r12a, with the core inset and
+the BIST flag registers staged, ended its global route stage at -272.7 ps setup and -19.1 ps
+hold, and was in detailed routing when these figures were written.
 
 **RTL freeze: commit 5b4f69c.** The RTL has not changed since. Both levels meet the coverage
 bars on it (slice 100% of lines and branches, top 99.8% of lines and 99.5% of branches) and the
@@ -33,40 +44,41 @@ the freeze on. An RTL change from here needs a reason from a report, a review or
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top not routed | slice-r5 |
-| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top not routed | slice-r5 |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top -212.7 ps (func, bist; 182 endpoints) | slice-r5, top-r11a |
+| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top -86.7 ps (246 endpoints, scan inputs) | slice-r5, top-r11a |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
-| SLVT share | at most 25% at each level | 0% (LVT and RVT only) | slice-r3 (`make slice-figures`) |
+| SLVT share | at most 25% at each level | 0% at both levels (LVT and RVT only) | slice-r3, top-r11a (`make slice-figures`, `make top-figures`) |
 | Slice outline | about 2:1, 53% utilization | 162.0 x 79.92 um (2.0:1), 51.9% | slice-r3 |
 | Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.58%, VSS 0.63% (0.97% before the grid fix, run slice-r3) | slice-r5 |
-| Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | not measured, the top is not routed | |
-| Slice DRC and LVS | clean | clean, 0 router violations | slice-r5 |
-| Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the top's synthesized netlist with the routed slice's netlist, and flags each faulty macro | `scripts/bist_netlist_sim.sh` |
+| Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | top's own VDD drop 1.82% (12.7 mV at slice 7) plus the slice's 0.58%, not yet scaled; VSS not analysed, the bottom row being cut off |  top-r11a |
+| DRC and LVS | clean | slice clean; top: LVS traced clean and 0 router violations, DRC deck not finished | slice-r5, top-r11a |
+| Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r11a (`make top-bist-netlist`) |
 | Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r5 |
-| Top's own logic | about 12,000 instances | 28,216 synthesized, 34,040 placed | top-r10d |
+| Top's own logic | about 12,000 instances | 28,216 synthesized, 43,414 routed (15,894 buffers) | top-r11a |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r5 sign-off, top `--only coverage,mutants` |
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 99.8% and 99.5% | same |
 
 Closed: the specification, the reference model, the whole RTL at full size (eight slices of
 twelve lanes, 24 SRAMs), both self-checking benches, mutation testing and coverage at both
-levels (RTL frozen), the four-state reset simulation on the RTL, the slice to GDS with its whole
-sign-off passing, the scan shift through all four chains of the routed slice and through all
-five chains of the top's clock-tree netlist (run top-r10b), the top's placement and clock tree,
-and the project's scripts for flat timing, per-instance IR, utilization and SLVT share, density
-and netlist BIST, each seen failing on a bad input.
+levels (RTL frozen), the four-state reset simulation on the RTL and on the routed slice's
+netlist, the slice to GDS with its whole sign-off passing, the top routed to GDS with no router
+violation, the scan shift through all four chains of the routed slice and all five chains of the
+routed top (42,990 flip-flops), memory BIST on both routed netlists, and the project's scripts for
+flat timing, per-instance IR, utilization and SLVT share, density and netlist BIST, each seen
+failing on a bad input.
 
-Open: the top's detailed routing, GDS, views and whole sign-off, and the scripts that need them
-(flat timing, per-instance IR, the top's scan shift and BIST on its routed netlist). The global
-route stage of run top-r10f stopped after the route on two flow steps that do not allow the
-remaining overflow (GRT-0116, then EST-0005); both are handled in the flow now and the stage
-has not yet been run through (`runs/2026-12-26-top-r10.rst`). The top's timing after its clock
-tree (run top-r10e: -196.7 ps setup, -27.3 ps hold at the stage's own estimate) is not yet
-repaired on global routes. Also open: the slice's utilization (51.9% against 53%); the top's
-size (28,216 synthesized cells against an estimate of 12,000 and the planned 24,000 of its
-limits) and the slice's (37,003 against 26,000). Ten surviving mutants are argued equivalent in
-`doc/verification.rst`, not proved.
+Open: the top's sign-off (above and `signoff/pending`), its timing, and with it the flat timing
+across the hierarchy (run top-r11a: setup -219.1 ps at SS over 332 endpoints, hold -86.7 ps at FF, with both levels' final netlists and parasitics) and the per-instance IR drop (the script fails on run top-r11a, whose VSS could not be analysed); the
+top's views and hand-off, which follow a signed-off top; the RTL change for design review N4; the
+top's gate-level simulation. The top's clock tree spreads its arrivals over hundreds of ps,
+since the tree builder places branches across the slice rows and the moves into strips and
+channels then pull them apart (`runs/2026-12-26-top-r11.rst`); that is where the setup and hold
+misses come from. Also open: the slice's utilization (51.9% against 53%); the top's size (28,216
+synthesized cells against an estimate of 12,000 and the planned 24,000 of its limits, 43,414
+after routing) and the slice's (37,003 against 26,000). Ten surviving mutants are argued
+equivalent in `doc/verification.rst`, not proved.
 
 ## Using the repository
 
@@ -84,12 +96,13 @@ unit tests, the four-state reset simulation, the slice flow through placement wi
 (`make slice-gate`: unmatched constraints, unconstrained endpoints, illegal macros and
 unconnected supplies) and floorplan and scan check (`make slice-check`, which must also fail on
 each planted fault), and `signoff run --early` on the placed slice and on the top's
-synthesized netlist. It took 20 minutes on a clean clone of commit 1b95417.
+synthesized netlist. It took 24 minutes on a clean clone of commit 7c5aa36, beside other runs.
 
 Other targets: `make signoff` (the whole rebuild and sign-off of both levels with the
 project's own scripts, which runs every step and fails at the end if any failed), `make handoff`
 (GDS, LEF, Liberty of each corner, netlist, SPEF and constraints of both levels under
-`build/handoff`), `make bench`, `make mutants`, `make unit`, `make reset-x`, `make slice-final`,
+`build/handoff`), `make bench`, `make mutants`, `make unit`, `make reset-x`, `make reset-x-netlist` (the
+four-state reset simulation on both levels' final netlists), `make top-picture`, `make slice-final`,
 `make top-cts`, `make top-final`, `make cases` (regenerates the bench cases and compares them).
 
 | Folder | Contents |
