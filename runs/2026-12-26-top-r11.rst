@@ -168,13 +168,19 @@ routes of run top-r11b before repair, and -307.7 ps here. Its detailed route was
 Run top-r11a: sign-off and the project's scripts
 ------------------------------------------------
 
-The top's sign-off (``runs/top-r11a-signoff.txt``, 4 jobs) was read check by check while its DRC
-deck, which reads the top in 341 windows, was still running. The checks whose own items all
-passed: lock, size, design, bench, coverage, placement, equiv, crossings, macros, parasitics,
-corners, lvs (the GDS traced to the cells' pins), routing, power, constrained, exceptions and
-sdc; 12 of them failed only on pending rows that no longer failed, which are now removed.
-``structure`` failed on the unread ``ahb_htrans[0]``, now listed under ``[[allow]]``. Open, with
-their figures in ``signoff/pending``: grid, ir, electrical, slack, clocks and gatesim.
+The top's sign-off (``runs/top-r11a-signoff.txt``, 4 jobs, 92 minutes, most of them in the
+DRC deck's 341 windows) ended::
+
+   SIGNOFF FAIL nrc_top (not signed off): 7 passed; failed: equiv, rtl, crossings, placement,
+   macros, routing, power, drc, lvs, corners, parasitics, sdc, constrained, exceptions, levels;
+   open: gatesim, structure, grid, ir, slack, clocks, electrical, record
+
+The 15 failed checks failed only on pending rows under which nothing failed any more; those
+rows are removed. DRC's markers (291,145 on 341 of the die's 1,702 windows) all lie in the 17
+rules that stock blocks break too. ``structure`` failed on the unread ``ahb_htrans[0]``, now
+listed under ``[[allow]]``. ``record`` wants a run with ``--record``. Open, with their figures in
+``signoff/pending``: grid, ir, electrical, slack, clocks and gatesim. The sign-off counts each
+slice instance with the 30.75 mW of its own run, 256.9 mW for the top in all.
 
 Gate-level simulation: from an all-ones start, the 9 tests pass on the synthesized and the
 routed netlist. From a random start (3 seeds each) every run stops at the clock edge at time 0,

@@ -268,7 +268,7 @@ placed standard cells without taps, endcaps, fill or decap.
      - -7,691
      - -86.7
      - 0 (first pass needed extra iterations)
-     - 0 router violations; deck see record
+     - 0 router violations; deck: stock rules only
      - 43,414 routed (15,894 buffers)
      - 6,763 routed
      - top global route without overflow
