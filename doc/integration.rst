@@ -12,11 +12,12 @@ specification.
 Status
 ======
 
-The slice is routed to GDS, and its full sign-off passes every layout, timing, DRC and LVS
-check. Its IR drop, fed at the top's M7 landing points, and its utilization are still open.
-The top is placed only: its clock tree, routing, GDS and sign-off are the next step, so every
-view of the top in the table below is not built yet. The README lists the figures and the
-runs they come from.
+The slice is signed off: its full sign-off passes every check, IR drop at the top's M7
+landing points included; its utilization (51.9% against 53%) is still open. The top is routed
+to GDS (run top-r11a) and not signed off: its timing, clock slew and skew, the VSS rail of its
+bottom row and its IR drop are open. Its GDS, netlist and SPEF exist from that run; its LEF and
+Liberty views, which follow a signed-off top, are not built yet. The README lists the figures
+and the runs they come from.
 
 
 Hand-off views
@@ -34,7 +35,7 @@ The slice's views are used inside the top only. You need those of the top.
      - Status
    * - GDS
      - final layout, slices included
-     - not built yet
+     - run top-r11a, not signed off
    * - LEF
      - abstract with pins and blockages up to M9
      - not built yet
@@ -43,13 +44,13 @@ The slice's views are used inside the top only. You need those of the top.
      - not built yet
    * - netlist
      - final Verilog netlist with scan
-     - not built yet
+     - run top-r11a, not signed off
    * - SPEF
      - extracted parasitics per corner
-     - not built yet
+     - run top-r11a (the flow's extraction), not signed off
    * - SDC
      - one per mode (``func``, ``shift``, ``bist``)
-     - not built yet
+     - written (``constraints/``), timing not met
    * - power grid
      - grid description with the bump map
      - not built yet
