@@ -165,7 +165,8 @@ ir-per-instance:
 # Whole rebuild and sign-off of every level, with the project's own scripts. Every step runs,
 # and the run fails at the end if any step failed.
 SIGNOFF_STEPS = slice-final slice-views slice-landings slice-figures slice-density slice-signoff slice-scan-shift \
-	reset-x top-final top-bumps top-figures top-signoff top-scan-shift top-bist-netlist flat-timing ir-per-instance \
+	reset-x top-final reset-x-netlist top-bumps top-figures top-signoff top-scan-shift top-bist-netlist flat-timing \
+	ir-per-instance \
 	handoff
 .PHONY: signoff slice-signoff top-signoff
 slice-signoff:
