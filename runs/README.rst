@@ -286,7 +286,7 @@ placed standard cells without taps, endcaps, fill or decap.
      - top global route without overflow
    * - top-r12a
      - top
-     - working tree after 65ab671 (core inset, BIST flags staged)
+     - 7c5aa36 (core inset, BIST flags staged)
      - global route (in progress at the end of the session)
      - see record
      - see record
