@@ -37,7 +37,7 @@ Every wire between the north strip and the east column passes that window, since
 block M2 to M6 below it: the four northern result links, the north-east slice's results and
 the status to the register file. The north strip is now at least 32.4 um high
 (``TOP_NORTH_STRIP_MIN``), and the die grows to 734.4 x 224.64 um; the bump map was generated
-again. The global route's first pass ended without overflow, in 157 s::
+again. The global route ended without overflow after 13 extra iterations, in 157 s::
 
    Total          8993038       1658003           18.44%             0 /  0 /  0
 
@@ -56,15 +56,18 @@ The stage took 54 minutes, most of it in the hold repair.
 Run top-r11b: a buffer at each mouth of the channel
 ---------------------------------------------------
 
-Run top-r11a's route reached no overflow only in its extra iterations: after 5 and 10 of them,
-its overflow lay on five nets that ran straight down over slice 3 where the router saw no
+Run top-r11a's route needed those extra iterations: after 5 and 10 of them, its overflow lay
+on five nets that ran straight down over slice 3 where the router saw no
 capacity, from the slice's scan outputs to the buffer that had split them half way down a
 column channel (``scan_chain[16]`` to ``[19]``, 281 tiles at capacity 0). Each net that crosses
 the rows with no channel under its box is now carried by two buffers, one at each mouth of the
 nearest channel between the slice columns, so that its three nets lie in a strip or in the
 channel (``split_crossing_nets``, ``flow/scripts/top_strips.tcl``). The clock tree stage read
--148.95 ps setup and -8.46 ps hold after its repair, and the global route's first pass again
-ended without overflow (188 s). On the global routes before repair::
+-148.95 ps setup and -8.46 ps hold after its repair. The global route again ended without
+overflow after 13 extra iterations (188 s): the scan nets were gone from its overflow, and what
+was left after 5 and 10 iterations lay on one or two nets that ran straight down over a slice
+with a channel under their boxes (281 tiles each at capacity 0, ``net5948`` and ``net5970``),
+which the split leaves alone. On the global routes before repair::
 
    worst slack max -304.70
    worst slack min -131.06
@@ -153,8 +156,9 @@ Run top-r12a
 Run top-r12a starts from synthesis with the core one row inside the die and the BIST flag
 registers among the staged registers (commit 7c5aa36), at 4 threads. Its floorplan dropped 7
 vias on the top rail and none on the bottom. The clock tree stage read -364.2 ps setup and
--180.3 ps hold before its repair and -267.9 ps and +4.5 ps after it. The global route's first
-pass ended without overflow; on its routes the slack was -307.7 ps and -56.1 ps before the
+-180.3 ps hold before its repair and -267.9 ps and +4.5 ps after it. The global route ended
+without overflow after 6 extra iterations (108 s; after 5, two nets over a slice at capacity 0
+were left, as in run top-r11b); on its routes the slack was -307.7 ps and -56.1 ps before the
 stage's repair, and after it (26 minutes in all, one hold buffer inserted)::
 
    worst slack max -272.73

@@ -267,7 +267,7 @@ placed standard cells without taps, endcaps, fill or decap.
      - -212.7
      - -7,691
      - -86.7
-     - 0 (first pass needed extra iterations)
+     - 0 after 13 extra iterations
      - 0 router violations; deck: stock rules only
      - 43,414 routed (15,894 buffers)
      - 6,763 routed
@@ -279,7 +279,7 @@ placed standard cells without taps, endcaps, fill or decap.
      - -239.7
      - -3,792
      - -23.1
-     - 0 (first pass)
+     - 0 after 13 extra iterations
      - not run
      - see record
      - n/a
