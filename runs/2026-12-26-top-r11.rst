@@ -44,8 +44,8 @@ again. The global route ended without overflow after 13 extra iterations, in 157
 Timing on the global routes before repair read -339.3 ps setup and -132.6 ps hold. The setup
 repair stood at -309.2 ps on ``slice_mbist_fail_q[14]`` (the BIST flag of slice 4's macros,
 498 ps from the slice's clock pin to its output pin, then across the die), and the hold repair
-at -123.4 ps on a scan input, ``merge_slot_scale_a_q[13]/SI``; it resized cells for 2,522 s and
-inserted one hold buffer (RSZ-0064). After the last legalization, on the global routes::
+at -123.4 ps on a scan input, ``merge_slot_scale_a_q[13]/SI``; the timing repair took 2,522 s
+and inserted one hold buffer (RSZ-0064). After the last legalization, on the global routes::
 
    worst slack max -305.33
    worst slack min -91.97
@@ -147,8 +147,8 @@ The top's final report, with the extracted parasitics read into each corner::
 The worst setup paths end at the BIST flag registers (``slice_mbist_fail_q[23]``, -212.7 ps;
 ``slice_mbist_done_q[4]``, -148.2 ps) and the frame slots (``merge_slot_delay_b_q[153]``,
 -159.6 ps). The hold misses are the scan inputs of the frame slot registers
-(``merge_slot_*_a_q[]/SI``, -86.7 ps at FF); the flow's hold repair at global route resized
-cells for 42 minutes and inserted one buffer (RSZ-0064).
+(``merge_slot_*_a_q[]/SI``, -86.7 ps at FF); the flow's timing repair at global route took
+42 minutes and inserted one hold buffer (RSZ-0064).
 
 Run top-r12a
 ------------
