@@ -166,8 +166,9 @@ stage's repair, and after it (26 minutes in all, one hold buffer inserted)::
    tns max -3901.13
 
 Staging the BIST flags did not move the worst setup slack much: it was -304.7 ps on the global
-routes of run top-r11b before repair, and -307.7 ps here. Its detailed route was started at
-4 threads after that, and had not finished when this record was written.
+routes of run top-r11b before repair, and -307.7 ps here. Its detailed route, at 4 threads,
+was in its fourth pass when this record was written (12,328 violations after the first pass,
+1,095 after the third); it has no final database.
 
 Run top-r11a: sign-off and the project's scripts
 ------------------------------------------------

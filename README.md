@@ -36,7 +36,8 @@ time 0 from a random start, on an assertion inside slice 4 that fires before any
 four-state reset simulation of the top's netlists fails on a power-on case in the register
 handshake (design review N4), which needs an RTL change. Run top-r12a, with the core inset and
 the BIST flag registers staged, ended its global route stage at -272.7 ps setup and -19.1 ps
-hold, and was in detailed routing when these figures were written.
+hold, and was in detailed routing (1,095 violations after its third pass) when these figures
+were written.
 
 **RTL freeze: commit 5b4f69c.** The RTL has not changed since. Both levels meet the coverage
 bars on it (slice 100% of lines and branches, top 99.8% of lines and 99.5% of branches) and the
