@@ -163,15 +163,20 @@ finding it covers is still unchecked there.
        ``else`` branch and hides it. On silicon the core could run on a random image with
        ``cfg_enable`` set until the first transfer after the ``hclk`` reset.
      - serious
-     - Not fixed yet. Proposed: synchronize the ``hresetn`` port into ``clk`` and hold
-       ``capture`` low while that copy is low, so that the core takes no request until the
-       ``hclk`` side has been reset; the core's image and ``cfg_valid`` keep their values
-       through an ``hclk`` reset alone, as the specification says. It changes the top's RTL
-       after the freeze and reruns the top's flow, so it waits for the next top run.
-     - four-state reset simulation of the netlists (``make reset-x-netlist``): the slice's
-       routed netlist passes; the top's synthesized netlist and its routed netlist of run
-       top-r11a each fail 4 of the 5 cases (``both``, ``core_x``, ``core``, ``fabric``) with
-       ``out_valid`` unknown, and pass ``fabric_x``. Listed as a miss in ``signoff/pending`` (``reset_x_netlist``).
+     - Fixed. ``hresetn`` also passes a three-stage synchronizer into ``clk``
+       (``u_fabric_clk_reset_sync``), and ``capture`` is held low while that copy is
+       asserted. The copy is asserted three ``clk`` edges after the pin falls, well inside the
+       core reset at power-on, and is released three ``clk`` edges after the pin rises, by
+       which time the ``hclk`` reset has cleared ``req_q``. The core's image and
+       ``cfg_valid`` keep their values through an ``hclk`` reset alone, as before.
+     - four-state reset simulation of the netlists (``make reset-x-netlist``). Before the fix,
+       the top's synthesized netlist and its routed netlist of run top-r11a failed 4 of the 5
+       cases. With the fix, the synthesized netlist of run top-r13 passes ``both``, ``core``,
+       ``fabric`` and ``fabric_x``. It still fails ``core_x``, in which ``hresetn`` is never
+       asserted, so the register file and the request stay unknown for the whole run and the
+       core takes that unknown image, as the specification allows for a core reset alone. No
+       change in the core can make that case pass, and it stays listed as a miss in
+       ``signoff/pending`` (``reset_x_netlist``).
 
 The slice runs ``test=workload``, ``test=backpressure``, ``test=drop``, ``test=bist`` and
 ``test=bist_fault`` and the top runs ``test=workload``, ``test=ahb`` and ``test=bist_fault``

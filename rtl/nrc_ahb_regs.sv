@@ -5,6 +5,7 @@ module nrc_ahb_regs (
   input  logic        hrst,
   input  logic        clk,
   input  logic        rst,
+  input  logic        hrst_clk,
   input  logic        test_mode,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -276,6 +277,8 @@ module nrc_ahb_regs (
   // Acknowledge side of the crossing
   // ack follows req through a core reset, so a reset cannot cut an acknowledge short while the
   // hclk side is sampling the snapshot. Only the mirror and cfg_valid take the core reset.
+  // Nothing is captured while the fabric reset, synchronized into clk (hrst_clk), is asserted,
+  // because the request may still be unknown until the hclk side has cleared it.
   logic capture;
 
   nrc_sync u_req_sync (
@@ -284,7 +287,7 @@ module nrc_ahb_regs (
     .q   (req_sync)
   );
 
-  assign capture = req_sync & ~ack_q;
+  assign capture = req_sync & ~ack_q & ~hrst_clk;
 
   always_ff @(posedge clk) begin
     ack_q <= req_sync;

@@ -57,6 +57,17 @@ module nrc_top (
     .rst_n_sync  (fabric_rst_n)
   );
 
+  // Copy the fabric reset into clk as well, so that the core takes no request of the register
+  // handshake before the hclk side has cleared it. At power-on the request is unknown until
+  // then, and the core reset alone may end first.
+  logic fabric_rst_clk_n;
+
+  nrc_reset_sync u_fabric_clk_reset_sync (
+    .clk         (clk),
+    .rst_n_async (hresetn),
+    .rst_n_sync  (fabric_rst_clk_n)
+  );
+
   nrc_sync u_mbist_sync (
     .clk (clk),
     .d   (mbist_en),
@@ -128,6 +139,7 @@ module nrc_top (
     .hrst               (fabric_rst),
     .clk                (clk),
     .rst                (core_rst),
+    .hrst_clk           (~fabric_rst_clk_n),
     .test_mode          (test_mode),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),

@@ -84,7 +84,7 @@ reason = "core reset pin, synchronized into clk by a three-stage chain"
 scheme = "reset"
 from = ["hresetn"]
 modes = ["func", "bist"]
-reason = "fabric reset pin, synchronized into hclk by a three-stage chain"
+reason = "fabric reset pin, synchronized by a three-stage chain into hclk, and into clk where it holds off the capture of the register handshake"
 
 [[crossing]]
 scheme = "synchroniser"

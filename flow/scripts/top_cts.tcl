@@ -39,6 +39,25 @@ top_slice_clocks_attach
 top_legalize
 top_slice_clocks_report
 
+# Buffer mbist_en at its pin. buffer_ports skips an input under case analysis, and the buffer is
+# built in the database because insert_buffer would also move the net's other loads behind it.
+set port [$block findBTerm mbist_en]
+set port_net [$port getNet]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_buffer_mbist_en]
+set inner_net [odb::dbNet_create $block port_net_mbist_en]
+foreach pin [$port_net getITerms] {
+  $pin disconnect
+  $pin connect $inner_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $inner_net
+lassign [$port getFirstPinLocation] found x y
+$port_buffer setLocation $x $y
+$port_buffer setPlacementStatus PLACED
+global_connect
+top_legalize
+puts "top_cts: buffered port mbist_en, [expr {[llength [$inner_net getITerms]] - 1}] loads"
+
 # Read the constraints again now that the trees are built, so that the port budgets count from
 # the mean clock arrival at the registers. The flow's constraints leave the scan and test pins
 # free, so that shift paths get hold repair too.

@@ -17,6 +17,7 @@ module nrc_regs_unit_ahb;
   logic hresetn = 1'b0;
   logic rst_n_sync;
   logic hresetn_sync;
+  logic hresetn_clk_sync;
   logic rst;
   logic hrst;
 
@@ -25,6 +26,7 @@ module nrc_regs_unit_ahb;
 
   nrc_reset_sync u_core_reset (.clk(clk), .rst_n_async(rst_n), .rst_n_sync(rst_n_sync));
   nrc_reset_sync u_fabric_reset (.clk(hclk), .rst_n_async(hresetn), .rst_n_sync(hresetn_sync));
+  nrc_reset_sync u_fabric_clk_reset (.clk(clk), .rst_n_async(hresetn), .rst_n_sync(hresetn_clk_sync));
 
   assign rst = ~rst_n_sync;
   assign hrst = ~hresetn_sync;
@@ -63,6 +65,7 @@ module nrc_regs_unit_ahb;
     .hrst               (hrst),
     .clk                (clk),
     .rst                (rst),
+    .hrst_clk           (~hresetn_clk_sync),
     .test_mode          (1'b0),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
