@@ -52,7 +52,10 @@ export PRE_FLOORPLAN_TCL = $(NRC_ROOT)/flow/scripts/top_outline.tcl
 export FOOTPRINT_TCL = $(NRC_ROOT)/flow/scripts/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(NRC_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 1.08
+# Rows stop 1.35 um from a slice, one row more than the grid's halo of 1.08 um. The halo cuts the
+# M5 straps, and a row half inside it had its rail fed only from the slice's corners (40 mV on
+# VSS under slice 6 in run top-r12a).
+export MACRO_ROWS_HALO_Y = 1.35
 export MACRO_PLACEMENT_TCL = $(NRC_ROOT)/flow/scripts/top_fences.tcl
 export PDN_TCL = $(NRC_ROOT)/flow/scripts/top_pdn.tcl
 
