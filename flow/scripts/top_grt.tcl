@@ -25,10 +25,12 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
-# Repair slew and load, then setup and hold
+# Repair slew and load, then setup and hold. The setup misses left here come from clock skew,
+# which repair on the global routes cannot reach, so its iterations are bounded (run top-r13a
+# spent 2,000 of them for 2 ps).
 repair_design_helper
 ::top_grt_legalize
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper -max_buffer_percent 40 -max_iterations 1000
 ::top_grt_legalize
 
 # Report the repaired slack
