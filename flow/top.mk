@@ -97,7 +97,10 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sum \
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sum \
 	$(NRC_ROOT)/flow/scripts/top_grt_pre.tcl \
 	$(NRC_ROOT)/flow/scripts/top_grt.tcl
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sum \
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sum \
+	$(NRC_ROOT)/flow/scripts/top_grt_pre.tcl \
+	$(NRC_ROOT)/flow/scripts/top_eco.tcl
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/$(TOP_BEFORE_FINAL).sum \
 	$(NRC_SLICE_GDS) \
 	$(NRC_ROOT)/flow/scripts/top_layer_rc.tcl \
 	$(NRC_ROOT)/flow/scripts/top_final.tcl
@@ -109,7 +112,7 @@ define top_checksum
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: $(notdir $@) changed"; fi
 endef
 
-.PHONY: slice-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-clean
+.PHONY: slice-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-early top-clean
 
 $(TOP_STAMPS)/abstract.sum: nrc-flow-force $(TOP_SLICE_PREREQ)
 	$(call top_checksum,$(ABSTRACT_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(ABSTRACT_ORFS)))
@@ -129,7 +132,16 @@ $(TOP_STAMPS)/cts.sum: $(TOP_STAMPS)/place.sum nrc-flow-force
 $(TOP_STAMPS)/route.sum: $(TOP_STAMPS)/cts.sum nrc-flow-force
 	$(call top_checksum,$(TOP_ROUTE_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)) $(TOP_CTS_SETTINGS))
 
-$(TOP_STAMPS)/final.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
+$(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
+	$(call top_checksum,$(TOP_ECO_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)) $(TOP_CTS_SETTINGS))
+
+# The timing ECO can stand between routing and the final stage (TOP_ECO=1). It is off, because
+# it routes every net again, which undid its repair on run top-r12a (setup -227.3 to -253.2 ps,
+# hold failures at FF from 150 to 678), and the final stage reads the routed database as it is.
+TOP_ECO ?= 0
+TOP_BEFORE_FINAL = $(if $(filter 1,$(TOP_ECO)),eco,route)
+
+$(TOP_STAMPS)/final.sum: $(TOP_STAMPS)/$(TOP_BEFORE_FINAL).sum nrc-flow-force
 	$(call top_checksum,$(TOP_FINAL_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)))
 
 # The slice's views. From the routed slice they are slice-views, written one session a corner.
@@ -232,8 +244,21 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum | $(TOP_STAMPS)/grt.done
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
+# Timing ECO on the routed top with extracted parasitics: repair, legalization, a new global
+# and detailed route of every net, and fill. Its database takes the place of the routed one, so
+# the final stage reads it unchanged, and the stage itself always starts again from
+# 5_3_fillcell.odb.
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum | $(TOP_STAMPS)/route.done
+	@echo "flow: top timing ECO"
+	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc
+	$(TOP_ORFS) $(TOP_CTS_SETTINGS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(TOP_RESULTS)/5_4_eco.odb
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $< $@
+
 # Final database, reports, GDS with the slices' layout merged in, and the top's report
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum | $(TOP_STAMPS)/route.done
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum | $(TOP_STAMPS)/$(TOP_BEFORE_FINAL).done
 	@echo "flow: top final database and GDS"
 	test -s $(NRC_SLICE_GDS)
 	$(TOP_ORFS) do-finish
@@ -287,6 +312,7 @@ top-place: $(TOP_STAMPS)/place.done
 top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
+top-eco: $(TOP_STAMPS)/eco.done
 top-final: $(TOP_STAMPS)/final.done
 
 # IR sources of the top's sign-off, from the bump map of its floorplan. The file is committed,
