@@ -171,7 +171,7 @@ finding it covers is still unchecked there.
        ``cfg_valid`` keep their values through an ``hclk`` reset alone, as before.
      - four-state reset simulation of the netlists (``make reset-x-netlist``). Before the fix,
        the top's synthesized netlist and its routed netlist of run top-r11a failed 4 of the 5
-       cases. With the fix, the synthesized netlist of run top-r13 passes ``both``, ``core``,
+       cases. With the fix, the synthesized netlist of run top-r13a passes ``both``, ``core``,
        ``fabric`` and ``fabric_x``. It still fails ``core_x``, in which ``hresetn`` is never
        asserted, so the register file and the request stay unknown for the whole run and the
        core takes that unknown image, as the specification allows for a core reset alone. No

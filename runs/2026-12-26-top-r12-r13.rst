@@ -1,0 +1,83 @@
+Top with the core inset, and the fix for design review N4
+==========================================================
+
+Run top-r12a: the core one row inside the die
+---------------------------------------------
+
+Run top-r12a ran at commit 7c5aa36 from the top's synthesis (4 threads to global route, 8 for
+the detailed route), with the slice views of run slice-r5. The core stands one row inside the
+die, the row-crossing nets get a buffer at each mouth of a channel, and the BIST flag registers
+are staged. Its global route ended without overflow after 6 extra iterations and its repair
+at -272.7 ps setup and -19.1 ps hold on the global routes. The detailed route took 54 minutes
+and ended with no violation::
+
+   [INFO DRT-0199]   Number of violations = 12328.     (first pass)
+   [INFO DRT-0199]   Number of violations = 1095.      (third pass)
+   [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report found both supplies in one piece (``PSM-0040 All shapes on net VDD
+are connected``, and the same for VSS), so the grid fault of run top-r11a is gone. The top's
+final report, with the extracted parasitics read into each corner::
+
+   cells 41192 buffers 13648 slices 8 (without taps, fill and decap)
+   setup_slow_wns_ps -227.3 tns_ps -11177.2 failing_endpoints 199
+   hold_slow_wns_ps -8.3 tns_ps -27.9 failing_endpoints 7
+   setup_fast_wns_ps 100.2 tns_ps 0.0 failing_endpoints 0
+   hold_fast_wns_ps -62.3 tns_ps -1111.2 failing_endpoints 149
+
+Sign-off's ``grid`` and ``ir`` checks were run alone on it (``--only grid,ir -D
+top_build=build/nrc_top_r12``). Every grid item passed. The IR check read::
+
+   fail drop/VDD: 1.8197 % (at most 1.6), 12.7 mV at g_slice[7].u_slice (611.647, 44.7)
+   fail drop/VSS: 5.7384 % (at most 1.6), 40.2 mV at merge_slot_delay_b_q[13]$_DFF_P_ (466.479, 20.79)
+
+The VSS drop lies in one row. Its cells stand at y = 20.52 um under slice 6 (frame slot
+registers), every other row of the top reads at most 14 mV, and each slice reads 12.5 to
+13.9 mV. The row's upper rail at y = 20.79 um lies 0.04 um outside the grid's halo round the
+slice, which starts 1.08 um below it, but its via stack to the M5 straps does not fit before
+the straps end. The database has one via on that rail under slice 6 and 88 on the rail below,
+so the rail is fed only from the channels. The rows now stop 1.35 um from a slice
+(``MACRO_ROWS_HALO_Y``); a floorplan of trial top-r14t ends them at y = 20.52 um. That change
+reruns the top from synthesis and has not yet been taken through a run.
+
+The VDD drop of 1.8% is alike at all eight slices (12.3 to 12.7 mV) and is set by the M7 to M9
+mesh between the bumps, not by any one fault. It stays open.
+
+Run top-r13a: the register handshake held through the fabric reset
+-------------------------------------------------------------------
+
+Design review N4 is fixed in the RTL at commit b857fc2: ``hresetn`` also passes a three-stage
+synchronizer into ``clk``, and the core takes no request of the register handshake while that
+copy is low. The four-state reset simulation of run top-r13a's synthesized netlist (with the
+routed slice's netlist) passed the cases ``both``, ``core``, ``fabric`` and ``fabric_x``, and
+failed ``core_x``, in which ``hresetn`` never falls and the register file stays unknown. The
+top bench passed its 13 runs, and the mutation bars held at 28 of 30 and 18 of 20, with the
+same four survivors as before.
+
+Run top-r13a ran from synthesis at commit b857fc2 (6 threads to global route). The stage's
+clock tree also buffers ``mbist_en`` at its pin. Its tree came out much worse than run
+top-r12a's from the same flow::
+
+   top_slice_clocks: mean arrival at 7153 registers 569.3 ps ...     (top-r12a)
+   top_slice_clocks: mean arrival at 7156 registers 747.0 ps ...     (top-r13a)
+   worst slack max -432.67                                           (top-r13a, after the tree)
+   worst slack min -358.71
+
+The worst hold path shows why. Its capturing register, in the stage of result link 5 in the
+central channel, hangs on the tree of the clock gates, whose branch crosses the slice rows three
+times through the pairs of buffers that ``split_crossing_nets`` puts at the mouths of a channel
+(``cross_buf_36261``, ``cross_buf_36199``, ``cross_buf_36200``). Each pair adds 140 ps, the
+tree builder does not see them, and the clock gate opens at 1,004 ps against 645 ps at the
+launching register::
+
+   39.5  418.3 ^ cross_buf_36261/Y (BUFx8_ASAP7_75t_L)
+   98.3  516.6 ^ cross_far_36261/Y (BUFx8_ASAP7_75t_L)
+   ...
+  102.4  909.6 ^ cross_far_36200/Y (BUFx8_ASAP7_75t_L)
+   54.4  964.0 ^ clkbuf_leaf_11_clk/Y (BUFx8_ASAP7_75t_L)
+   40.4 1004.4 ^ g_link[5].g_mid.u_link_mid/u_skid_gate/u_icg/GCLK (ICGx1_ASAP7_75t_R)
+
+Run top-r12a's worst setup paths carry the same pairs (``cross_buf_36060`` on the clock of
+slice 7, ``cross_buf_35994`` on a frame slot register's clock). Splitting clock nets keeps the
+global route free of overflow but leaves the skew to chance; the tree needs its crossings
+placed and balanced, which is the next change to the top's clock stage.

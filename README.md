@@ -9,7 +9,7 @@ detects targets with a cell-averaging threshold across range and sends run-lengt
 detections on a 64-bit output link at the east edge. It is built in the ASAP7 kit at 941 ps
 (1.0627 GHz) as two levels: `nrc_slice`, hardened once and placed eight times, and `nrc_top`.
 
-![Routed top level of run top-r11a, M2 to M7 with the slices' layout merged in: eight slices in two rows of four, the top's logic in the strips above and below them and in the end columns, the M7 straps and the column channels between the slices](doc/images/top_route.png)
+![Routed top level of run top-r12a, M2 to M7 with the slices' layout merged in: eight slices in two rows of four, the top's logic in the strips above and below them and in the end columns, the M7 straps and the column channels between the slices](doc/images/top_route.png)
 
 ## Status
 
@@ -20,67 +20,69 @@ The slice is signed off: `signoff run signoff/nrc_slice.toml` on the layout of r
 printed SIGNOFF PASS (29 checks passed, 5 not applicable; excerpt in `runs/slice-r5-signoff.txt`,
 run at commit 3d1439c with the slice's inputs as at 59db776).
 
-The top is routed and not signed off. Run top-r11a (`runs/2026-12-26-top-r11.rst`) took it from
-synthesis through a global route without overflow and a detailed route with no violation to a
-GDS with the slices' layout merged in. Its whole sign-off ran (`runs/top-r11a-signoff.txt`) and
-ended SIGNOFF FAIL: every item of their own passed in 22 checks, DRC included (the deck's
-markers on 341 of the die's 1,702 windows all lie in the 17 rules that stock blocks break too),
-of which 15 failed only on pending rows that no longer failed, now removed; `structure` failed
-on the unread `ahb_htrans[0]`, now allowed with its reason; and the run has no record row yet.
-Its open items, each with its figure, stand in `signoff/pending`: setup at SS (-212.7 ps, the
-BIST flag and frame slot registers across the die), hold at FF (-86.7 ps on scan inputs), clock
-and data slew, port skew, the cells of the bottom row cut off from VSS (the core stood on the
-die's edges; fixed in the flow for the next run), static IR drop (VDD 1.82% against the top's
-1.6%), and the top's gate-level simulation, which passes from an all-ones start and stops at
-time 0 from a random start, on an assertion inside slice 4 that fires before any reset. The
-four-state reset simulation of the top's netlists fails on a power-on case in the register
-handshake (design review N4), which needs an RTL change. Run top-r12a, with the core inset and
-the BIST flag registers staged, ended its global route stage at -272.7 ps setup and -19.1 ps
-hold, and was in detailed routing (1,095 violations after its third pass) when these figures
-were written.
+The top is routed and not signed off. Its whole sign-off last ran on run top-r11a
+(`runs/top-r11a-signoff.txt`) and ended SIGNOFF FAIL with 22 checks passing every item of their
+own, DRC and LVS included. Run top-r12a (`runs/2026-12-26-top-r12-r13.rst`) then took the top
+with its core one row inside the die to a detailed route with no violation (54 minutes) and a
+GDS. Both supplies are in one piece there, and sign-off's grid check passed on it. Its IR check
+read 1.82% on VDD and 5.74% on VSS against 1.6%. The VSS figure comes from one row under a
+slice whose rail had lost its vias in the grid's halo, which the floorplan now avoids (commit
+dcca8ef, not yet run); the VDD figure is alike at every slice and stays open. Its final report
+reads -227.3 ps setup at SS and -62.3 ps hold at FF.
 
-**RTL freeze: commit 5b4f69c.** The RTL has not changed since. Both levels meet the coverage
-bars on it (slice 100% of lines and branches, top 99.8% of lines and 99.5% of branches) and the
-mutation bars (slice 27 of 30 and 17 of 20, top 28 of 30 and 18 of 20), and CI runs coverage from
-the freeze on. An RTL change from here needs a reason from a report, a review or a failing test.
+The RTL fix for design review N4 (commit b857fc2) reached run top-r13a, whose clock tree came
+out 180 ps later than run top-r12a's. Its worst hold path shows the cause: the branches of the
+tree cross the slice rows through pairs of buffers at the mouths of a channel, each pair adds
+140 ps that the tree builder does not see, and one branch crossed three times. That is the
+main open item of the top, and it is where its setup and hold misses come from. A timing ECO
+stage for the routed top (`make top-eco TOP_ECO=1`) was tried on run top-r12a and is off: it
+must route every net again, which undid its repair (-253.2 ps setup afterwards).
+
+**RTL freeze: commit 5b4f69c.** The RTL changed once since, at commit b857fc2, for design review
+N4, which a failing four-state reset simulation of the top's netlist called for. Both levels
+meet the coverage bars on it (slice 100% of lines and branches, top 99.6% of lines and 99.3% of
+branches) and the mutation bars (slice 27 of 30 and 17 of 20, top 28 of 30 and 18 of 20), and
+CI runs coverage and mutants. An RTL change needs a reason from a report, a review or a failing
+test.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top -212.7 ps (func, bist; 182 endpoints) | slice-r5, top-r11a |
-| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top -86.7 ps (246 endpoints, scan inputs) | slice-r5, top-r11a |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top -212.7 ps at sign-off (func, bist; 182 endpoints), -227.3 ps in the flow's final report | slice-r5, top-r11a, top-r12a |
+| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top -86.7 ps at sign-off (246 endpoints, scan inputs), -62.3 ps in the flow's final report | slice-r5, top-r11a, top-r12a |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
 | SLVT share | at most 25% at each level | 0% at both levels (LVT and RVT only) | slice-r3, top-r11a (`make slice-figures`, `make top-figures`) |
 | Slice outline | about 2:1, 53% utilization | 162.0 x 79.92 um (2.0:1), 51.9% | slice-r3 |
 | Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.58%, VSS 0.63% (0.97% before the grid fix, run slice-r3) | slice-r5 |
-| Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | top's own VDD drop 1.82% (12.7 mV at slice 7) plus the slice's 0.58%, not yet scaled; VSS not analysed, the bottom row being cut off |  top-r11a |
+| Top static IR drop | 1.6% for the top's own grid | VDD 1.82% (12.3 to 12.7 mV at every slice), VSS 5.74% in one row under slice 6 and at most 2.0% elsewhere | top-r12a |
+| Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 3.28% (VSS at slice 4); VDD 2.93% to 3.01%, VSS 3.03% to 3.28%, 9 of 16 over (`scripts/ir_per_instance.py` on sign-off's IR of run top-r12a and of run slice-r5) | top-r12a |
 | DRC and LVS | clean | slice clean; top: LVS traced clean, 0 router violations, DRC markers only in the 17 rules that stock blocks break too (341 of 1,702 windows) | slice-r5, top-r11a |
 | Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r11a (`make top-bist-netlist`) |
+| Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; top's synthesized netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls | slice-r5, top-r13a |
 | Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r5 |
-| Top's own logic | about 12,000 instances | 28,216 synthesized, 43,414 routed (15,894 buffers) | top-r11a |
-| Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r5 sign-off, top `--only coverage,mutants` |
-| Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 99.8% and 99.5% | same |
+| Top's own logic | about 12,000 instances | 28,195 synthesized, 41,192 routed (13,648 buffers) | top-r13a, top-r12a |
+| Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r5 sign-off, top `--only mutants` at b857fc2 |
+| Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 99.6% and 99.3% | same, top `--only coverage` at b857fc2 |
 
 Closed: the specification, the reference model, the whole RTL at full size (eight slices of
 twelve lanes, 24 SRAMs), both self-checking benches, mutation testing and coverage at both
-levels (RTL frozen), the four-state reset simulation on the RTL and on the routed slice's
-netlist, the slice to GDS with its whole sign-off passing, the top routed to GDS with no router
-violation, the scan shift through all four chains of the routed slice and all five chains of the
-routed top (42,990 flip-flops), memory BIST on both routed netlists, and the project's scripts for
-flat timing, per-instance IR, utilization and SLVT share, density and netlist BIST, each seen
-failing on a bad input.
+levels, the four-state reset simulation on the RTL and on the routed slice's netlist, the slice
+to GDS with its whole sign-off passing, the top routed to GDS with no router violation and its
+supplies in one piece, the scan shift through all four chains of the routed slice and all five
+chains of the routed top (42,990 flip-flops, run top-r11a), memory BIST on both routed netlists,
+and the project's scripts for flat timing, per-instance IR, utilization and SLVT share, density
+and netlist BIST, each seen failing on a bad input.
 
-Open: the top's sign-off (above and `signoff/pending`), its timing, and with it the flat timing
-across the hierarchy (run top-r11a: setup -219.1 ps at SS over 332 endpoints, hold -86.7 ps at FF, with both levels' final netlists and parasitics) and the per-instance IR drop (the script fails on run top-r11a, whose VSS could not be analysed); the
-top's views and hand-off, which follow a signed-off top; the RTL change for design review N4; the
-top's gate-level simulation. The top's clock tree spreads its arrivals over hundreds of ps,
-since the tree builder places branches across the slice rows and the moves into strips and
-channels then pull them apart (`runs/2026-12-26-top-r11.rst`); that is where the setup and hold
-misses come from. Also open: the slice's utilization (51.9% against 53%); the top's size (28,216
-synthesized cells against an estimate of 12,000 and the planned 24,000 of its limits, 43,414
-after routing) and the slice's (37,003 against 26,000). Ten surviving mutants are argued
-equivalent in `doc/verification.rst`, not proved.
+Open: the top's sign-off (`signoff/pending`) and its timing, with the clock tree above as the
+cause; the flat timing across the hierarchy (run top-r11a: setup -219.1 ps at SS over 332
+endpoints, hold -86.7 ps at FF); the top's IR drop (per slice instance up to 3.28% against 3%); the top's gate-level simulation from a random start, which stops at time 0 on an
+assertion inside a slice that needs qualifying by a reset (a slice RTL change that alters the
+slice's netlist, so it waits for the next slice run); the four-state reset case `core_x`; the
+top's views and hand-off, which follow a signed-off top. Also open: the slice's utilization
+(51.9% against 53%); the top's size (28,195 synthesized cells against an estimate of 12,000 and
+the planned 24,000 of its limits) and the slice's (37,003 against 26,000). Ten surviving mutants
+are argued equivalent in `doc/verification.rst`, not proved.
 
 ## Using the repository
 
