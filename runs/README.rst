@@ -287,14 +287,38 @@ placed standard cells without taps, endcaps, fill or decap.
    * - top-r12a
      - top
      - 7c5aa36 (core inset, BIST flags staged)
-     - global route (in progress at the end of the session)
-     - see record
-     - see record
-     - see record
-     - see record
-     - not run
-     - see record
+     - detailed route, GDS, grid and IR sign-off
+     - -227.3
+     - -11,177
+     - -62.3
+     - 0 after 6 extra iterations
+     - 0 router violations; deck not run
+     - 41,192 routed (13,648 buffers)
      - n/a
-     - top global route without overflow
+     - top with the core inset and the fix for N4
+   * - top-r12a-eco
+     - top
+     - 3350c2d (ECO stage on top-r12a's routed database)
+     - repair, full new route, fill
+     - -253.2
+     - -9,891
+     - -54.9
+     - n/a
+     - 0 router violations; deck not run
+     - 41,741
+     - n/a
+     - top with the core inset and the fix for N4
+   * - top-r13a
+     - top
+     - b857fc2 (N4 fix), global route repair bound of d02beb4
+     - global route (detailed route in progress at the end of the session)
+     - see record
+     - see record
+     - see record
+     - 106 after 30 extra iterations
+     - not run
+     - 28,195 synthesized
+     - n/a
+     - top with the core inset and the fix for N4
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.
