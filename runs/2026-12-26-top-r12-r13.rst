@@ -81,3 +81,61 @@ Run top-r12a's worst setup paths carry the same pairs (``cross_buf_36060`` on th
 slice 7, ``cross_buf_35994`` on a frame slot register's clock). Splitting clock nets keeps the
 global route free of overflow but leaves the skew to chance; the tree needs its crossings
 placed and balanced, which is the next change to the top's clock stage.
+
+The global route of run top-r13a kept 106 overflow after its 30 extra iterations (run
+top-r12a's had none after 6). Its first repair was stopped after 2,000 setup iterations had
+moved the worst slack by 2 ps, and the stage was started again with the setup repair bounded
+to 1,000 iterations (commit d02beb4). On the global routes, before repair, it read -453.7 ps
+setup and -242.4 ps hold. The slew and load repair then took 1,671 s (94 s in run top-r12a),
+and the bounded setup repair ended at -393.0 ps::
+
+   final |  107 |  615 |  118 |  4 |  38 | +0.0% | -392.971 | -14934.6 | -53051.6 | 303 | u_merge/g_link\[0\].u_link_slice/u_skid_gate/u_icg/ENA
+   [INFO RSZ-0046] Found 1435 endpoints with hold violations.
+
+The hold repair started from -261.8 ps and -82.8 ns of hold TNS and reached -215.9 ps after
+30 iterations in 12 minutes, which would not have ended within the session, so the run was
+stopped there. It has no routed database. The clock tree stage of run top-r12a holds 5 pairs of
+crossing buffers on clock nets, that of run top-r13a 8.
+
+The ECO stage on run top-r12a
+-----------------------------
+
+A timing ECO stage for the routed top was written (``flow/scripts/top_eco.tcl``, ``make top-eco
+TOP_ECO=1``) and run on run top-r12a's routed database at 4 and 6 threads. It extracts the
+routed wires, repairs slew, setup and hold on the extracted parasitics, and legalizes the new
+cells under the top's placement rules. An incremental detailed route over the kept wires
+flooded with violations (about 200,000 at a tenth of its first pass, with or without the
+guides of the unchanged nets; the untouched database with the same router read 0), and the
+cause was not isolated. The stage therefore takes every signal wire off and routes the whole
+top again. Figures from its report, confirmed by a timing run of its database in a fresh
+session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Repair's own view
+     - After the new route
+   * - Setup at SS, WNS / TNS (failing endpoints)
+     - -227.3 / -11,177.2 ps (199)
+     - -164.9 / -672.8 ps (15)
+     - -253.2 / -9,890.7 ps (248)
+   * - Hold at FF, WNS / TNS (failing endpoints)
+     - -68.7 / -1,282.7 ps (150)
+     - +5.0 / 0 ps
+     - -54.9 / -12,787.3 ps (678)
+   * - Slew violations
+     - 286
+     - 48
+     - 193
+
+The hold figures of the stage are read with the scan and test pins free, as the flow's own
+constraints leave them. The new route took 74 minutes, ended with no violation, and moved the
+clock tree's timing at FF (setup skew from 291 ps to 319 ps), which undid the repair. The stage
+is off (``TOP_ECO ?= 0``) until an incremental route works.
+
+Not run in this record: the whole sign-off of runs top-r12a and top-r13a, the scan shift, flat
+timing and the netlist BIST on them. Views of run top-r12a's routed top were written with
+``block_views.tcl``, one session a corner, and differ by corner as they should
+(``out_valid`` rises 736 ps after the clock in the slow view, 450 ps in the fast one).

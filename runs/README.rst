@@ -311,10 +311,10 @@ placed standard cells without taps, endcaps, fill or decap.
    * - top-r13a
      - top
      - b857fc2 (N4 fix), global route repair bound of d02beb4
-     - global route (detailed route in progress at the end of the session)
-     - see record
-     - see record
-     - see record
+     - global route, stopped in its hold repair
+     - -393.0 (global routes)
+     - -14,935
+     - -261.8 (global routes)
      - 106 after 30 extra iterations
      - not run
      - 28,195 synthesized

@@ -30,8 +30,9 @@ slice whose rail had lost its vias in the grid's halo, which the floorplan now a
 dcca8ef, not yet run); the VDD figure is alike at every slice and stays open. Its final report
 reads -227.3 ps setup at SS and -62.3 ps hold at FF.
 
-The RTL fix for design review N4 (commit b857fc2) reached run top-r13a, whose clock tree came
-out 180 ps later than run top-r12a's. Its worst hold path shows the cause: the branches of the
+The RTL fix for design review N4 (commit b857fc2) reached run top-r13a, which was stopped in
+the hold repair of its global route stage and has no routed database. Its clock tree came out
+180 ps later than run top-r12a's. Its worst hold path shows the cause: the branches of the
 tree cross the slice rows through pairs of buffers at the mouths of a channel, each pair adds
 140 ps that the tree builder does not see, and one branch crossed three times. That is the
 main open item of the top, and it is where its setup and hold misses come from. A timing ECO
