@@ -77,7 +77,8 @@ finding it covers is still unchecked there.
        run is fed at the landing points.
      - slice IR at the M7 landings (run slice-r5: VDD 0.58%, VSS 0.63%, after a grid fix
        for the 0.97% of run slice-r3), per-instance IR script
-       (``scripts/ir_per_instance.py``, tested on fixtures, not yet run on a routed top)
+       (``scripts/ir_per_instance.py``, tested on fixtures; on sign-off's IR of run top-r12a
+       and run slice-r5 it reads at most 3.28% at 1.25 times peak against 3%, on VSS at slice 4)
    * - R9
      - From ``out_ready`` through the stall logic and 400 um of wire to slice 0's SRAM enable
        takes 1.07 to 1.13 ns against 941 ps.
@@ -148,9 +149,9 @@ finding it covers is still unchecked there.
      - Each slice instance draws its signed-off workload power, SRAMs included, over its M7
        landings, and the per-instance IR script fails if the top's total leaves out a slice.
      - top IR run with slice loads: run top-r11a's sign-off counts each slice instance with
-       the 30.75 mW of the slice's own run and reads a VDD drop of 1.82% at slice 7; its VSS
-       run did not run, the bottom row being cut off from VSS, so the per-instance script fails
-       there
+       the 30.75 mW of the slice's own run and reads a VDD drop of 1.82% at slice 7. Run
+       top-r12a's, with both supplies in one piece, reads 12.3 to 12.7 mV on VDD and 12.5 to
+       13.9 mV on VSS at the eight slices, and the per-instance script finds all eight in it
    * - N4
      - Found by the four-state reset simulation of the top's synthesized netlist with the
        routed slice's netlist: with both resets from an unknown start at their minimum

@@ -14,9 +14,10 @@ Status
 
 The slice is signed off: its full sign-off passes every check, IR drop at the top's M7
 landing points included; its utilization (51.9% against 53%) is still open. The top is routed
-to GDS (run top-r11a) and not signed off: its timing, clock slew and skew, the VSS rail of its
-bottom row and its IR drop are open. Its GDS, netlist and SPEF exist from that run; its LEF and
-Liberty views, which follow a signed-off top, are not built yet. The README lists the figures
+to GDS (runs top-r11a and top-r12a) and not signed off: its timing, clock slew and skew and its
+IR drop are open. Its GDS, netlist and SPEF exist from those runs. LEF and Liberty views of run
+top-r12a's routed top were written by ``flow/scripts/block_views.tcl``, one session a corner,
+to try the step; the views to hand off follow a signed-off top. The README lists the figures
 and the runs they come from.
 
 
@@ -35,19 +36,19 @@ The slice's views are used inside the top only. You need those of the top.
      - Status
    * - GDS
      - final layout, slices included
-     - run top-r11a, not signed off
+     - runs top-r11a and top-r12a, not signed off
    * - LEF
      - abstract with pins and blockages up to M9
-     - not built yet
+     - tried on run top-r12a (``make top-views``), not signed off
    * - Liberty
      - timing model per corner (SS, FF) and mode
-     - not built yet
+     - tried on run top-r12a (slow, fast and typical, one session each), not signed off
    * - netlist
      - final Verilog netlist with scan
-     - run top-r11a, not signed off
+     - runs top-r11a and top-r12a, not signed off
    * - SPEF
      - extracted parasitics per corner
-     - run top-r11a (the flow's extraction), not signed off
+     - runs top-r11a and top-r12a (the flow's extraction), not signed off
    * - SDC
      - one per mode (``func``, ``shift``, ``bist``)
      - written (``constraints/``), timing not met
