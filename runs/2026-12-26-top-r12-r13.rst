@@ -135,7 +135,23 @@ constraints leave them. The new route took 74 minutes, ended with no violation, 
 clock tree's timing at FF (setup skew from 291 ps to 319 ps), which undid the repair. The stage
 is off (``TOP_ECO ?= 0``) until an incremental route works.
 
-Not run in this record: the whole sign-off of runs top-r12a and top-r13a, the scan shift, flat
-timing and the netlist BIST on them. Views of run top-r12a's routed top were written with
+Sign-off's physical checks and flat timing on run top-r12a
+----------------------------------------------------------
+
+Sign-off's physical checks alone (``--only slack,electrical,clocks,parasitics,corners,routing,
+placement,power``, excerpt in ``runs/top-r12a-signoff.txt``) passed placement, routing,
+parasitics, corners and power (256.3 mW), and left slack, clocks and electrical open::
+
+   fail setup/func/SS: -0.22725 ns (at least 0), g_slice[7].u_slice/mbist_fail[2] to slice_mbist_fail_q[23]$_SDFF_PN0_/D; 199 of 15127 endpoints miss
+   fail hold/func/FF: -0.062343 ns (at least 0), g_link[4].u_link_strip/out_data[52]$_DFF_P_/QN to g_link[4].u_link_strip/in_ready$_SDFF_PP0_/SI; 155 of 15123 endpoints miss
+   fail port_skew/func/SS/clk: 0.1386 ns (at most 0.04705), mbist_done$_SDFF_PN0_/CLK at 0.4688, mean 0.6074; 69 of 98 port registers over
+   fail slew/func/SS: 286 pins over; worst clkbuf_leaf_183_clk_regs/A 0.5784 ns (at most 0.32)
+
+Flat timing across the hierarchy (``scripts/flat_timing.sh`` with that run's netlist and
+parasitics and the routed slice's) read -224.1 ps setup at SS over 281 endpoints and -62.3 ps
+hold at FF over 162, and found one driver in the top without parasitics, as on run top-r11a.
+
+Not run in this record: the whole sign-off of runs top-r12a and top-r13a (equivalence, bench,
+gate-level simulation and DRC among its checks), the scan shift and the netlist BIST on them. Views of run top-r12a's routed top were written with
 ``block_views.tcl``, one session a corner, and differ by corner as they should
 (``out_valid`` rises 736 ps after the clock in the slow view, 450 ps in the fast one).

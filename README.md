@@ -22,13 +22,15 @@ run at commit 3d1439c with the slice's inputs as at 59db776).
 
 The top is routed and not signed off. Its whole sign-off last ran on run top-r11a
 (`runs/top-r11a-signoff.txt`) and ended SIGNOFF FAIL with 22 checks passing every item of their
-own, DRC and LVS included. Run top-r12a (`runs/2026-12-26-top-r12-r13.rst`) then took the top
-with its core one row inside the die to a detailed route with no violation (54 minutes) and a
-GDS. Both supplies are in one piece there, and sign-off's grid check passed on it. Its IR check
+own, DRC and LVS included. Run top-r12a (`runs/2026-12-26-top-r12-r13.rst`, commit 7c5aa36, before
+the RTL fix below) then took the top with its core one row inside the die to a detailed route with no violation (54 minutes) and a
+GDS. Both supplies are in one piece there, and sign-off's grid check passed on it. Sign-off's
+physical checks alone ran on it (`runs/top-r12a-signoff.txt`): placement, routing, parasitics,
+corners and power (256.3 mW) passed, and slack, clocks and electrical stayed open. Its IR check
 read 1.82% on VDD and 5.74% on VSS against 1.6%. The VSS figure comes from one row under a
 slice whose rail had lost its vias in the grid's halo, which the floorplan now avoids (commit
 dcca8ef, not yet run); the VDD figure is alike at every slice and stays open. Its final report
-reads -227.3 ps setup at SS and -62.3 ps hold at FF.
+and sign-off read -227.3 ps setup at SS and -62.3 ps hold at FF.
 
 The RTL fix for design review N4 (commit b857fc2) reached run top-r13a, which was stopped in
 the hold repair of its global route stage and has no routed database. Its clock tree came out
@@ -48,8 +50,10 @@ test.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top -212.7 ps at sign-off (func, bist; 182 endpoints), -227.3 ps in the flow's final report | slice-r5, top-r11a, top-r12a |
-| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top -86.7 ps at sign-off (246 endpoints, scan inputs), -62.3 ps in the flow's final report | slice-r5, top-r11a, top-r12a |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top -227.3 ps (func, bist; 199 endpoints) | slice-r5, top-r12a (`runs/top-r12a-signoff.txt`) |
+| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top -62.3 ps (155 endpoints, scan inputs) | slice-r5, top-r12a |
+| Clock skew at the port registers, clock slew | 47 ps at SS, 60 ps at TT | top 138.6 ps (69 of 98 port registers over), 272 ps on 32 of 7,515 clock pins | top-r12a |
+| Data slew | 0.32 ns | top: 286 pins over at SS, worst 0.578 ns | top-r12a |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
@@ -76,8 +80,8 @@ and the project's scripts for flat timing, per-instance IR, utilization and SLVT
 and netlist BIST, each seen failing on a bad input.
 
 Open: the top's sign-off (`signoff/pending`) and its timing, with the clock tree above as the
-cause; the flat timing across the hierarchy (run top-r11a: setup -219.1 ps at SS over 332
-endpoints, hold -86.7 ps at FF); the top's IR drop (per slice instance up to 3.28% against 3%); the top's gate-level simulation from a random start, which stops at time 0 on an
+cause; the flat timing across the hierarchy (run top-r12a: setup -224.1 ps at SS over 281
+endpoints, hold -62.3 ps at FF); the top's IR drop (per slice instance up to 3.28% against 3%); the top's gate-level simulation from a random start, which stops at time 0 on an
 assertion inside a slice that needs qualifying by a reset (a slice RTL change that alters the
 slice's netlist, so it waits for the next slice run); the four-state reset case `core_x`; the
 top's views and hand-off, which follow a signed-off top. Also open: the slice's utilization
