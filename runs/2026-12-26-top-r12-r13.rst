@@ -97,6 +97,44 @@ The hold repair started from -261.8 ps and -82.8 ns of hold TNS and reached -215
 stopped there. It has no routed database. The clock tree stage of run top-r12a holds 5 pairs of
 crossing buffers on clock nets, that of run top-r13a 8.
 
+Trial top-r13b-cts: clock nets left whole
+-----------------------------------------
+
+The clock tree stage was run again on run top-r13a's placement with ``split_crossing_nets``
+leaving clock nets alone (trial top-r13b-cts, 4 threads), and a global route with the stage's
+arguments was run on its result and timed before any repair. The other legalization steps
+were unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r13a
+     - top-r13b-cts
+   * - Mean clock arrival at the registers
+     - 747.0 ps
+     - 733.8 ps
+   * - After the tree, setup / hold
+     - -432.7 / -358.7 ps
+     - -317.8 / -215.6 ps
+   * - After the tree stage's repair, setup / hold
+     - -212.0 / -169.7 ps
+     - -113.2 / +0.3 ps
+   * - Hold buffers of that repair
+     - 430 (stalled at -344.8 ps)
+     - 10,066
+   * - Global route overflow
+     - 106 after 30 extra iterations
+     - 0 after 13 extra iterations
+   * - On the global routes before repair, setup / hold
+     - -453.7 / -242.4 ps
+     - -355.3 / -162.2 ps
+
+The two nets left in the overflow after 5 and 10 extra iterations were clock nets running
+straight down over slices 1 and 5, which FastRoute then moved. The split now leaves clock nets
+whole (``flow/scripts/top_strips.tcl``). The tree's latency stays high, and the 10,066 hold
+buffers add to the top's size; both are for the next run, which starts again from placement.
+
 The ECO stage on run top-r12a
 -----------------------------
 

@@ -320,5 +320,17 @@ placed standard cells without taps, endcaps, fill or decap.
      - 28,195 synthesized
      - n/a
      - top with the core inset and the fix for N4
+   * - top-r13b-cts
+     - top
+     - clock nets left whole by split_crossing_nets, on top-r13a's placement
+     - global route, timed before repair
+     - -355.3 (global routes)
+     - -41,560
+     - -162.2 (global routes)
+     - 0 after 13 extra iterations
+     - not run
+     - see record
+     - n/a
+     - top with the core inset and the fix for N4
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

@@ -179,6 +179,10 @@ proc ::loose_to_strips {block} {
 # or in the channel. With a single buffer half way down the channel (run top-r11a), both halves
 # still had boxes over a slice, and FastRoute took the wires from the north-east slice's scan
 # outputs straight down over it, where the slices leave no capacity, in its first pass.
+# Clock nets are left whole. A pair adds about 140 ps that the tree builder never sees, and one
+# branch of run top-r13a's tree crossed three times. Without the pairs, the same placement's
+# tree read -317.8 ps setup and -215.6 ps hold instead of -432.7 ps and -358.7 ps, and the global
+# route cleared its two crossing clock nets after 13 extra iterations.
 proc ::split_crossing_nets {block} {
   set dbu [$block getDbUnitsPerMicron]
   set boxes {}
@@ -199,14 +203,13 @@ proc ::split_crossing_nets {block} {
     lappend channels [list [lindex $edges $i] [lindex $edges [expr {$i + 1}]]]
   }
   set data_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-  set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-  if {$data_buffer eq "NULL" || $clock_buffer eq "NULL"} {
-    utl::error FLW 963 "top_strips: buffer masters not found"
+  if {$data_buffer eq "NULL"} {
+    utl::error FLW 963 "top_strips: buffer master not found"
   }
   set split 0
   foreach net [$block getNets] {
     set type [$net getSigType]
-    if {$type ne "SIGNAL" && $type ne "CLOCK"} {
+    if {$type ne "SIGNAL"} {
       continue
     }
     if {[$net getBTermCount] > 0 || [$net getITermCount] < 2} {
@@ -270,7 +273,7 @@ proc ::split_crossing_nets {block} {
         set best $c
       }
     }
-    set master [expr {$type eq "CLOCK" ? $clock_buffer : $data_buffer}]
+    set master $data_buffer
     set id [$net getId]
     set near [odb::dbInst_create $block $master "cross_buf_$id"]
     set far [odb::dbInst_create $block $master "cross_far_$id"]
