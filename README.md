@@ -36,8 +36,11 @@ The RTL fix for design review N4 (commit b857fc2) reached run top-r13a, which wa
 the hold repair of its global route stage and has no routed database. Its clock tree came out
 180 ps later than run top-r12a's. Its worst hold path shows the cause: the branches of the
 tree cross the slice rows through pairs of buffers at the mouths of a channel, each pair adds
-140 ps that the tree builder does not see, and one branch crossed three times. That is the
-main open item of the top, and it is where its setup and hold misses come from. A timing ECO
+140 ps that the tree builder does not see, and one branch crossed three times. Clock nets are
+now left whole (commit 72915f5). On run top-r13a's placement the clock tree stage then read
+-113.2 ps setup and +0.3 ps hold after its repair, against -212.0 ps and -169.7 ps, and the
+global route reached no overflow (trial top-r13b-cts); a full run with it is still to come.
+The tree's latency and the setup misses across the die remain the main open items of the top. A timing ECO
 stage for the routed top (`make top-eco TOP_ECO=1`) was tried on run top-r12a and is off: it
 must route every net again, which undid its repair (-253.2 ps setup afterwards).
 
