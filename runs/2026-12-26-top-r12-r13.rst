@@ -135,6 +135,25 @@ straight down over slices 1 and 5, which FastRoute then moved. The split now lea
 whole (``flow/scripts/top_strips.tcl``). The tree's latency stays high, and the 10,066 hold
 buffers add to the top's size; both are for the next run, which starts again from placement.
 
+Run top-r14a: the fixes together, to the clock tree
+---------------------------------------------------
+
+Run top-r14a started from synthesis at commit 10999a0, with the N4 RTL, the rows 1.35 um from
+each slice and clock nets left whole, at 8 threads. Global placement converged, and the stages
+read::
+
+   Top repair: after, setup WNS -204.2 ps, TNS -620.2 ps                     (placement)
+   top_slice_clocks: mean arrival at 7156 registers 736.1 ps ...
+   worst slack max -310.97                                                  (after the tree)
+   worst slack min -210.35
+   [INFO RSZ-0032] Inserted 5565 hold buffers.
+   worst slack max -146.84                                                  (after its repair)
+   worst slack min 5.05
+
+That is the best clock tree stage of the top so far (top-r12a: -267.9 ps and +4.5 ps;
+top-r13a: -212.0 ps and -169.7 ps). Its global route stage was started as the session ended,
+and the run has no routed database.
+
 The ECO stage on run top-r12a
 -----------------------------
 

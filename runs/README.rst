@@ -332,5 +332,17 @@ placed standard cells without taps, endcaps, fill or decap.
      - see record
      - n/a
      - top with the core inset and the fix for N4
+   * - top-r14a
+     - top
+     - 10999a0 (N4 fix, row halo, clock nets whole)
+     - clock tree and its repair
+     - -146.8 (after the tree's repair)
+     - see record
+     - +5.1 (after the tree's repair)
+     - not run
+     - not run
+     - 28,195 synthesized
+     - n/a
+     - top with the core inset and the fix for N4
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.
