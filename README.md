@@ -22,29 +22,30 @@ run at commit 3d1439c with the slice's inputs as at 59db776).
 
 The top is routed and not signed off. Its whole sign-off last ran on run top-r11a
 (`runs/top-r11a-signoff.txt`) and ended SIGNOFF FAIL with 22 checks passing every item of their
-own, DRC and LVS included. Run top-r12a (`runs/2026-12-26-top-r12-r13.rst`, commit 7c5aa36, before
-the RTL fix below) then took the top with its core one row inside the die to a detailed route with no violation (54 minutes) and a
-GDS. Both supplies are in one piece there, and sign-off's grid check passed on it. Sign-off's
-physical checks alone ran on it (`runs/top-r12a-signoff.txt`): placement, routing, parasitics,
-corners and power (256.3 mW) passed, and slack, clocks and electrical stayed open. Its IR check
-read 1.82% on VDD and 5.74% on VSS against 1.6%. The VSS figure comes from one row under a
-slice whose rail had lost its vias in the grid's halo, which the floorplan now avoids (commit
-dcca8ef, not yet run); the VDD figure is alike at every slice and stays open. Its final report
-and sign-off read -227.3 ps setup at SS and -62.3 ps hold at FF.
+own, DRC and LVS included. Run top-r12a (`runs/2026-12-26-top-r12-r13.rst`, commit 7c5aa36,
+before the RTL fix below) then took the top with its core one row inside the die to a detailed
+route with no violation (54 minutes) and a GDS. Both supplies are in one piece there, and sign-
+off's grid check passed on it. Sign-off's physical checks alone ran on it
+(`runs/top-r12a-signoff.txt`): placement, routing, parasitics, corners and power (256.3 mW)
+passed, and slack, clocks and electrical stayed open. Its IR check read 1.82% on VDD and 5.74%
+on VSS against 1.6%. The VSS figure comes from one row under a slice whose rail had lost its
+vias in the grid's halo, which the floorplan now avoids (commit dcca8ef, first used by run
+top-r14a, which has not reached routing); the VDD figure is alike at every slice and stays open.
+Its final report and sign-off read -227.3 ps setup at SS and -62.3 ps hold at FF.
 
-The RTL fix for design review N4 (commit b857fc2) reached run top-r13a, which was stopped in
-the hold repair of its global route stage and has no routed database. Its clock tree came out
-180 ps later than run top-r12a's. Its worst hold path shows the cause: the branches of the
-tree cross the slice rows through pairs of buffers at the mouths of a channel, each pair adds
-140 ps that the tree builder does not see, and one branch crossed three times. Clock nets are
-now left whole (commit 72915f5). On run top-r13a's placement the clock tree stage then read
--113.2 ps setup and +0.3 ps hold after its repair, against -212.0 ps and -169.7 ps, and the
-global route reached no overflow (trial top-r13b-cts). Run top-r14a, from synthesis with all
-of these fixes, read -146.8 ps setup and +5.1 ps hold after its clock tree stage, the best so
-far; it ended there with the session.
-The tree's latency and the setup misses across the die remain the main open items of the top. A timing ECO
-stage for the routed top (`make top-eco TOP_ECO=1`) was tried on run top-r12a and is off: it
-must route every net again, which undid its repair (-253.2 ps setup afterwards).
+The RTL fix for design review N4 (commit b857fc2) reached run top-r13a, which was stopped in the
+hold repair of its global route stage and has no routed database. Its clock tree came out 180 ps
+later than run top-r12a's. Its worst hold path shows the cause: the branches of the tree cross
+the slice rows through pairs of buffers at the mouths of a channel, each pair adds 140 ps that
+the tree builder does not see, and one branch crossed three times. Clock nets are now left whole
+(commit 72915f5). On run top-r13a's placement the clock tree stage then read -113.2 ps setup and
++0.3 ps hold after its repair, against -212.0 ps and -169.7 ps, and the global route reached no
+overflow (trial top-r13b-cts). Run top-r14a, from synthesis with all of these fixes, read -146.8
+ps setup and +5.1 ps hold after its clock tree stage, the best so far; it ended there with the
+session. The tree's latency and the setup misses across the die remain the main open items of
+the top. A timing ECO stage for the routed top (`make top-eco TOP_ECO=1`) was tried on run
+top-r12a and is off: it must route every net again, which undid its repair (-253.2 ps setup
+afterwards).
 
 **RTL freeze: commit 5b4f69c.** The RTL changed once since, at commit b857fc2, for design review
 N4, which a failing four-state reset simulation of the top's netlist called for. Both levels
