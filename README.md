@@ -24,8 +24,8 @@ The top is routed and not signed off. Its whole sign-off last ran on run top-r11
 (`runs/top-r11a-signoff.txt`) and ended SIGNOFF FAIL with 22 checks passing every item of their
 own, DRC and LVS included. Run top-r12a (`runs/2026-12-26-top-r12-r13.rst`, commit 7c5aa36,
 before the RTL fix below) then took the top with its core one row inside the die to a detailed
-route with no violation (54 minutes) and a GDS. Both supplies are in one piece there, and sign-
-off's grid check passed on it. Sign-off's physical checks alone ran on it
+route with no violation (54 minutes) and a GDS. Both supplies are in one piece there, and
+sign-off's grid check passed on it. Sign-off's physical checks alone ran on it
 (`runs/top-r12a-signoff.txt`): placement, routing, parasitics, corners and power (256.3 mW)
 passed, and slack, clocks and electrical stayed open. Its IR check read 1.82% on VDD and 5.74%
 on VSS against 1.6%. The VSS figure comes from one row under a slice whose rail had lost its
