@@ -151,8 +151,16 @@ read::
    worst slack min 5.05
 
 That is the best clock tree stage of the top so far (top-r12a: -267.9 ps and +4.5 ps;
-top-r13a: -212.0 ps and -169.7 ps). Its global route stage was started as the session ended,
-and the run has no routed database.
+top-r13a: -212.0 ps and -169.7 ps). Its global route ended without overflow after 15 extra
+iterations, in 220 s, and read before repair::
+
+   Total          9098517       1688312           18.56%             0 /  0 /  0
+   worst slack max -248.97
+   worst slack min -118.54
+
+against -307.7 ps and -56.1 ps for run top-r12a and -453.7 ps and -242.4 ps for run top-r13a.
+The slew and load repair there took 278 s, and the setup repair was at -227.8 ps when the
+session ended. The run has no routed database.
 
 The ECO stage on run top-r12a
 -----------------------------

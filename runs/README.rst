@@ -335,11 +335,11 @@ placed standard cells without taps, endcaps, fill or decap.
    * - top-r14a
      - top
      - 10999a0 (N4 fix, row halo, clock nets whole)
-     - clock tree and its repair
-     - -146.8 (after the tree's repair)
-     - see record
-     - +5.1 (after the tree's repair)
-     - not run
+     - global route, stopped in its setup repair
+     - -249.0 (global routes, before repair)
+     - -25,876
+     - -118.5 (global routes, before repair)
+     - 0 after 15 extra iterations
      - not run
      - 28,195 synthesized
      - n/a

@@ -41,11 +41,12 @@ the tree builder does not see, and one branch crossed three times. Clock nets ar
 (commit 72915f5). On run top-r13a's placement the clock tree stage then read -113.2 ps setup and
 +0.3 ps hold after its repair, against -212.0 ps and -169.7 ps, and the global route reached no
 overflow (trial top-r13b-cts). Run top-r14a, from synthesis with all of these fixes, read -146.8
-ps setup and +5.1 ps hold after its clock tree stage, the best so far; it ended there with the
-session. The tree's latency and the setup misses across the die remain the main open items of
-the top. A timing ECO stage for the routed top (`make top-eco TOP_ECO=1`) was tried on run
-top-r12a and is off: it must route every net again, which undid its repair (-253.2 ps setup
-afterwards).
+ps setup and +5.1 ps hold after its clock tree stage, and its global route reached no overflow
+and read -249.0 ps setup before repair, the best of the top so far, and -118.5 ps hold; it was
+in that stage's repair when the session ended. The tree's latency and the setup misses across
+the die remain the main open items of the top. A timing ECO stage for the routed top (`make
+top-eco TOP_ECO=1`) was tried on run top-r12a and is off: it must route every net again, which
+undid its repair (-253.2 ps setup afterwards).
 
 **RTL freeze: commit 5b4f69c.** The RTL changed once since, at commit b857fc2, for design review
 N4, which a failing four-state reset simulation of the top's netlist called for. Both levels
