@@ -34,10 +34,25 @@ proc top_legalize {} {
 }
 top_legalize
 
+# With TOP_CLOCK_REHANG=1, hang the clock gates of clk and the leaves that stray from the mean on
+# the register tree in place of the tree builder's macro tree, and legalize their buffers. A
+# trial, off by default: on run top-r14a's placement it cut the mean latency at the registers
+# from 656 to 489 ps and the setup TNS before repair by half, but read worse setup WNS and hold
+# after repair (runs/2026-12-26-top-clock-rehang.rst).
+set top_rehang [expr {[info exists ::env(TOP_CLOCK_REHANG)] && $::env(TOP_CLOCK_REHANG)}]
+if {$top_rehang} {
+  source $::env(NRC_ROOT)/flow/scripts/top_icg_clocks.tcl
+  top_icg_clocks_rehang
+  top_legalize
+}
+
 # Hang the slices' clock pins on the register tree, and legalize their buffers
 top_slice_clocks_attach
 top_legalize
 top_slice_clocks_report
+if {$top_rehang} {
+  top_icg_clocks_report
+}
 
 # Buffer mbist_en at its pin. buffer_ports skips an input under case analysis, and the buffer is
 # built in the database because insert_buffer would also move the net's other loads behind it.
