@@ -89,8 +89,10 @@ finding it covers is still unchecked there.
        slice was added to the links of the western columns; run top-r10d, -95.3 ps with the
        taller strips and the cells moved out of the channels, not yet repaired on global
        routes); routed top of run top-r11a: flat timing across the hierarchy reads -219.1 ps at
-       SS, and none of the 15 paths of its setup report starts at ``out_ready``; the slack of
-       the ``out_ready`` path itself has not been read out
+       SS, and none of the 15 paths of its setup report starts at ``out_ready``. On run
+       top-r14a's final database and SPEF at SS (the flow's timer): from ``out_ready`` +134.0
+       ps (to the output stage's clock gate), into the slices' ``res_ready`` pins +155.1 to
+       +464.9 ps
    * - m1
      - A delay changed mid-frame leaves lane ``r`` at the old delay for ``r`` samples, and
        earlier blocks were at the old range.
@@ -173,8 +175,9 @@ finding it covers is still unchecked there.
      - four-state reset simulation of the netlists (``make reset-x-netlist``). Before the fix,
        the top's synthesized netlist and its routed netlist of run top-r11a failed 4 of the 5
        cases. With the fix, the synthesized netlist of run top-r13a passes ``both``, ``core``,
-       ``fabric`` and ``fabric_x``. It still fails ``core_x``, in which ``hresetn`` is never
-       asserted, so the register file and the request stay unknown for the whole run and the
+       ``fabric`` and ``fabric_x``, and so does the routed netlist of run top-r14a. Both still
+       fail ``core_x``, in which ``hresetn`` is never asserted, so the register file and the
+       request stay unknown for the whole run and the
        core takes that unknown image, as the specification allows for a core reset alone. No
        change in the core can make that case pass, and it stays listed as a miss in
        ``signoff/pending`` (``reset_x_netlist``).

@@ -14,8 +14,8 @@ Status
 
 The slice is signed off: its full sign-off passes every check, IR drop at the top's M7
 landing points included; its utilization (51.9% against 53%) is still open. The top is routed
-to GDS (runs top-r11a and top-r12a) and not signed off: its timing, clock slew and skew and its
-IR drop are open. Its GDS, netlist and SPEF exist from those runs. LEF and Liberty views of run
+to GDS (runs top-r11a, top-r12a and top-r14a) and not signed off: its timing, clock slew and
+skew and its IR drop are open, while DRC and LVS pass on run top-r14a. Its GDS, netlist and SPEF exist from those runs. LEF and Liberty views of run
 top-r12a's routed top were written by ``flow/scripts/block_views.tcl``, one session a corner,
 to try the step; the views to hand off follow a signed-off top. The README lists the figures
 and the runs they come from.
@@ -36,7 +36,7 @@ The slice's views are used inside the top only. You need those of the top.
      - Status
    * - GDS
      - final layout, slices included
-     - runs top-r11a and top-r12a, not signed off
+     - runs top-r11a, top-r12a and top-r14a, not signed off
    * - LEF
      - abstract with pins and blockages up to M9
      - tried on run top-r12a (``make top-views``), not signed off

@@ -108,3 +108,21 @@ After repair the worst endpoints are the same with either tree: the BIST done fl
 cycle) and the merge's frame registers (``u_merge/frame_delay_q``, ``frame_min_level``), which
 are data paths, not skew. Closing them needs the flags staged near the east column and the
 merge's frame logic kept together, which is RTL and placement work for the next run.
+
+Buffering every long clock wire after the tree
+----------------------------------------------
+
+Sign-off of run top-r14a found 577 ps of clock slew at TT at one register of link 7 and
+0.83 ns at the inputs of two leaf buffers of the south strip. In the tree database the register
+hangs directly on a BUFx24 of the tree builder's long-wire repair in the north strip, 180 um
+away (482 ps of slew at SS already after the tree). A trial (trial 8, stock tree) ran
+``repair_clock_nets -max_wire_length 60`` on every clock net after the slices were hung::
+
+   [INFO RSZ-0048] Inserted 139 buffers in 66 nets.
+   worst slack max -500.01        (before repair; -311.0 in run top-r14a)
+   worst slack min -404.98
+   worst slack max -267.51        (after repair; -146.8 in run top-r14a)
+   worst slack min -276.30
+
+The new buffers unbalance the branches they land on, so the slew has to be bounded while the
+tree is built and balanced, not after. The change was not kept.

@@ -335,14 +335,26 @@ placed standard cells without taps, endcaps, fill or decap.
    * - top-r14a
      - top
      - 10999a0 (N4 fix, row halo, clock nets whole)
-     - global route, stopped in its setup repair
-     - -249.0 (global routes, before repair)
-     - -25,876
-     - -118.5 (global routes, before repair)
+     - detailed route, GDS, whole sign-off
+     - -258.8
+     - -30,412
+     - -101.9
      - 0 after 15 extra iterations
-     - not run
-     - 28,195 synthesized
+     - 0 router violations; sign-off DRC 0
+     - 49,082 routed (21,549 buffers)
      - n/a
-     - top with the core inset and the fix for N4
+     - top with the current RTL, routed and signed off
+   * - top-r14a-cts-rehang
+     - top
+     - 105532f (TOP_CLOCK_REHANG=1), on top-r14a's placement
+     - clock tree stage
+     - -205.6 (after the stage's repair)
+     - -2,433
+     - -9.3
+     - not run
+     - not run
+     - see record
+     - n/a
+     - top clock tree: gates and leaves hung on the register tree
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.
