@@ -65,8 +65,8 @@ every check and mode) ran on the run's results at commit 105532f; the checks' li
 
    SIGNOFF OPEN nrc_top (not signed off): 24 passed; open: gatesim, ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
 
-DRC passed with 0 violations in 258 rules (the markers of rules that stock blocks break too
-are counted apart), and LVS traced the layout clean; both passed on the top for the first time
+DRC passed with 0 violations in 258 rules (the 295,179 markers of rules that stock cells break
+too are counted apart), and LVS traced the layout clean; both passed on the top for the first time
 in one run together with equivalence, bench, coverage, mutants (28 of 30, 18 of 20), crossings,
 grid, routing, power (256.7 mW), corners, parasitics and the constraints' checks. The open
 checks::

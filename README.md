@@ -63,7 +63,7 @@ test.
 | Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.58%, VSS 0.63% (0.97% before the grid fix, run slice-r3) | slice-r5 |
 | Top static IR drop | 1.6% for the top's own grid | VDD 1.82% (12.8 mV at slice 7, alike at every slice), VSS 1.99% (13.9 mV at slice 4) | top-r14a |
 | Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 3.28% (VSS at slice 4); VSS 3.03% to 3.28% at all eight, VDD 2.93% to 3.01%, 9 of 16 over (`scripts/ir_per_instance.py` on sign-off's IR of run top-r14a and of run slice-r5) | top-r14a |
-| DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules, LVS traced clean (the kit has no LVS deck) | slice-r5, top-r14a |
+| DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules (295,179 markers in rules that the stock cells break too, which sign-off counts apart), LVS traced clean (the kit has no LVS deck) | slice-r5, top-r14a |
 | Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r14a (`scripts/bist_netlist_sim.sh`) |
 | Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,487 of 2,116 checks with an unknown control output) | slice-r5, top-r14a |
 | Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r5 |
