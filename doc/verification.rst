@@ -56,10 +56,14 @@ while the core side may still capture it.
 Results
 =======
 
-The figures below are from ``signoff run`` on the RTL of the freeze (commit 5b4f69c, which the
-RTL has not left since): the slice's from its whole sign-off at commit 3d1439c, the top's from
-``signoff run signoff/nrc_top.toml --only coverage,mutants`` in the same working tree. CI
-runs coverage at both levels from the freeze on (``make coverage``).
+The figures below are from ``signoff run`` on the current RTL. It left the freeze (commit
+5b4f69c) twice: at commit b857fc2 for design review N4, and at the commit that qualified the
+assertions of ``nrc_hold_chain`` and ``nrc_refdelay`` by a first reset, which the top's
+gate-level simulation from a random start called for. The slice's figures come from its whole
+sign-off on the layout of run slice-r5 with that RTL, the top's from ``signoff run
+signoff/nrc_top.toml --only lock,design,bench,coverage,mutants`` with it. Both levels keep the
+survivors of the freeze. CI runs coverage at both levels from the freeze on (``make
+coverage``).
 
 .. list-table::
    :header-rows: 1
@@ -73,16 +77,17 @@ runs coverage at both levels from the freeze on (``make coverage``).
      - pass
      - 27 of 30
      - 17 of 20
-     - lines 100% (490 of 490), branches 100% (202 of 202)
+     - lines 100% (496 of 496), branches 100% (205 of 205)
    * - top
      - pass
      - 28 of 30
      - 18 of 20
-     - lines 99.8% (1,059 of 1,061), branches 99.5% (412 of 414)
+     - lines 99.6% (1,063 of 1,067), branches 99.3% (414 of 417)
 
-The top's two uncovered lines and one of its branches are the default arm of a case in the
-ingress (``rtl/nrc_ingress.sv`` lines 147 and 148); the other branch is an else in the register
-file (``rtl/nrc_ahb_regs.sv`` line 268). No exclusion is used at either level.
+The top's four uncovered lines are two arms of the ingress (``rtl/nrc_ingress.sv`` lines 123,
+124, 147 and 148); its uncovered branches are the ``elsif`` at line 123 and the case at line
+147 of the ingress, and an else in the register file (``rtl/nrc_ahb_regs.sv`` line 269). No
+exclusion is used at either level.
 
 Surviving mutants
 =================

@@ -104,11 +104,19 @@ module nrc_hold_chain #(
   assign blk_block = block_q;
   assign blk_parity = parity_q;
 
-  // Check that the chain drained before the next block ended
+  // Check that the chain drained before the next block ended. The check starts at the first
+  // reset, since the state before it is arbitrary: a gate-level simulation from a random start
+  // otherwise stops at the first clock edge. It is a simulation check, which synthesis skips.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && handover) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && handover) begin
       assert (!valid_q);
     end
   end
+`endif
 
 endmodule

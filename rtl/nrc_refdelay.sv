@@ -206,14 +206,24 @@ module nrc_refdelay (
 
   assign read_distance = write_count_q - read_sample;
 
+  // The checks start at the first reset, since the state before it is arbitrary: a gate-level
+  // simulation from a random start otherwise stops at the first clock edge. They are simulation
+  // checks, which synthesis skips.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && !bist_sel && read_now) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (!rst && reset_seen && !bist_sel && read_now) begin
       assert (read_distance >= 11'd4);
       assert (read_distance <= 11'd1027);
     end
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(read_trigger && read_wait_q));
     end
   end
+`endif
 
 endmodule

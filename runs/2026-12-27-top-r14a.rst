@@ -118,3 +118,29 @@ The project's own scripts on this run:
    * - Utilization and SLVT share of the final layout (``scripts/final_figures.tcl``)
      - 49,082 cells (LVT 17,095, RVT 31,987, SLVT 0), SLVT share 0% against 25%; the top's
        utilization 67.1%, with no target at this level
+
+Assertions qualified by a first reset
+-------------------------------------
+
+The gate-level simulation from a random start stopped at the first clock edge, before any
+reset, on the assertions of ``nrc_hold_chain`` and then of ``nrc_refdelay``. Both now start at
+the first reset and are kept out of synthesis (``ifndef SYNTHESIS``); the flow already read the
+RTL with ``-D SYNTHESIS --ignore-assertions``, so the logic is the same. On the same layouts:
+
+* The slice's whole sign-off on run slice-r5's layout: SIGNOFF PASS, 29 checks passed,
+  gate-level simulation 20 of 20 (three random starts and all ones), mutants 27 of 30 and 17 of
+  20 with the same survivors, coverage 100% of 496 lines and 205 branches.
+* The top's ``--only lock,design,bench,coverage,mutants`` with run top-r14a's folder: all five
+  pass, mutants 28 of 30 and 18 of 20 with the same survivors, coverage 99.6% of lines and
+  99.3% of branches.
+* The top's ``--only gatesim`` on run top-r14a's netlists: 16 of 18 items pass. ``test=resets``
+  from random start 3 fails on the synthesized and the routed netlist alike::
+
+     [18931000] rst_n alone at sample 18914
+     [24417000] hresetn alone at sample 4724
+     [36681000] FAIL resets: output word 9 is 40047010000fe464, expected 40047010000fdebf
+
+  Seeds 1 and 2 and the all-ones start pass. Some state that a core reset alone does not set
+  reaches the output from the random start; the frame slots of the ingress are reset, so they
+  are not it. The cause is not yet found, and the item stays open.
+* The four-state reset simulation of both levels' RTL and the slice's unit tests pass.

@@ -18,16 +18,22 @@ each ran at; the text stands as of the commit that last changed this file.
 
 The slice is signed off: `signoff run signoff/nrc_slice.toml` on the layout of run slice-r5
 printed SIGNOFF PASS (29 checks passed, 5 not applicable; excerpt in `runs/slice-r5-signoff.txt`,
-run at commit 3d1439c with the slice's inputs as at 59db776).
+run at commit 3d1439c with the slice's inputs as at 59db776), and printed it again on the same
+layout with the RTL whose assertions start at the first reset (below), gate-level simulation
+from a random start included.
 
 The top is routed and not signed off. Run top-r14a (`runs/2026-12-27-top-r14a.rst`), from
-synthesis at commit 10999a0 with the current RTL, routed with no violation and its whole
-sign-off ran at commit 105532f (`runs/top-r14a-signoff.txt`): SIGNOFF OPEN, 24 checks passed,
-DRC (0 violations) and LVS among them for the first time together with equivalence, bench,
-coverage, mutants, crossings, grid, routing, power (256.7 mW) and the constraints' checks. Open
-are slack (setup -258.8 ps at SS, hold -101.9 ps at FF), clocks (port skew 304 ps, clock slew
-577 ps), electrical (401 slew pins at SS), IR (VDD 1.82%, VSS 1.99% against 1.6%), the
-gate-level simulation from a random start, and the record, which follows a passing run.
+synthesis at commit 10999a0 with the current RTL (apart from the assertions qualified later),
+routed with no violation and its whole sign-off ran at commit 105532f
+(`runs/top-r14a-signoff.txt`): SIGNOFF OPEN, 24 checks passed, DRC (0 violations) and LVS among
+them for the first time together with equivalence, bench, coverage, mutants, crossings, grid,
+routing, power (256.7 mW) and the constraints' checks. Open are slack (setup -258.8 ps at SS,
+hold -101.9 ps at FF), clocks (port skew 304 ps, clock slew 577 ps), electrical (401 slew pins
+at SS), IR (VDD 1.82%, VSS 1.99% against 1.6%), the gate-level simulation from a random start,
+and the record, which follows a passing run. With the assertions qualified (below), the
+gate-level simulation of run top-r14a's netlists passes 16 of its 18 items; `test=resets` from
+random start 3 fails on both netlists, the ninth output word after a core reset alone differing
+from the model's (`40047010000fe464` against `40047010000fdebf`), cause not yet found.
 
 The top's worst timing misses come from its clock tree. The tree builder hangs the 54 clock
 gates on a macro tree of their own and balances it against the register tree by delay buffers
@@ -42,12 +48,15 @@ die in one cycle) and the merge's frame registers miss setup on their own data p
 ECO stage for the routed top (`make top-eco TOP_ECO=1`) exists and is off: it must route every
 net again, which undid its repair on run top-r12a (`runs/2026-12-26-top-r12-r13.rst`).
 
-**RTL freeze: commit 5b4f69c.** The RTL changed once since, at commit b857fc2, for design review
-N4, which a failing four-state reset simulation of the top's netlist called for. Both levels
-meet the coverage bars on it (slice 100% of lines and branches, top 99.6% of lines and 99.3% of
-branches) and the mutation bars (slice 27 of 30 and 17 of 20, top 28 of 30 and 18 of 20), and
-CI runs coverage and mutants. An RTL change needs a reason from a report, a review or a failing
-test.
+**RTL freeze: commit 5b4f69c.** The RTL changed twice since: at commit b857fc2 for design
+review N4, which a failing four-state reset simulation of the top's netlist called for, and
+then to start the assertions of `nrc_hold_chain` and `nrc_refdelay` at the first reset and keep
+them out of synthesis, which the top's gate-level simulation from a random start called for (it
+stopped at time 0 on them). The second change leaves the logic alone: the slice's layout of run
+slice-r5 still signs off with it. Both levels meet the coverage bars on the current RTL (slice
+100% of lines and branches, top 99.6% of lines and 99.3% of branches) and the mutation bars
+(slice 27 of 30 and 17 of 20, top 28 of 30 and 18 of 20), and CI runs coverage and mutants. An
+RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -86,13 +95,13 @@ density and netlist BIST, each seen failing on a bad input.
 Open: the top's sign-off (`signoff/pending`) and its timing, with the clock tree above as the
 main cause; the flat timing across the hierarchy (run top-r14a: setup -258.8 ps at SS over 363
 endpoints, hold -101.9 ps at FF over 921); the top's IR drop (1.82% and 1.99% against 1.6%, and
-per slice instance up to 3.28% against 3%); the top's gate-level simulation from a random start,
-which stops at time 0 on an assertion inside a slice that needs qualifying by a reset (a slice
-RTL change that alters the slice's netlist, so it waits for the next slice run); the four-state
-reset case `core_x`; the top's views and hand-off, which follow a signed-off top. Also open: the
-slice's utilization (51.9% against 53%); the top's size (28,187 synthesized cells against an
-estimate of 12,000 and the planned 24,000 of its limits) and the slice's (37,003 against
-26,000). Ten surviving mutants are argued equivalent in `doc/verification.rst`, not proved.
+per slice instance up to 3.28% against 3%); the top's gate-level simulation from a random
+start, whose test of a core reset alone fails from one random start on both netlists; the
+four-state reset case `core_x`; the top's views and hand-off, which follow a signed-off top.
+Also open: the slice's utilization (51.9% against 53%); the top's size (28,187 synthesized
+cells against an estimate of 12,000 and the planned 24,000 of its limits) and the slice's
+(37,003 against 26,000). Ten surviving mutants are argued equivalent in `doc/verification.rst`,
+not proved.
 
 ## Using the repository
 
