@@ -4,7 +4,8 @@ Design review
 
 The architecture plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Every finding below has a
-failing case and the fix now in the specification. No requirement was eased.
+failing case and, apart from N5, which is open, the fix now in the specification. N4 and N5
+were found later, by simulations of the netlists. No requirement was eased.
 
 Slice tests are runs of the slice bench and top tests runs of the top bench, named by their
 ``test`` plusarg. A run marked "not built yet" does not exist in the repository, so the
@@ -181,6 +182,18 @@ finding it covers is still unchecked there.
        core takes that unknown image, as the specification allows for a core reset alone. No
        change in the core can make that case pass, and it stays listed as a miss in
        ``signoff/pending`` (``reset_x_netlist``).
+   * - N5
+     - Found by the top's gate-level simulation from a random start, once the slice's
+       assertions were qualified by a first reset: in ``test=resets`` from random start 3, after
+       a core reset alone in traffic and a fabric reset alone, the ninth output word of a later
+       frame reads ``40047010000fe464`` against the model's ``40047010000fdebf``. The RTL bench
+       fails the same way from the same start, so some state that these resets do not set
+       reaches a valid output word.
+     - serious
+     - Open: the cause is not yet found.
+     - top ``test=resets`` with ``+verilator+rand+reset+2 +verilator+seed+3`` (sign-off's
+       ``gatesim`` on run top-r14a's netlists, and the RTL bench); listed in
+       ``signoff/pending`` (``nrc_top:gatesim``)
 
 The slice runs ``test=workload``, ``test=backpressure``, ``test=drop``, ``test=bist`` and
 ``test=bist_fault`` and the top runs ``test=workload``, ``test=ahb`` and ``test=bist_fault``

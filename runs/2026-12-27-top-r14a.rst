@@ -140,7 +140,10 @@ RTL with ``-D SYNTHESIS --ignore-assertions``, so the logic is the same. On the 
      [24417000] hresetn alone at sample 4724
      [36681000] FAIL resets: output word 9 is 40047010000fe464, expected 40047010000fdebf
 
-  Seeds 1 and 2 and the all-ones start pass. Some state that a core reset alone does not set
-  reaches the output from the random start; the frame slots of the ingress are reset, so they
-  are not it. The cause is not yet found, and the item stays open.
+  Seeds 1 and 2 and the all-ones start pass. The top's RTL bench, built by sign-off's bench
+  check and run with the same random start (``+verilator+rand+reset+2 +verilator+seed+3
+  +test=resets``), fails with the same word at the same time, so the cause lies in the RTL:
+  some state that the resets of the test do not set reaches a valid output word from the
+  random start. The frame slots of the ingress are reset, so they are not it. The cause is not
+  yet found, and the item stays open.
 * The four-state reset simulation of both levels' RTL and the slice's unit tests pass.

@@ -33,7 +33,8 @@ at SS), IR (VDD 1.82%, VSS 1.99% against 1.6%), the gate-level simulation from a
 and the record, which follows a passing run. With the assertions qualified (below), the
 gate-level simulation of run top-r14a's netlists passes 16 of its 18 items; `test=resets` from
 random start 3 fails on both netlists, the ninth output word after a core reset alone differing
-from the model's (`40047010000fe464` against `40047010000fdebf`), cause not yet found.
+from the model's (`40047010000fe464` against `40047010000fdebf`); the RTL bench fails the same
+way from the same start, so the cause lies in the RTL, and it is not yet found.
 
 The top's worst timing misses come from its clock tree. The tree builder hangs the 54 clock
 gates on a macro tree of their own and balances it against the register tree by delay buffers
