@@ -186,7 +186,8 @@ finding it covers is still unchecked there.
      - Found by the top's gate-level simulation from a random start, once the slice's
        assertions were qualified by a first reset: in ``test=resets`` from random start 3, after
        a core reset alone in traffic and a fabric reset alone, the ninth output word of a later
-       frame reads ``40047010000fe464`` against the model's ``40047010000fdebf``. The RTL bench
+       frame reads ``40047010000fe464`` against the model's ``40047010000fdebf`` (filter 0,
+       range delay 71, one cell, magnitude 1,041,508 against 1,040,063). The RTL bench
        fails the same way from the same start, so some state that these resets do not set
        reaches a valid output word.
      - serious
