@@ -188,8 +188,9 @@ finding it covers is still unchecked there.
        a core reset alone in traffic and a fabric reset alone, the ninth output word of a later
        frame reads ``40047010000fe464`` against the model's ``40047010000fdebf`` (filter 0,
        range delay 71, one cell, magnitude 1,041,508 against 1,040,063). The RTL bench
-       fails the same way from the same start, so some state that these resets do not set
-       reaches a valid output word.
+       fails the same way from the same start and passes from starts 4 to 13, so some state
+       that the random start sets, in the RTL or in the bench itself, reaches a valid output
+       word.
      - serious
      - Open: the cause is not yet found.
      - top ``test=resets`` with ``+verilator+rand+reset+2 +verilator+seed+3`` (sign-off's

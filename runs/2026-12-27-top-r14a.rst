@@ -142,9 +142,9 @@ RTL with ``-D SYNTHESIS --ignore-assertions``, so the logic is the same. On the 
 
   Seeds 1 and 2 and the all-ones start pass. The top's RTL bench, built by sign-off's bench
   check and run with the same random start (``+verilator+rand+reset+2 +verilator+seed+3
-  +test=resets``), fails with the same word at the same time, so the cause lies in the RTL:
-  some state that the resets of the test do not set reaches a valid output word from the
-  random start. The word is a run word (F[3:0] = 0), filter 0, range delay 71, one cell long,
+  +test=resets``), fails with the same word at the same time and passes from random starts 4
+  to 13, so the cause lies in the RTL or in the bench's own state, which the random start also
+  sets, and not in the netlists. The word is a run word (F[3:0] = 0), filter 0, range delay 71, one cell long,
   whose magnitude reads 1,041,508 against the model's 1,040,063 (0.14% high): the run is
   found where it should be, and one cell's sum is slightly off. The frame slots of the ingress
   are reset, so they are not it. The cause is not yet found, and the item stays open.

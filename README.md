@@ -34,7 +34,8 @@ and the record, which follows a passing run. With the assertions qualified (belo
 gate-level simulation of run top-r14a's netlists passes 16 of its 18 items; `test=resets` from
 random start 3 fails on both netlists, the ninth output word after a core reset alone differing
 from the model's (`40047010000fe464` against `40047010000fdebf`); the RTL bench fails the same
-way from the same start, so the cause lies in the RTL, and it is not yet found.
+way from the same start (and passes from 10 other starts), so the cause lies in the RTL or in
+the bench's own state, which the random start also sets; it is not yet found.
 
 The top's worst timing misses come from its clock tree. The tree builder hangs the 54 clock
 gates on a macro tree of their own and balances it against the register tree by delay buffers
