@@ -4,7 +4,7 @@ Design review
 
 The architecture plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Every finding below has a
-failing case and, apart from N5, which is open, the fix now in the specification. N4 and N5
+failing case and the fix now in the specification. N4 and N5
 were found later, by simulations of the netlists. No requirement was eased.
 
 Slice tests are runs of the slice bench and top tests runs of the top bench, named by their
@@ -183,19 +183,28 @@ finding it covers is still unchecked there.
        change in the core can make that case pass, and it stays listed as a miss in
        ``signoff/pending`` (``reset_x_netlist``).
    * - N5
-     - Found by the top's gate-level simulation from a random start, once the slice's
-       assertions were qualified by a first reset: in ``test=resets`` from random start 3, after
-       a core reset alone in traffic and a fabric reset alone, the ninth output word of a later
-       frame reads ``40047010000fe464`` against the model's ``40047010000fdebf`` (filter 0,
-       range delay 71, one cell, magnitude 1,041,508 against 1,040,063). The RTL bench
-       fails the same way from the same start and passes from starts 4 to 13, so some state
-       that the random start sets, in the RTL or in the bench itself, reaches a valid output
-       word.
-     - serious
-     - Open: the cause is not yet found.
-     - top ``test=resets`` with ``+verilator+rand+reset+2 +verilator+seed+3`` (sign-off's
-       ``gatesim`` on run top-r14a's netlists, and the RTL bench); listed in
-       ``signoff/pending`` (``nrc_top:gatesim``)
+     - Found by the top's gate-level simulation, once the slice's assertions were qualified
+       by a first reset: in ``test=resets`` with ``+verilator+seed+3``, after a core reset
+       alone in traffic, the ninth output word (the first of the next frame) read
+       ``40047010000fe464`` against the model's ``40047010000fdebf`` (filter 0, range delay 71,
+       one cell, magnitude 1,041,508 against 1,040,063), on both netlists and the RTL alike.
+       The seed also draws the bench's reset instants. With the instant set by hand (a probe
+       copy of the bench), 16 of 81 instants from sample 17,472 to 21,472 in steps of 50
+       failed, and the random start (``+verilator+rand+reset+0``, ``1`` and ``2``) made no
+       difference. The bench kept sending samples until its access in the first cycle after
+       the reset had ended, 2 to 6 samples past the reset by the slices' write counters. When
+       the register file's values reached the ingress before the stream stopped, the
+       hold-back counted from those old samples, and the next frame started that many
+       samples early against the model, which starts it at the new stream's first sample.
+       Every lane of slice 3 read different block sums in every block. The RTL follows the
+       specification here; the fault was the bench's.
+     - minor (bench)
+     - The bench ends the sample stream inside the reset, one cycle before ``rst_n`` rises
+       (``pulse_core_reset``'s ``end_traffic``). The specification now says that after a
+       core reset the hold-back counts from the first valid sample after the register
+       values arrive. RTL unchanged.
+     - top ``test=resets``; at RTL with ``+verilator+rand+reset+2`` and seeds 1 to 60, all
+       pass; sign-off's ``gatesim`` on run top-r14a's netlists, 18 of 18 items
 
 The slice runs ``test=workload``, ``test=backpressure``, ``test=drop``, ``test=bist`` and
 ``test=bist_fault`` and the top runs ``test=workload``, ``test=ahb`` and ``test=bist_fault``

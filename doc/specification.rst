@@ -419,7 +419,11 @@ references read at the old delay. The deepest reference any lane reads is
 ``DELAY_MAX + L - 1`` samples back, 1,039 at the largest accepted L of 24. The other 49
 samples cover the delay line's pipeline and the registering of the new delay. The hold-back
 counts from the first valid sample after the event as sample 0, and sample ``HOLDBACK``
-carries the ``sof``. A change of the threshold scale or the minimum level alone takes effect
+carries the ``sof``. After a core reset the ingress waits for the register file's values,
+which it sends again over the handshake; the hold-back counts from the first valid sample
+after they arrive. Samples between the end of the reset and that transfer pass through the
+slices but are not counted, so the first frame after a reset starts a few samples later when
+samples arrive in those cycles. A change of the threshold scale or the minimum level alone takes effect
 at the next frame without a hold-back.
 
 

@@ -149,3 +149,22 @@ RTL with ``-D SYNTHESIS --ignore-assertions``, so the logic is the same. On the 
   found where it should be, and one cell's sum is slightly off. The frame slots of the ingress
   are reset, so they are not it. The cause is not yet found, and the item stays open.
 * The four-state reset simulation of both levels' RTL and the slice's unit tests pass.
+
+Bench fix for design review N5
+------------------------------
+
+The seed of the failing run also draws the bench's reset instants, and the random start did
+not matter (``+verilator+rand+reset+0``, ``1`` and ``2`` fail alike at seed 3). A probe copy of
+the bench, with the instant of the core reset alone set on the command line, failed at 16 of 81
+instants from sample 17,472 to 21,472 in steps of 50. The slices' write counters stood at 2 to
+6 when the next stream began: the bench kept sending samples until its access in the first
+cycle after the reset had ended, and whenever the register values reached the ingress before
+the stream stopped, the hold-back counted from those samples. The next frame then started that
+many samples early against the model; every lane of slice 3 read different block sums in every
+block. The bench now ends the stream inside the reset (design review N5; RTL unchanged):
+
+* ``test=resets`` at RTL with ``+verilator+rand+reset+2`` and seeds 1 to 60: 60 of 60 pass.
+* The top's ``--only lock,design,bench``: all pass.
+* The top's ``--only gatesim`` on run top-r14a's netlists: 18 of 18 items pass, and the pending
+  row ``nrc_top:gatesim`` is gone.
+

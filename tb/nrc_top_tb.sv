@@ -568,11 +568,19 @@ module nrc_top_tb;
   endtask
 
   // Pulse rst_n for cycles clk cycles and check that the output is quiet meanwhile
-  task automatic pulse_core_reset(input int cycles, input logic first_access, input logic [31:0] ctrl_value);
+  // With end_traffic the sample stream ends in the reset, one cycle before rst_n rises. The
+  // ingress counts its hold-back from the first valid sample after the register image arrives,
+  // so samples sent after the reset would move the next frame by a number of samples that
+  // depends on the phase of hclk to clk.
+  task automatic pulse_core_reset(input int cycles, input logic first_access, input logic [31:0] ctrl_value,
+                                  input logic end_traffic);
     @(negedge clk);
     rst_n = 1'b0;
     repeat (7) @(negedge clk);
     quiet_check = judging;
+    if (end_traffic) begin
+      stream_stop = 1'b1;
+    end
     repeat (cycles - 7) @(negedge clk);
     if (first_access) begin
       ahb_put(0, REG_CTRL, 1'b0, 32'h0, 3'b010);
@@ -810,7 +818,7 @@ module nrc_top_tb;
     reset_at = ONE_FRAME + $urandom_range(4000);
     wait_samples(reset_at);
     $display("[%0t] rst_n alone at sample %0d", $time, reset_at);
-    pulse_core_reset(8, 1'b1, 32'h1);
+    pulse_core_reset(8, 1'b1, 32'h1, 1'b1);
     stop_stream();
     open_segment(1);
 
@@ -851,7 +859,7 @@ module nrc_top_tb;
     for (int attempt = 0; attempt < 40; attempt++) begin
       offset = 200 + attempt;
       repeat (offset) @(negedge clk);
-      pulse_core_reset(8, 1'b1, 32'h1);
+      pulse_core_reset(8, 1'b1, 32'h1, 1'b0);
     end
     $display("[%0t] rst_n swept over 40 phases", $time);
 
@@ -1191,7 +1199,7 @@ module nrc_top_tb;
     mbist_en = 1'b1;
     repeat (500) @(negedge clk);
     fork
-      pulse_core_reset(8, 1'b0, 32'h0);
+      pulse_core_reset(8, 1'b0, 32'h0, 1'b0);
       begin
         repeat (4) @(negedge clk);
         mbist_en = 1'b0;

@@ -29,13 +29,12 @@ routed with no violation and its whole sign-off ran at commit 105532f
 them for the first time together with equivalence, bench, coverage, mutants, crossings, grid,
 routing, power (256.7 mW) and the constraints' checks. Open are slack (setup -258.8 ps at SS,
 hold -101.9 ps at FF), clocks (port skew 304 ps, clock slew 577 ps), electrical (401 slew pins
-at SS), IR (VDD 1.82%, VSS 1.99% against 1.6%), the gate-level simulation from a random start,
-and the record, which follows a passing run. With the assertions qualified (below), the
-gate-level simulation of run top-r14a's netlists passes 16 of its 18 items; `test=resets` from
-random start 3 fails on both netlists, the ninth output word after a core reset alone differing
-from the model's (`40047010000fe464` against `40047010000fdebf`); the RTL bench fails the same
-way from the same start (and passes from 10 other starts), so the cause lies in the RTL or in
-the bench's own state, which the random start also sets; it is not yet found.
+at SS), IR (VDD 1.82%, VSS 1.99% against 1.6%) and the record, which follows a passing run.
+The gate-level simulation from a random start, open in that run, passes on run top-r14a's
+netlists (18 of 18 items) with the RTL whose assertions start at the first reset (below) and
+the bench fix of design review N5: the bench had kept sending samples for a few cycles after a
+core reset, which moved the next frame against its model whenever the register values reached
+the ingress first (`doc/design_review.rst`, N5).
 
 The top's worst timing misses come from its clock tree. The tree builder hangs the 54 clock
 gates on a macro tree of their own and balances it against the register tree by delay buffers
@@ -97,8 +96,7 @@ density and netlist BIST, each seen failing on a bad input.
 Open: the top's sign-off (`signoff/pending`) and its timing, with the clock tree above as the
 main cause; the flat timing across the hierarchy (run top-r14a: setup -258.8 ps at SS over 363
 endpoints, hold -101.9 ps at FF over 921); the top's IR drop (1.82% and 1.99% against 1.6%, and
-per slice instance up to 3.28% against 3%); the top's gate-level simulation from a random
-start, whose test of a core reset alone fails from one random start on both netlists; the
+per slice instance up to 3.28% against 3%); the
 four-state reset case `core_x`; the top's views and hand-off, which follow a signed-off top.
 Also open: the slice's utilization (51.9% against 53%); the top's size (28,187 synthesized
 cells against an estimate of 12,000 and the planned 24,000 of its limits) and the slice's
