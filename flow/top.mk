@@ -96,7 +96,9 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sum \
 	$(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sum \
 	$(NRC_ROOT)/flow/scripts/top_grt_pre.tcl \
-	$(NRC_ROOT)/flow/scripts/top_grt.tcl
+	$(NRC_ROOT)/flow/scripts/top_grt.tcl \
+	$(NRC_ROOT)/flow/scripts/top_clock_balance.tcl \
+	$(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sum \
 	$(NRC_ROOT)/flow/scripts/top_grt_pre.tcl \
 	$(NRC_ROOT)/flow/scripts/top_eco.tcl
@@ -130,7 +132,7 @@ $(TOP_STAMPS)/cts.sum: $(TOP_STAMPS)/place.sum nrc-flow-force
 	$(call top_checksum,$(TOP_CTS_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)) $(TOP_CTS_SETTINGS))
 
 $(TOP_STAMPS)/route.sum: $(TOP_STAMPS)/cts.sum nrc-flow-force
-	$(call top_checksum,$(TOP_ROUTE_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)) $(TOP_CTS_SETTINGS))
+	$(call top_checksum,$(TOP_ROUTE_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)) $(TOP_CTS_SETTINGS) $(TOP_GRT_SETTINGS))
 
 $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 	$(call top_checksum,$(TOP_ECO_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)) $(TOP_CTS_SETTINGS))
@@ -212,7 +214,8 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum | $(TOP_STAMPS)/floorplan.done
 # spreads wider and every hold buffer counts against the top's cell ceiling.
 TOP_CLOCK_PS_PER_UM ?= 0.62
 TOP_HOLD_MARGIN ?= 5
-TOP_CTS_SETTINGS = TOP_CLOCK_PS_PER_UM=$(TOP_CLOCK_PS_PER_UM) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN)
+TOP_CTS_SETTINGS = TOP_CLOCK_PS_PER_UM=$(TOP_CLOCK_PS_PER_UM) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
+	TOP_CLOCK_BALANCE=$(TOP_CLOCK_BALANCE)
 
 # Clock trees and timing repair, by the top's own stage script
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum | $(TOP_STAMPS)/place.done
@@ -230,11 +233,26 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum | $(TOP_STAMPS)/place.done
 # router, whose violations are counted at the end of routing. The kit has no antenna rules, and
 # the stage skips the antenna step, after which the parasitics estimate found no global routes
 # (EST-0005, run top-r10f).
+# Clock latency balancing on the global routes (top_clock_balance.tcl): the delay buffers of
+# the tree builder go, and every early group of registers of clk (behind a leaf buffer or a
+# clock gate, or a slice) takes a chain of TOP_CLOCK_BALANCE_CELL until its mean arrival comes
+# within TOP_CLOCK_BALANCE_TOLERANCE ps of the TOP_CLOCK_BALANCE_PERCENTILE of all groups'. The
+# first pass takes TOP_CLOCK_BALANCE_BUFFER_PS for one buffer, on the high side, and the later
+# passes the delay measured in the first.
+TOP_CLOCK_BALANCE ?= 1
+TOP_CLOCK_BALANCE_CELL ?= BUFx2_ASAP7_75t_R
+TOP_CLOCK_BALANCE_TOLERANCE ?= 10
+TOP_CLOCK_BALANCE_PERCENTILE ?= 95
+TOP_CLOCK_BALANCE_BUFFER_PS ?= 40
+TOP_GRT_SETTINGS = TOP_CLOCK_BALANCE=$(TOP_CLOCK_BALANCE) TOP_CLOCK_BALANCE_CELL=$(TOP_CLOCK_BALANCE_CELL) \
+	TOP_CLOCK_BALANCE_TOLERANCE=$(TOP_CLOCK_BALANCE_TOLERANCE) \
+	TOP_CLOCK_BALANCE_PERCENTILE=$(TOP_CLOCK_BALANCE_PERCENTILE) \
+	TOP_CLOCK_BALANCE_BUFFER_PS=$(TOP_CLOCK_BALANCE_BUFFER_PS)
 TOP_GLOBAL_ROUTE_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.sum | $(TOP_STAMPS)/cts.done
 	@echo "flow: top global route"
 	rm -f $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) $(TOP_CTS_SETTINGS) GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" \
+	$(TOP_ORFS) $(TOP_CTS_SETTINGS) $(TOP_GRT_SETTINGS) GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" \
 		SKIP_ANTENNA_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(NRC_ROOT)/flow/scripts/top_grt_pre.tcl do-grt
 	test -s $(TOP_RESULTS)/5_1_grt.odb
 	cp $< $@

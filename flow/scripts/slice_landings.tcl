@@ -1,11 +1,11 @@
 # M7 landing points of the slice
 
-# The top's M7 straps repeat every 10.8 um, and every slice stands on a multiple of that pitch,
+# The top's M7 straps repeat every 5.4 um, and every slice stands on a multiple of 10.8 um,
 # so the landings lie at the same x in every instance: the strap's centre at 2.672 um (VSS) and
-# 8.072 um (VDD) from the slice's west edge, then every 10.8 um. These follow top_pdn.tcl.
-set pitch 10.8
+# 5.372 um (VDD) from the slice's west edge, then every 5.4 um. These follow top_pdn.tcl.
+set pitch 5.4
 set half_width 0.272
-set first {VDD 8.072 VSS 2.672}
+set first {VDD 5.372 VSS 2.672}
 
 read_db $::env(SLICE_ODB)
 set block [ord::get_db_block]

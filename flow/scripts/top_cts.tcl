@@ -93,9 +93,14 @@ if {[info exists ::env(NRC_STOP_AFTER_TREE)]} {
   exit
 }
 
-# Repair slew and load, then setup and hold, and legalize
+# Repair slew and load, then setup and hold, and legalize. With TOP_CLOCK_BALANCE=1 the clock
+# latencies are balanced again on the global routes (top_clock_balance.tcl) and timing is
+# repaired there, so this stage repairs slew and load only: on run top-r14a its setup and hold
+# repair worked against a skew that the routes then changed, and put in 5,565 hold buffers.
 repair_design -verbose
-repair_timing_helper -max_buffer_percent 40
+if {!$::env(TOP_CLOCK_BALANCE)} {
+  repair_timing_helper -max_buffer_percent 40
+}
 top_legalize
 estimate_parasitics -placement
 

@@ -25,6 +25,23 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
+# Balance the clock latencies of clk on the global routes (top_clock_balance.tcl), then read
+# the constraints again, so that the port budgets count from the new mean arrival, and report
+if {$::env(TOP_CLOCK_BALANCE)} {
+  source $::env(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl
+  source $::env(NRC_ROOT)/flow/scripts/top_clock_balance.tcl
+  top_clock_balance
+  set ::clock_tree_built 1
+  read_sdc $::env(NRC_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -fields {slew cap fanout} -digits 1
+}
+
 # Repair slew and load, then setup and hold. The setup misses left here come from clock skew,
 # which repair on the global routes cannot reach, so its iterations are bounded (run top-r13a
 # spent 2,000 of them for 2 ps).
