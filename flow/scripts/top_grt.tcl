@@ -25,16 +25,16 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
-# Balance the clock latencies of clk on the global routes (top_clock_balance.tcl), then read
-# the constraints again, so that the port budgets count from the new mean arrival, and report
+# Balance the clock latencies of clk on the global routes (top_clock_balance.tcl), and report.
+# The port budgets count from the arrival at the register that the constraints took as the
+# reference when they were read after the tree, which the balancing brings to within its
+# tolerance of the new mean. The constraints are not read again here: after the global routes,
+# repair then stops at once on an inconsistent parasitics state (EST-0104, run top-r15a's first
+# attempt).
 if {$::env(TOP_CLOCK_BALANCE)} {
   source $::env(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl
   source $::env(NRC_ROOT)/flow/scripts/top_clock_balance.tcl
   top_clock_balance
-  set ::clock_tree_built 1
-  read_sdc $::env(NRC_SDC_FILE)
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
   report_tns
