@@ -97,6 +97,7 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sum \
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sum \
 	$(NRC_ROOT)/flow/scripts/top_grt_pre.tcl \
 	$(NRC_ROOT)/flow/scripts/top_grt.tcl \
+	$(NRC_ROOT)/flow/scripts/top_balance.tcl \
 	$(NRC_ROOT)/flow/scripts/top_clock_balance.tcl \
 	$(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sum \
@@ -251,8 +252,15 @@ TOP_GRT_SETTINGS = TOP_CLOCK_BALANCE=$(TOP_CLOCK_BALANCE) TOP_CLOCK_BALANCE_CELL
 TOP_GLOBAL_ROUTE_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.sum | $(TOP_STAMPS)/cts.done
 	@echo "flow: top global route"
-	rm -f $(TOP_RESULTS)/5_1_grt.odb
+	rm -f $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/4_2_balance.odb
+	cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
+ifeq ($(TOP_CLOCK_BALANCE),1)
 	$(TOP_ORFS) $(TOP_CTS_SETTINGS) $(TOP_GRT_SETTINGS) GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_balance.tcl RUN_LOG_NAME_STEM=5_0_balance
+	test -s $(TOP_RESULTS)/4_2_balance.odb
+	cp $(TOP_RESULTS)/4_2_balance.odb $(TOP_RESULTS)/4_cts.odb
+endif
+	$(TOP_ORFS) $(TOP_CTS_SETTINGS) GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" \
 		SKIP_ANTENNA_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(NRC_ROOT)/flow/scripts/top_grt_pre.tcl do-grt
 	test -s $(TOP_RESULTS)/5_1_grt.odb
 	cp $< $@

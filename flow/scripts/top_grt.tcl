@@ -25,23 +25,6 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
-# Balance the clock latencies of clk on the global routes (top_clock_balance.tcl), and report.
-# The port budgets count from the arrival at the register that the constraints took as the
-# reference when they were read after the tree, which the balancing brings to within its
-# tolerance of the new mean. The constraints are not read again here: after the global routes,
-# repair then stops at once on an inconsistent parasitics state (EST-0104, run top-r15a's first
-# attempt).
-if {$::env(TOP_CLOCK_BALANCE)} {
-  source $::env(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl
-  source $::env(NRC_ROOT)/flow/scripts/top_clock_balance.tcl
-  top_clock_balance
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_checks -path_delay max -fields {slew cap fanout} -digits 1
-  report_checks -path_delay min -fields {slew cap fanout} -digits 1
-}
-
 # Repair slew and load, then setup and hold. The setup misses left here come from clock skew,
 # which repair on the global routes cannot reach, so its iterations are bounded (run top-r13a
 # spent 2,000 of them for 2 ps).
