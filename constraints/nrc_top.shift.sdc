@@ -62,10 +62,13 @@ set_output_delay {*}$fabric -max 2000 [get_ports {scan_out[4]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[4]}]
 
 # Asynchronous resets and BIST start, north
-set_input_delay {*}$core -max 0 [get_ports {rst_n mbist_en}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n mbist_en}]
-set_input_delay {*}$fabric -max 0 [get_ports hresetn]
-set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# They are timed from the clock edge alone, not from the mean arrival at the registers: their
+# bound below leaves out the clock latency, and an input delay at the mean arrival would bring
+# the tree's latency back into it (on run top-r15a's balanced tree, 937 ps of the 941 ps).
+set_input_delay -clock clk -max 0 [get_ports {rst_n mbist_en}]
+set_input_delay -clock clk -min 0 [get_ports {rst_n mbist_en}]
+set_input_delay -clock hclk -max 0 [get_ports hresetn]
+set_input_delay -clock hclk -min 0 [get_ports hresetn]
 
 # The core reset is asynchronous and enters through a synchronizer, so only its wire is bounded, to one shift period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
