@@ -74,10 +74,11 @@ finding it covers is still unchecked there.
      - Fed over all its M6 pins, the slice hides about 1% of drop along M6 between M7
        landings, and both levels still pass.
      - serious
-     - The M7 pitch is fixed at 10.8 um, slices stand on multiples of it, and the slice's IR
-       run is fed at the landing points.
+     - The M7 pitch is fixed (a pair every 5.4 um, 10.8 um up to run top-r14a), slices stand
+       on multiples of 10.8 um, and the slice's IR run is fed at the landing points.
      - slice IR at the M7 landings (run slice-r5: VDD 0.58%, VSS 0.63%, after a grid fix
-       for the 0.97% of run slice-r3), per-instance IR script
+       for the 0.97% of run slice-r3; 0.53% and 0.57% at the 5.4 um landings), per-instance
+       IR script
        (``scripts/ir_per_instance.py``, tested on fixtures; on sign-off's IR of run top-r12a
        and run slice-r5 it reads at most 3.28% at 1.25 times peak against 3%, on VSS at slice 4)
    * - R9

@@ -677,8 +677,8 @@ The top places the slices in two rows of four. The north row is unturned and the
 is mirrored north to south, so the macros of both rows face the channel between the rows and
 the control pins face the outer strips. Channels between slices are at most 12 um wide.
 
-The top's M7 power straps repeat every 10.8 um, and every slice stands at an x position that
-is a multiple of that pitch, so every instance sees the same M7 landings. With the slice
+The top's M7 power straps repeat every 5.4 um (a VDD and VSS pair), and every slice stands at
+an x position that is a multiple of 10.8 um, so every instance sees the same M7 landings. With the slice
 172.8 um wide, a slice pitch of 183.6 um (17 x 10.8) leaves a channel of 10.8 um. The next
 pitch, 194.4 um, would leave 21.6 um and break the 12 um limit.
 
@@ -732,8 +732,9 @@ map gives the sign-off run its source points, on the rail's M9 straps inside eac
      - straps running east to west, which are the slice's power pins
    * - top
      - M7
-     - straps 0.544 um wide over the whole die, a VDD and VSS pair every 10.8 um, landing on
-       the slices' M6 pins
+     - straps 0.544 um wide over the whole die, a VDD and VSS pair every 5.4 um, landing on
+       the slices' M6 pins (every 10.8 um up to run top-r14a; the halved pitch cuts the drop
+       along the slices' M6 pins between landings)
    * - top
      - M8, M9
      - mesh taking the bumps, straps as wide as the bump current needs, up to 2.0 um

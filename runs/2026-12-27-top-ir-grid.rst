@@ -58,3 +58,7 @@ The floorplan's figures with 10.8 um match the final layout's (1.82% and 1.99%),
 slices draw most of the current. The straps now take 20% of M7's width instead of 10%; M7 was
 4.1% used after global route on run top-r14a. The slice's landings (``signoff/nrc_slice.landings.toml``,
 from ``make slice-landings``) follow, with one landing every 5.4 um for each net.
+
+The slice's whole sign-off on run slice-r5's layout with these landings (commit 8ca4755):
+SIGNOFF PASS, 29 checks passed, IR 0.53% (VDD) and 0.57% (VSS) against 0.8%, where the
+landings every 10.8 um gave 0.58% and 0.63%.
