@@ -58,3 +58,63 @@ The worst setup path before repair on cb2 and cb3 is a data path: from slice 0's
 ``mbist_done`` pin through 1.5 ns of long-wire buffers to ``slice_mbist_done_q[0]``. The
 hold misses fall with the spread. Run top-r15a takes the step in its global route stage, after
 a clock stage that repairs only slew and load.
+
+Run top-r15a
+------------
+
+Run top-r15a (commit 812def7, from synthesis, with the 5.4 um M7 pitch) took the step in a
+session of its own before the global route stage: 51 delay buffers out, 2 leaf buffers and
+3,309 chain buffers in (2,233, 997 and 79 in three passes, 35 taken out again), the groups'
+mean arrival from 417-944 ps (10% to 90%: 489 to 935) to 901-1,008 ps (925 to 948) at SS, and
+the chain buffer measured at 27.2 ps. The global route stage then routed it afresh:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the global route stage
+     - Setup WNS / TNS (SS)
+     - Hold WNS (FF)
+   * - before repair
+     - -380.7 ps / -23.5 ns
+     - -184.4 ps
+   * - after setup repair (8 endpoints left)
+     - -442.3 ps / -3.4 ns
+     - (2,885 endpoints missing)
+   * - after hold repair and legalization
+     - -323.5 ps / -7.0 ns
+     - -175.8 ps (hold TNS -37.4 ns when its repair stopped)
+   * - run top-r14a at the same point, for comparison
+     - -232.3 ps / -21.8 ns
+     - -94.2 ps
+
+A probe of the balanced database on a fresh global route (2 threads) read the groups' mean
+arrival at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - least
+     - 10%
+     - median
+     - 90%
+     - most
+   * - SS (latest arrival)
+     - 637 (a slice's clock pin)
+     - 906
+     - 957
+     - 987
+     - 1,005
+   * - FF (earliest arrival)
+     - 327 (a slice's clock pin)
+     - 451
+     - 498
+     - 606
+     - 616
+
+The ratio of the FF to the SS arrival runs from 0.49 on groups behind long chains to 0.61 on
+the merge's groups in the east column, whose latency is mostly wire: balanced at SS, the groups
+spread 155 ps (10% to 90%) at FF, which sets the hold misses. The same database routed again
+also spread more at SS (81 ps from 10% to 90%, against 23 ps in the balancing session).
+Balancing at one corner with buffer chains does not serve both; the next step is a tree whose
+branches match in wire and buffers, with the north-south branches kept off the detours.

@@ -356,5 +356,29 @@ placed standard cells without taps, endcaps, fill or decap.
      - see record
      - n/a
      - top clock tree: gates and leaves hung on the register tree
+   * - top-r14a-clock-balance
+     - top
+     - 8ca4755 (probes cb1 to cb3), on top-r14a's clock tree database
+     - clock balancing on the global routes, before repair
+     - -317.7 (cb3)
+     - -45,020
+     - -89.5
+     - not run
+     - not run
+     - +3,905 chain buffers
+     - n/a
+     - top clock latencies balanced on the global routes
+   * - top-r15a
+     - top
+     - 812def7 (clock balancing, M7 every 5.4 um, resets timed from the edge)
+     - global route with repair (detailed route running at this commit)
+     - -323.5
+     - -7,037
+     - -175.8
+     - see record
+     - not run
+     - n/a
+     - n/a
+     - top clock latencies balanced on the global routes
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

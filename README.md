@@ -20,7 +20,8 @@ The slice is signed off: `signoff run signoff/nrc_slice.toml` on the layout of r
 printed SIGNOFF PASS (29 checks passed, 5 not applicable; excerpt in `runs/slice-r5-signoff.txt`,
 run at commit 3d1439c with the slice's inputs as at 59db776), and printed it again on the same
 layout with the RTL whose assertions start at the first reset (below), gate-level simulation
-from a random start included.
+from a random start included, and once more with the top's M7 landings every 5.4 um (commit
+8ca4755; IR 0.53% and 0.57% against 0.8%).
 
 The top is routed and not signed off. Run top-r14a (`runs/2026-12-27-top-r14a.rst`), from
 synthesis at commit 10999a0 with the current RTL (apart from the assertions qualified later),
@@ -36,16 +37,25 @@ the bench fix of design review N5: the bench had kept sending samples for a few 
 core reset, which moved the next frame against its model whenever the register values reached
 the ingress first (`doc/design_review.rst`, N5).
 
-The top's worst timing misses come from its clock tree. The tree builder hangs the 54 clock
-gates on a macro tree of their own and balances it against the register tree by delay buffers
-before the long wires are buffered and legalized; in a probe of run top-r14a's repaired tree
-(platform wire parasitics) the clock pins of the merge's link gates arrived from 592 to 1,101
-ps at SS, and the enables of those gates carry the worst setup and hold paths. A trial stage
-that takes the macro tree out and hangs the gates and the stray leaves on the register tree
-(`TOP_CLOCK_REHANG=1`, `runs/2026-12-26-top-clock-rehang.rst`) cut the latency by 190 ps and
-halved the setup TNS before repair on this run's placement, but read worse WNS and hold after
-repair, so it is off. Beyond the tree, the BIST done flags (an AND of eight flags across the
-die in one cycle) and the merge's frame registers miss setup on their own data paths. A timing
+The top's worst timing misses come from its clock tree. The tree builder balances clk on its
+own wire estimate, before its buffers are legalized into the strips and before any wire is
+routed; on run top-r14a's final parasitics the leaves' mean arrivals spread from 581 to
+1,150 ps at SS, where branches from the north strip to the south strip ran 410 um around the
+slices, 190 ps slower than estimated, and the tree builder's delay buffers made the merge's link
+gates late. A new step (`flow/scripts/top_clock_balance.tcl`, in a session of its own before the
+global route stage) routes the tree, takes the delay buffers out, and delays every early group
+of registers by a chain of buffers to within 10 ps of a common target; the clock stage then
+repairs slew and load only (`runs/2026-12-27-top-clock-balance.rst`). Run top-r15a, the first
+with it, spread the groups from 901 to 1,008 ps (10% to 90%: 925 to 948 ps) at SS on its global
+routes, and after the stage's repair read setup -323.5 ps (TNS -7.0 ns, against -232.3 ps and
+-21.8 ns at the same point of run top-r14a, with the BIST done flags' data paths worst) but hold
+-175.8 ps at FF (against -94.2 ps): the chains that balance the groups at SS are faster at FF
+than the wires they stand in for; hold repair found 2,885 endpoints missing and left -37.4 ns
+of hold TNS. Two more fixes went in with it: the M7 straps now come every 5.4 um, which on run top-r14a's
+floorplan cut the solver's IR drop from 1.81% and 1.98% to 0.89% and 1.42%
+(`runs/2026-12-27-top-ir-grid.rst`), and the asynchronous resets are timed from the clock edge
+(their one-period bound had carried the tree's latency). A trial that re-hung the clock gates at
+the clock stage (`TOP_CLOCK_REHANG=1`, `runs/2026-12-26-top-clock-rehang.rst`) is off. A timing
 ECO stage for the routed top (`make top-eco TOP_ECO=1`) exists and is off: it must route every
 net again, which undid its repair on run top-r12a (`runs/2026-12-26-top-r12-r13.rst`).
 
@@ -61,8 +71,8 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top -258.8 ps (func, bist; 360 endpoints, the enables of the merge's link clock gates worst) | slice-r5, top-r14a (`runs/top-r14a-signoff.txt`) |
-| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top -101.9 ps (890 endpoints), also -75.8 ps at TT and -36.4 ps at SS | slice-r5, top-r14a |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top -258.8 ps (func, bist; 360 endpoints, the enables of the merge's link clock gates worst); top -323.5 ps, TNS -7.0 ns after the global route stage's repair (BIST done flags worst) | slice-r5, top-r14a (`runs/top-r14a-signoff.txt`), top-r15a (flow's timer) |
+| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top -101.9 ps (890 endpoints), also -75.8 ps at TT and -36.4 ps at SS; top -175.8 ps after the global route stage's repair | slice-r5, top-r14a, top-r15a (flow's timer) |
 | Clock skew at the port registers, clock slew | 47 ps at SS, 60 ps at TT | top 304 ps (98 of 98 port registers over), 577 ps on 30 of 7,518 clock pins | top-r14a |
 | Data slew | 0.32 ns | top: 401 pins over at SS, worst 0.83 ns at the inputs of two clock leaf buffers | top-r14a |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
@@ -70,8 +80,8 @@ RTL change needs a reason from a report, a review or a failing test.
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
 | SLVT share | at most 25% at each level | 0% at both levels (LVT and RVT only) | slice-r3, top-r14a (`make slice-figures`, `make top-figures`) |
 | Slice outline | about 2:1, 53% utilization | 162.0 x 79.92 um (2.0:1), 51.9% | slice-r3 |
-| Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.58%, VSS 0.63% (0.97% before the grid fix, run slice-r3) | slice-r5 |
-| Top static IR drop | 1.6% for the top's own grid | VDD 1.82% (12.8 mV at slice 7, alike at every slice), VSS 1.99% (13.9 mV at slice 4) | top-r14a |
+| Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.53%, VSS 0.57% at landings every 5.4 um (0.58% and 0.63% every 10.8 um; 0.97% before the grid fix, run slice-r3) | slice-r5 |
+| Top static IR drop | 1.6% for the top's own grid | VDD 1.82% (12.8 mV at slice 7, alike at every slice), VSS 1.99% (13.9 mV at slice 4); with M7 every 5.4 um the solver on top-r14a's floorplan reads 0.89% and 1.42% (not yet signed off) | top-r14a |
 | Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 3.28% (VSS at slice 4); VSS 3.03% to 3.28% at all eight, VDD 2.93% to 3.01%, 9 of 16 over (`scripts/ir_per_instance.py` on sign-off's IR of run top-r14a and of run slice-r5) | top-r14a |
 | DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules (295,179 markers in rules that the stock cells break too, which sign-off counts apart), LVS traced clean (the kit has no LVS deck) | slice-r5, top-r14a |
 | Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r14a (`scripts/bist_netlist_sim.sh`) |
@@ -86,7 +96,8 @@ twelve lanes, 24 SRAMs), both self-checking benches, mutation testing and covera
 levels, the four-state reset simulation on the RTL and on the routed slice's netlist, the slice
 to GDS with its whole sign-off passing, the top routed to GDS with no router violation, its
 supplies in one piece and sign-off's DRC, LVS, equivalence, grid, routing, power and
-constraints checks passing (run top-r14a), the scan shift through all four chains of the routed
+constraints checks passing (run top-r14a), the top's gate-level simulation from a random start
+on run top-r14a's netlists (18 of 18, after the bench fix of design review N5), the scan shift through all four chains of the routed
 slice and all five chains of the routed top (42,992 flip-flops, run top-r14a), memory BIST on
 both routed netlists (run top-r14a), design review R9 (the `out_ready` path meets setup by
 134.0 ps at SS on run top-r14a's final database, and the slices' `res_ready` pins by 155 to
@@ -94,7 +105,7 @@ both routed netlists (run top-r14a), design review R9 (the `out_ready` path meet
 density and netlist BIST, each seen failing on a bad input.
 
 Open: the top's sign-off (`signoff/pending`) and its timing, with the clock tree above as the
-main cause; the flat timing across the hierarchy (run top-r14a: setup -258.8 ps at SS over 363
+main cause (run top-r15a was in detailed routing at this commit, its sign-off not yet run); the flat timing across the hierarchy (run top-r14a: setup -258.8 ps at SS over 363
 endpoints, hold -101.9 ps at FF over 921); the top's IR drop (1.82% and 1.99% against 1.6%, and
 per slice instance up to 3.28% against 3%); the
 four-state reset case `core_x`; the top's views and hand-off, which follow a signed-off top.
