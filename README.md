@@ -130,7 +130,7 @@ unit tests, the four-state reset simulation, the slice flow through placement wi
 (`make slice-gate`: unmatched constraints, unconstrained endpoints, illegal macros and
 unconnected supplies) and floorplan and scan check (`make slice-check`, which must also fail on
 each planted fault), and `signoff run --early` on the placed slice and on the top's
-synthesized netlist. It took 28 minutes on a clean clone of commit d85ad32, beside other runs.
+synthesized netlist. It took 27 minutes on a clean clone of commit 812def7, beside a top run.
 
 Other targets: `make signoff` (the whole rebuild and sign-off of both levels with the
 project's own scripts, which runs every step and fails at the end if any failed), `make handoff`
