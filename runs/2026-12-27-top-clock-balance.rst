@@ -118,3 +118,46 @@ spread 155 ps (10% to 90%) at FF, which sets the hold misses. The same database 
 also spread more at SS (81 ps from 10% to 90%, against 23 ps in the balancing session).
 Balancing at one corner with buffer chains does not serve both; the next step is a tree whose
 branches match in wire and buffers, with the north-south branches kept off the detours.
+
+Run top-r15a after detailed route
+---------------------------------
+
+Global route without overflow (M7 4.2% used with its straps every 5.4 um), detailed route in
+53.2 minutes at 12 threads with 0 violations, GDS. The flow's final report (SPEF): 54,811
+cells (11,388 timing repair buffers, 1,338 clock buffers), setup -181.5 ps and TNS -22.7 ns at
+SS, hold -182.5 ps and TNS -30.7 ns. Sign-off at commit b1bffd5, ``--only
+parasitics,slack,clocks,electrical,ir`` on run top-r15a's folder (excerpt in
+``runs/top-r15a-signoff-part.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-r15a
+     - top-r14a (whole sign-off)
+   * - setup at SS, func and bist
+     - -181.5 ps, 303 endpoints, -22.5 ns
+     - -258.8 ps, 360 endpoints, -30.3 ns
+   * - hold at FF
+     - -181.9 ps, 778 endpoints, -29.6 ns
+     - -101.9 ps, 890 endpoints, -15.6 ns
+   * - port skew at SS
+     - passes
+     - 304 ps, 98 of 98 registers over
+   * - port skew at FF
+     - 47.3 ps against 47.05 (1 of 98 over, ``mbist_fail``)
+     - over
+   * - clock slew at TT
+     - 149 ps on 25 of 7,518 pins (worst ``g_slice[6].near_rst_n_q``)
+     - 577 ps on 30 pins
+   * - data slew at SS
+     - 472 pins over 0.32 ns, worst 0.71 ns at a chain buffer's input (``clkbal_2231/A``)
+     - 401 pins, worst 0.83 ns
+   * - static IR drop
+     - VDD 1.39%, VSS 1.42% (passes; per slice instance at most 2.50% against 3%)
+     - VDD 1.82%, VSS 1.99% (per instance 3.28%)
+
+The worst setup path is now a data path of the detection stage (``u_merge/frame_scale[4]`` to
+``u_cfar/scaled3_q[0][40]``); the worst hold paths run into the scan inputs of the merge's link
+register slices, whose branches the chains balanced at SS and which then lead at FF. The slew
+at the chain buffers' inputs is that of the long tree wires that fed the leaves before.

@@ -62,3 +62,8 @@ from ``make slice-landings``) follow, with one landing every 5.4 um for each net
 The slice's whole sign-off on run slice-r5's layout with these landings (commit 8ca4755):
 SIGNOFF PASS, 29 checks passed, IR 0.53% (VDD) and 0.57% (VSS) against 0.8%, where the
 landings every 10.8 um gave 0.58% and 0.63%.
+
+On run top-r15a's final layout, with the straps every 5.4 um, the sign-off's IR check reads
+VDD 1.39% and VSS 1.42% against 1.6% (``runs/top-r15a-signoff-part.txt``), and
+``scripts/ir_per_instance.py`` on that run's and the slice's sign-off IR reads at most 2.50%
+(VSS at slice 4) against 3%, all 16 instance and net pairs passing.

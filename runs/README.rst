@@ -371,13 +371,13 @@ placed standard cells without taps, endcaps, fill or decap.
    * - top-r15a
      - top
      - 812def7 (clock balancing, M7 every 5.4 um, resets timed from the edge)
-     - global route with repair (detailed route running at this commit)
-     - -323.5
-     - -7,037
-     - -175.8
-     - see record
-     - not run
-     - n/a
+     - detailed route, GDS, sign-off of parasitics, slack, clocks, electrical and IR
+     - -181.5
+     - -22,540
+     - -181.9
+     - 0
+     - 0 router violations; sign-off DRC not run
+     - 54,811 in the final report (with taps)
      - n/a
      - top clock latencies balanced on the global routes
 

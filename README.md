@@ -9,7 +9,7 @@ detects targets with a cell-averaging threshold across range and sends run-lengt
 detections on a 64-bit output link at the east edge. It is built in the ASAP7 kit at 941 ps
 (1.0627 GHz) as two levels: `nrc_slice`, hardened once and placed eight times, and `nrc_top`.
 
-![Routed top level of run top-r14a, M2 to M7 with the slices' layout merged in: eight slices in two rows of four, the top's logic in the strips above and below them and in the end columns, the M7 straps and the column channels between the slices](doc/images/top_route.png)
+![Routed top level of run top-r15a, M2 to M7 with the slices' layout merged in: eight slices in two rows of four, the top's logic in the strips above and below them and in the end columns, the M7 straps and the column channels between the slices](doc/images/top_route.png)
 
 ## Status
 
@@ -46,12 +46,14 @@ gates late. A new step (`flow/scripts/top_clock_balance.tcl`, in a session of it
 global route stage) routes the tree, takes the delay buffers out, and delays every early group
 of registers by a chain of buffers to within 10 ps of a common target; the clock stage then
 repairs slew and load only (`runs/2026-12-27-top-clock-balance.rst`). Run top-r15a, the first
-with it, spread the groups from 901 to 1,008 ps (10% to 90%: 925 to 948 ps) at SS on its global
-routes, and after the stage's repair read setup -323.5 ps (TNS -7.0 ns, against -232.3 ps and
--21.8 ns at the same point of run top-r14a, with the BIST done flags' data paths worst) but hold
--175.8 ps at FF (against -94.2 ps): the chains that balance the groups at SS are faster at FF
-than the wires they stand in for; hold repair found 2,885 endpoints missing and left -37.4 ns
-of hold TNS. Two more fixes went in with it: the M7 straps now come every 5.4 um, which on run top-r14a's
+with it, from synthesis at commit 812def7, spread the groups from 901 to 1,008 ps (10% to 90%:
+925 to 948 ps) at SS on its global routes, routed with no violation and went to GDS. Part of
+its sign-off (parasitics, slack, clocks, electrical, IR; `runs/top-r15a-signoff-part.txt`)
+reads setup -181.5 ps at SS over 303 endpoints (run top-r14a: -258.8 ps over 360), the port
+skew passing at SS and TT and 0.3 ps over at FF (304 ps before), clock slew 149 ps (577 ps),
+but hold -181.9 ps at FF over 778 endpoints (-101.9 ps over 890): the chains that balance the
+groups at SS are faster at FF than the wires they stand in for, so the groups spread 155 ps
+(10% to 90%) at FF. Two more fixes went in with it: the M7 straps now come every 5.4 um, which on run top-r14a's
 floorplan cut the solver's IR drop from 1.81% and 1.98% to 0.89% and 1.42%
 (`runs/2026-12-27-top-ir-grid.rst`), and the asynchronous resets are timed from the clock edge
 (their one-period bound had carried the tree's latency). A trial that re-hung the clock gates at
@@ -71,23 +73,23 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top -258.8 ps (func, bist; 360 endpoints, the enables of the merge's link clock gates worst); top -323.5 ps, TNS -7.0 ns after the global route stage's repair (BIST done flags worst) | slice-r5, top-r14a (`runs/top-r14a-signoff.txt`), top-r15a (flow's timer) |
-| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top -101.9 ps (890 endpoints), also -75.8 ps at TT and -36.4 ps at SS; top -175.8 ps after the global route stage's repair | slice-r5, top-r14a, top-r15a (flow's timer) |
-| Clock skew at the port registers, clock slew | 47 ps at SS, 60 ps at TT | top 304 ps (98 of 98 port registers over), 577 ps on 30 of 7,518 clock pins | top-r14a |
-| Data slew | 0.32 ns | top: 401 pins over at SS, worst 0.83 ns at the inputs of two clock leaf buffers | top-r14a |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top -258.8 ps (func, bist; 360 endpoints); top -181.5 ps (func, bist; 303 endpoints, -22.5 ns) | slice-r5, top-r14a (`runs/top-r14a-signoff.txt`), top-r15a (`runs/top-r15a-signoff-part.txt`) |
+| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top -101.9 ps (890 endpoints), also -75.8 ps at TT and -36.4 ps at SS; top -181.9 ps (778 endpoints), also -156.0 ps at TT and -180.9 ps at SS | slice-r5, top-r14a, top-r15a |
+| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r14a: 304 ps (98 of 98 port registers over), 577 ps on 30 of 7,518 clock pins; top-r15a: passes at SS and TT, 47.3 ps at FF (1 of 98 over), 149 ps on 25 pins | top-r14a, top-r15a |
+| Data slew | 0.32 ns | top-r14a: 401 pins over at SS, worst 0.83 ns at the inputs of two clock leaf buffers; top-r15a: 472 pins, worst 0.71 ns at a clock chain buffer's input | top-r14a, top-r15a |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
 | SLVT share | at most 25% at each level | 0% at both levels (LVT and RVT only) | slice-r3, top-r14a (`make slice-figures`, `make top-figures`) |
 | Slice outline | about 2:1, 53% utilization | 162.0 x 79.92 um (2.0:1), 51.9% | slice-r3 |
 | Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.53%, VSS 0.57% at landings every 5.4 um (0.58% and 0.63% every 10.8 um; 0.97% before the grid fix, run slice-r3) | slice-r5 |
-| Top static IR drop | 1.6% for the top's own grid | VDD 1.82% (12.8 mV at slice 7, alike at every slice), VSS 1.99% (13.9 mV at slice 4); with M7 every 5.4 um the solver on top-r14a's floorplan reads 0.89% and 1.42% (not yet signed off) | top-r14a |
-| Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 3.28% (VSS at slice 4); VSS 3.03% to 3.28% at all eight, VDD 2.93% to 3.01%, 9 of 16 over (`scripts/ir_per_instance.py` on sign-off's IR of run top-r14a and of run slice-r5) | top-r14a |
+| Top static IR drop | 1.6% for the top's own grid | VDD 1.39%, VSS 1.42% (9.97 mV at slice 4) with M7 every 5.4 um; top-r14a read 1.82% and 1.99% | top-r15a (`runs/top-r15a-signoff-part.txt`) |
+| Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 2.50% (VSS at slice 4), all 16 instance and net pairs pass (`scripts/ir_per_instance.py` on sign-off's IR of run top-r15a and of run slice-r5 with the 5.4 um landings); top-r14a read 3.28% | top-r15a |
 | DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules (295,179 markers in rules that the stock cells break too, which sign-off counts apart), LVS traced clean (the kit has no LVS deck) | slice-r5, top-r14a |
 | Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r14a (`scripts/bist_netlist_sim.sh`) |
 | Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,487 of 2,116 checks with an unknown control output) | slice-r5, top-r14a |
 | Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r5 |
-| Top's own logic | about 12,000 instances | 28,187 synthesized, 49,082 routed (21,549 buffers) | top-r14a |
+| Top's own logic | about 12,000 instances | 28,195 synthesized; 54,811 in the final report with taps and 3,309 clock chain buffers (top-r14a: 49,082) | top-r15a |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r5 and top-r14a sign-off |
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 99.6% and 99.3% | slice-r5 and top-r14a sign-off |
 
@@ -101,16 +103,17 @@ on run top-r14a's netlists (18 of 18, after the bench fix of design review N5), 
 slice and all five chains of the routed top (42,992 flip-flops, run top-r14a), memory BIST on
 both routed netlists (run top-r14a), design review R9 (the `out_ready` path meets setup by
 134.0 ps at SS on run top-r14a's final database, and the slices' `res_ready` pins by 155 to
-465 ps), and the project's scripts for flat timing, per-instance IR, utilization and SLVT share,
+465 ps), the top's static IR drop on run top-r15a (VDD 1.39%, VSS 1.42% against 1.6%, and per
+slice instance at most 2.50% against 3%), and the project's scripts for flat timing, per-instance IR, utilization and SLVT share,
 density and netlist BIST, each seen failing on a bad input.
 
 Open: the top's sign-off (`signoff/pending`) and its timing, with the clock tree above as the
-main cause (run top-r15a was in detailed routing at this commit, its sign-off not yet run); the flat timing across the hierarchy (run top-r14a: setup -258.8 ps at SS over 363
-endpoints, hold -101.9 ps at FF over 921); the top's IR drop (1.82% and 1.99% against 1.6%, and
-per slice instance up to 3.28% against 3%); the
-four-state reset case `core_x`; the top's views and hand-off, which follow a signed-off top.
-Also open: the slice's utilization (51.9% against 53%); the top's size (28,187 synthesized
-cells against an estimate of 12,000 and the planned 24,000 of its limits) and the slice's
+main cause (run top-r15a is routed, and only part of its sign-off has run); the flat timing
+across the hierarchy (run top-r14a: setup -258.8 ps at SS over 363 endpoints, hold -101.9 ps at
+FF over 921; not yet run on top-r15a); the four-state reset case `core_x`; the top's views and
+hand-off, which follow a signed-off top. Also open: the slice's utilization (51.9% against
+53%); the top's size (28,195 synthesized cells against an estimate of 12,000 and the planned
+24,000 of its limits) and the slice's
 (37,003 against 26,000). Ten surviving mutants are argued equivalent in `doc/verification.rst`,
 not proved.
 
