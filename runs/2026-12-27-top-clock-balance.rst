@@ -161,3 +161,11 @@ The worst setup path is now a data path of the detection stage (``u_merge/frame_
 ``u_cfar/scaled3_q[0][40]``); the worst hold paths run into the scan inputs of the merge's link
 register slices, whose branches the chains balanced at SS and which then lead at FF. The slew
 at the chain buffers' inputs is that of the long tree wires that fed the leaves before.
+
+``scripts/flat_timing.sh`` on run top-r15a's netlist and sign-off parasitics with the slice's
+(``build/flat_timing/r15``): setup -181.5 ps at SS in func and bist (387 endpoints, -24.7 ns),
+hold -180.9 ps at SS (242 endpoints) and -181.9 ps at FF (821 endpoints) in every mode, one
+driver in the top without parasitics: FAIL, as the sign-off's own timing.
+
+``scripts/bist_netlist_sim.sh`` on run top-r15a's routed netlist with the slice's: PASS (good
+run and single faulty macros flagged).

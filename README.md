@@ -86,7 +86,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | Top static IR drop | 1.6% for the top's own grid | VDD 1.39%, VSS 1.42% (9.97 mV at slice 4) with M7 every 5.4 um; top-r14a read 1.82% and 1.99% | top-r15a (`runs/top-r15a-signoff-part.txt`) |
 | Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 2.50% (VSS at slice 4), all 16 instance and net pairs pass (`scripts/ir_per_instance.py` on sign-off's IR of run top-r15a and of run slice-r5 with the 5.4 um landings); top-r14a read 3.28% | top-r15a |
 | DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules (295,179 markers in rules that the stock cells break too, which sign-off counts apart), LVS traced clean (the kit has no LVS deck) | slice-r5, top-r14a |
-| Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r14a (`scripts/bist_netlist_sim.sh`) |
+| Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r14a, top-r15a (`scripts/bist_netlist_sim.sh`) |
 | Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,487 of 2,116 checks with an unknown control output) | slice-r5, top-r14a |
 | Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r5 |
 | Top's own logic | about 12,000 instances | 28,195 synthesized; 54,811 in the final report with taps and 3,309 clock chain buffers (top-r14a: 49,082) | top-r15a |
@@ -109,8 +109,9 @@ density and netlist BIST, each seen failing on a bad input.
 
 Open: the top's sign-off (`signoff/pending`) and its timing, with the clock tree above as the
 main cause (run top-r15a is routed, and only part of its sign-off has run); the flat timing
-across the hierarchy (run top-r14a: setup -258.8 ps at SS over 363 endpoints, hold -101.9 ps at
-FF over 921; not yet run on top-r15a); the four-state reset case `core_x`; the top's views and
+across the hierarchy (run top-r15a: setup -181.5 ps at SS over 387 endpoints, hold -181.9 ps at
+FF over 821, one top driver without parasitics; `build/flat_timing/r15` from
+`scripts/flat_timing.sh`); the four-state reset case `core_x`; the top's views and
 hand-off, which follow a signed-off top. Also open: the slice's utilization (51.9% against
 53%); the top's size (28,195 synthesized cells against an estimate of 12,000 and the planned
 24,000 of its limits) and the slice's
