@@ -23,7 +23,9 @@ layout with the RTL whose assertions start at the first reset (below), gate-leve
 from a random start included, and once more with the top's M7 landings every 5.4 um (commit
 8ca4755; IR 0.53% and 0.57% against 0.8%).
 
-The top is routed and not signed off. Run top-r14a (`runs/2026-12-27-top-r14a.rst`), from
+The top is routed and not signed off. Its latest layout is run top-r15a (below), whose sign-off
+has run in part, with IR now passing; its last whole sign-off is run top-r14a's. Run top-r14a
+(`runs/2026-12-27-top-r14a.rst`), from
 synthesis at commit 10999a0 with the current RTL (apart from the assertions qualified later),
 routed with no violation and its whole sign-off ran at commit 105532f
 (`runs/top-r14a-signoff.txt`): SIGNOFF OPEN, 24 checks passed, DRC (0 violations) and LVS among
