@@ -116,6 +116,8 @@ module nrc_top (
   logic [15:0] sts_overruns;
   logic [15:0] sts_readout_cycles;
   logic [15:0] sts_readout_cells;
+  logic [7:0]  slice_mbist_done_r;
+  logic [23:0] slice_mbist_fail_r;
   logic [7:0]  slice_mbist_done_q;
   logic [23:0] slice_mbist_fail_q;
 
@@ -315,16 +317,21 @@ module nrc_top (
   assign scan_slices_out = scan_chain[8];
   assign scan_out = '0;
 
-  // Collect the BIST status
+  // Collect the BIST status. Two register stages: the first stands near each slice, the second
+  // near the register file and the ports, since one cycle did not cover the way across the die.
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      slice_mbist_done_r <= '0;
+      slice_mbist_fail_r <= '0;
       slice_mbist_done_q <= '0;
       slice_mbist_fail_q <= '0;
       mbist_done <= 1'b0;
       mbist_fail <= 1'b0;
     end else begin
-      slice_mbist_done_q <= slice_mbist_done;
-      slice_mbist_fail_q <= slice_mbist_fail;
+      slice_mbist_done_r <= slice_mbist_done;
+      slice_mbist_fail_r <= slice_mbist_fail;
+      slice_mbist_done_q <= slice_mbist_done_r;
+      slice_mbist_fail_q <= slice_mbist_fail_r;
       mbist_done <= &slice_mbist_done_q;
       mbist_fail <= |slice_mbist_fail_q;
     end

@@ -63,11 +63,15 @@ the clock stage (`TOP_CLOCK_REHANG=1`, `runs/2026-12-26-top-clock-rehang.rst`) i
 ECO stage for the routed top (`make top-eco TOP_ECO=1`) exists and is off: it must route every
 net again, which undid its repair on run top-r12a (`runs/2026-12-26-top-r12-r13.rst`).
 
-**RTL freeze: commit 5b4f69c.** The RTL changed twice since: at commit b857fc2 for design
-review N4, which a failing four-state reset simulation of the top's netlist called for, and
-then to start the assertions of `nrc_hold_chain` and `nrc_refdelay` at the first reset and keep
+**RTL freeze: commit 5b4f69c.** The RTL changed three times since: at commit b857fc2 for design
+review N4, which a failing four-state reset simulation of the top's netlist called for; then
+to start the assertions of `nrc_hold_chain` and `nrc_refdelay` at the first reset and keep
 them out of synthesis, which the top's gate-level simulation from a random start called for (it
-stopped at time 0 on them). The second change leaves the logic alone: the slice's layout of run
+stopped at time 0 on them); and then to give the slices' BIST flags a second register stage
+on their way to `mbist_done`, `mbist_fail` and the register file, which the timing of run
+top-r15a called for (`slice_mbist_done_q[0]` at -515.6 ps on the global routes, the global
+route stage's repair stuck on it at -484 ps, and `slice_mbist_done_q[4]` at -107.3 ps at SS in
+sign-off). The flags then take one cycle more; the top bench passes with it. The second change leaves the logic alone: the slice's layout of run
 slice-r5 still signs off with it. Both levels meet the coverage bars on the current RTL (slice
 100% of lines and branches, top 99.6% of lines and 99.3% of branches) and the mutation bars
 (slice 27 of 30 and 17 of 20, top 28 of 30 and 18 of 20), and CI runs coverage and mutants. An
