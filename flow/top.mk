@@ -237,18 +237,31 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum | $(TOP_STAMPS)/place.done
 # Clock latency balancing on the global routes (top_clock_balance.tcl): the delay buffers of
 # the tree builder go, and every early group of registers of clk (behind a leaf buffer or a
 # clock gate, or a slice) takes a chain of TOP_CLOCK_BALANCE_CELL until its mean arrival comes
-# within TOP_CLOCK_BALANCE_TOLERANCE ps of the TOP_CLOCK_BALANCE_PERCENTILE of all groups'. The
-# first pass takes TOP_CLOCK_BALANCE_BUFFER_PS for one buffer, on the high side, and the later
-# passes the delay measured in the first.
+# within TOP_CLOCK_BALANCE_TOLERANCE ps of the TOP_CLOCK_BALANCE_PERCENTILE of all groups' at SS
+# (TOP_CLOCK_BALANCE_FF_WEIGHT above 0 fits the chains to FF's percentile too; at 1, run
+# top-r16 attempt a, it left skew at both corners, so it is 0). The first pass takes
+# TOP_CLOCK_BALANCE_BUFFER_PS (and _BUFFER_FF_PS) for one buffer, on the high side, and the later
+# passes the delays measured in the one before. The chains are LVT: balanced at SS with RVT
+# chains, run top-r15a spread its groups 155 ps (10% to 90%) at FF, since an RVT BUFx2 falls to
+# 0.455 of its SS delay at FF, an LVT one to 0.509 (kit tables, chained BUFx2 at 15 ps input
+# slew), and the tree's wire-heavy branches to about 0.6.
 TOP_CLOCK_BALANCE ?= 1
-TOP_CLOCK_BALANCE_CELL ?= BUFx2_ASAP7_75t_R
+TOP_CLOCK_BALANCE_CELL ?= BUFx2_ASAP7_75t_L
 TOP_CLOCK_BALANCE_TOLERANCE ?= 10
 TOP_CLOCK_BALANCE_PERCENTILE ?= 95
-TOP_CLOCK_BALANCE_BUFFER_PS ?= 40
+TOP_CLOCK_BALANCE_BUFFER_PS ?= 22
+TOP_CLOCK_BALANCE_BUFFER_FF_PS ?= 11
+TOP_CLOCK_BALANCE_FF_WEIGHT ?= 0
+# A slice's chain ends in a strong buffer, which drives the long wire to the slice's clock pin
+# (top_clock_balance.tcl says why).
+TOP_CLOCK_BALANCE_DRIVE_CELL ?= BUFx8_ASAP7_75t_L
 TOP_GRT_SETTINGS = TOP_CLOCK_BALANCE=$(TOP_CLOCK_BALANCE) TOP_CLOCK_BALANCE_CELL=$(TOP_CLOCK_BALANCE_CELL) \
 	TOP_CLOCK_BALANCE_TOLERANCE=$(TOP_CLOCK_BALANCE_TOLERANCE) \
 	TOP_CLOCK_BALANCE_PERCENTILE=$(TOP_CLOCK_BALANCE_PERCENTILE) \
-	TOP_CLOCK_BALANCE_BUFFER_PS=$(TOP_CLOCK_BALANCE_BUFFER_PS)
+	TOP_CLOCK_BALANCE_BUFFER_PS=$(TOP_CLOCK_BALANCE_BUFFER_PS) \
+	TOP_CLOCK_BALANCE_BUFFER_FF_PS=$(TOP_CLOCK_BALANCE_BUFFER_FF_PS) \
+	TOP_CLOCK_BALANCE_DRIVE_CELL=$(TOP_CLOCK_BALANCE_DRIVE_CELL) \
+	TOP_CLOCK_BALANCE_FF_WEIGHT=$(TOP_CLOCK_BALANCE_FF_WEIGHT)
 TOP_GLOBAL_ROUTE_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.sum | $(TOP_STAMPS)/cts.done
 	@echo "flow: top global route"

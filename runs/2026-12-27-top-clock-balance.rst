@@ -169,3 +169,95 @@ driver in the top without parasitics: FAIL, as the sign-off's own timing.
 
 ``scripts/bist_netlist_sim.sh`` on run top-r15a's routed netlist with the slice's: PASS (good
 run and single faulty macros flagged).
+
+Run top-r16, attempt a: chains fitted to both corners
+-----------------------------------------------------
+
+Run top-r16 (from synthesis with the BIST flags' second register stage) took the step with LVT
+chains (``BUFx2_ASAP7_75t_L``: 0.509 of its SS delay at FF in the kit's tables, against 0.455
+for RVT and 0.556 for SLVT, which the flow does not load), a strong last buffer
+(``BUFx8_ASAP7_75t_L``) on each slice's chain, and each group's chain fitted in the
+least-squares sense to a target at SS and one at FF (95th percentile of each corner's means;
+the FF shortfall weighted by the ratio of the targets, 1.63). The groups' mean arrival after
+the bypass: 401-980 ps at SS (10%, median, 90%: 490, 694, 963) and 216-602 ps at FF (258,
+422, 590). Targets 965.7 ps and 591.2 ps. Three passes put in 5,102, 527 and 99 buffers and took
+52 out; the chain buffer measured 20.2 ps at SS and 9.8 ps at FF. After the step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - least
+     - 10%
+     - median
+     - 90%
+     - most
+   * - SS
+     - 934.5
+     - 960.2
+     - 1,001.8
+     - 1,043.8
+     - 1,145.0
+   * - FF
+     - 506.5
+     - 533.2
+     - 559.2
+     - 594.7
+     - 641.0
+
+The early groups are short, cell-heavy paths (FF/SS 0.48 to 0.54); the late ones, the
+detection stage's gated branches and the slices, carry long wires (0.61). To meet both
+targets an early group would need delay at a ratio of about 0.67, which no buffer reaches, so
+the fit left each such group late at SS and early at FF: the merge's link gates at 1,044 ps
+at SS and 517 ps at FF. A probe routed the balanced databases of both runs afresh (3 threads)
+and timed them before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Balanced database
+     - Setup WNS, TNS, endpoints (SS)
+     - Worst hold, either corner
+     - Hold TNS at FF, first 2,000 paths
+   * - top-r15a (SS alone, RVT)
+     - -380.7 ps, -23.5 ns, 301 (worst ``slice_mbist_done_q[0]``)
+     - -184.4 ps (FF)
+     - -113.9 ns
+   * - top-r16 attempt a (both corners, LVT)
+     - -446.4 ps, -30.7 ns, 418 (worst the merge's link gate enables)
+     - -275.8 ps (SS)
+     - -68.7 ns
+
+Hold at FF fell by 40%, but the groups left late at SS broke hold at SS too and setup grew
+worse. The attempt stopped at the start of the global route stage; the weight of FF is now a
+setting (``TOP_CLOCK_BALANCE_FF_WEIGHT``, 0), and attempt b balances at SS alone with the LVT
+chains, which leave less skew at FF than RVT ones for the same SS delay.
+
+Run top-r16, attempt b: SS alone, LVT chains
+--------------------------------------------
+
+The same clock tree database, balanced at SS alone (``TOP_CLOCK_BALANCE_FF_WEIGHT`` 0) with the
+LVT chains and the slices' strong last buffers: 4,534, then more in passes 2 and 3 (the chain
+buffer measured 19.8 ps at SS and 9.0 ps at FF). In the balancing session's own timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Balancing
+     - SS: least, 10%, median, 90%, most
+     - FF: least, 10%, median, 90%, most
+     - Setup WNS / TNS, worst hold, after the step
+   * - top-r15a (SS, RVT)
+     - 901, 925, 934, 948, 1,008
+     - (probe on a fresh route: 327, 451, 498, 606, 616)
+     - -500.4 ps / -30.5 ns, -144.6 ps
+   * - top-r16 a (both corners, LVT)
+     - 935, 960, 1,002, 1,044, 1,145
+     - 507, 533, 559, 595, 641
+     - -383.7 ps / -35.8 ns, -183.6 ps
+   * - top-r16 b (SS, LVT)
+     - 936, 957, 962, 974, 1,101
+     - 474, 497, 539, 595, 620
+     - -362.1 ps / -31.7 ns, -127.9 ps
+
+Attempt b went on through the global route stage (its record is the run's own).

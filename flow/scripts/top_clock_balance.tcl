@@ -12,14 +12,46 @@
 # clock gate, each leaf buffer of the tree and each slice's clock pin (whose arrival counts
 # with the slice's own insertion delay). The target is the TOP_CLOCK_BALANCE_PERCENTILE of the
 # groups' mean arrivals; the groups above it are reported and left alone.
+#
+# FF can count too. On run top-r15a, balanced at SS alone with RVT chains, the groups spread
+# 155 ps (10% to 90%) at FF: a chain buffer's delay falls to 0.45 of its SS value at FF, the
+# tree's wire-heavy branches only to about 0.6. So each group has a target at SS and one at FF
+# (the same percentile of each corner's means), and its chain length is the one that comes
+# closest to both in the least-squares sense, with the FF shortfall scaled by the ratio of the
+# two targets times TOP_CLOCK_BALANCE_FF_WEIGHT (0: SS alone). TOP_CLOCK_BALANCE_CELL should be
+# the cell whose FF/SS ratio lies nearest the tree's: in the kit's tables BUFx2 has 0.455 in RVT,
+# 0.509 in LVT and 0.556 in SLVT. No cell reaches the wire-heavy branches' ratio, so a fit to
+# both corners leaves skew at both: with weight 1 (run top-r16 attempt a) the groups spread 84 ps
+# at SS and 62 ps at FF (10% to 90%), and the late groups at SS failed hold at SS by up to 276 ps
+# on the global routes.
 
-# Arrival at a pin, by its full name, or nothing
+# Arrival at a pin, by its full name, as {SS FF}, or nothing. With both corners loaded, the
+# latest arrival is the slow corner's and the earliest the fast corner's.
 proc top_cb_arrival {name} {
   set pin [sta::find_pin $name]
   if {$pin eq "" || $pin eq "NULL"} {
     return ""
   }
-  return [get_property $pin arrival_max_rise]
+  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+# The slice's clock insertion delay at FF, from its fast view, like top_slice_insertion at SS
+proc top_cb_fast_insertion {} {
+  foreach lib $::env(FAST_LIB_FILES) {
+    if {[string match *nrc_slice* [file tail $lib]]} {
+      set text [exec cat $lib]
+      set values {}
+      foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[0-9.\]+)\"\\)"
+        if {![regexp $pattern $text -> value]} {
+          utl::error FLW 965 "top_clock_balance: no $kind in $lib"
+        }
+        lappend values $value
+      }
+      return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    }
+  }
+  utl::error FLW 966 "top_clock_balance: no slice view among FAST_LIB_FILES"
 }
 
 # The clock groups of clk: each net that drives registers only (key: its driver), each clock
@@ -133,34 +165,51 @@ proc top_cb_pin_name {pin} {
   return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
 }
 
-# Mean arrival of a group: of its registers, or of a slice's clock pin plus the slice's own
-# insertion delay
+# Mean arrival of a group as {SS FF}: of its registers, or of a slice's clock pin plus the
+# slice's own insertion delay (insertion is {SS FF})
 proc top_cb_mean {group insertion} {
   lassign $group kind head registers
+  lassign $insertion insertion_slow insertion_fast
   if {$kind eq "slice"} {
     set arrival [top_cb_arrival [top_cb_pin_name $head]]
     if {$arrival eq ""} {
       return ""
     }
-    return [expr {$arrival + $insertion}]
+    lassign $arrival slow fast
+    return [list [expr {$slow + $insertion_slow}] [expr {$fast + $insertion_fast}]]
   }
-  set total 0.0
+  set total_slow 0.0
+  set total_fast 0.0
   set count 0
   foreach pin $registers {
     set arrival [top_cb_arrival [top_cb_pin_name $pin]]
     if {$arrival ne ""} {
-      set total [expr {$total + $arrival}]
+      lassign $arrival slow fast
+      set total_slow [expr {$total_slow + $slow}]
+      set total_fast [expr {$total_fast + $fast}]
       incr count
     }
   }
   if {$count == 0} {
     return ""
   }
-  return [expr {$total / $count}]
+  return [list [expr {$total_slow / $count}] [expr {$total_fast / $count}]]
+}
+
+# The cell that ends a slice's chain, which drives the clock net's long wire to the slice
+proc top_cb_drive_master {} {
+  set master [[ord::get_db] findMaster $::env(TOP_CLOCK_BALANCE_DRIVE_CELL)]
+  if {$master eq "NULL"} {
+    utl::error FLW 967 "top_clock_balance: no cell $::env(TOP_CLOCK_BALANCE_DRIVE_CELL)"
+  }
+  return $master
 }
 
 # Put a chain of count buffers in front of a pin, at the place of its instance or, for a
-# slice, of the driver of its clock net
+# slice, of the driver of its clock net. A slice's chain ends in TOP_CLOCK_BALANCE_DRIVE_CELL:
+# there the chain's last buffer drives the long wire that its clock net's driver drove before
+# (up to 135 um on run top-r15a, where a BUFx2 at that place gave the slices' clock pins 160 to
+# 280 ps of slew at TT).
 proc top_cb_chain {pin count prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(TOP_CLOCK_BALANCE_CELL)]
@@ -169,7 +218,8 @@ proc top_cb_chain {pin count prefix} {
   }
   set net [$pin getNet]
   set inst [$pin getInst]
-  if {[[$inst getMaster] isBlock]} {
+  set slice [[$inst getMaster] isBlock]
+  if {$slice} {
     set place $inst
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
@@ -184,7 +234,11 @@ proc top_cb_chain {pin count prefix} {
   set previous $net
   for {set index 0} {$index < $count} {incr index} {
     incr ::top_cb_count
-    set buffer [odb::dbInst_create $block $master ${prefix}_$::top_cb_count]
+    set cell $master
+    if {$slice && $index == $count - 1} {
+      set cell [top_cb_drive_master]
+    }
+    set buffer [odb::dbInst_create $block $cell ${prefix}_$::top_cb_count]
     set next [odb::dbNet_create $block ${prefix}_net_$::top_cb_count]
     $next setSigType CLOCK
     [$buffer findITerm A] connect $previous
@@ -290,6 +344,14 @@ proc top_cb_trim {pin count} {
     $pin connect $in_net
     incr removed
   }
+  # A slice's chain keeps its strong last buffer
+  if {$removed > 0 && [[[$pin getInst] getMaster] isBlock]} {
+    foreach other [[$pin getNet] getITerms] {
+      if {[$other isOutputSignal] && [regexp {^clkbal_[0-9]+$} [[$other getInst] getName]]} {
+        [$other getInst] swapMaster [top_cb_drive_master]
+      }
+    }
+  }
   return $removed
 }
 
@@ -326,10 +388,12 @@ proc top_cb_percentile {values percent} {
   return [lindex $sorted $index]
 }
 
-# Report the spread of the groups' mean arrivals, and return {groups means}
+# Report the spread of the groups' mean arrivals at both corners, and return
+# {groups means_slow means_fast}
 proc top_cb_measure {label insertion} {
   set groups [top_cb_groups]
-  set means {}
+  set slow {}
+  set fast {}
   set kept {}
   foreach group $groups {
     set mean [top_cb_mean $group $insertion]
@@ -337,89 +401,124 @@ proc top_cb_measure {label insertion} {
       continue
     }
     lappend kept $group
-    lappend means $mean
+    lappend slow [lindex $mean 0]
+    lappend fast [lindex $mean 1]
   }
-  if {[llength $means] == 0} {
+  if {[llength $slow] == 0} {
     utl::error FLW 963 "top_clock_balance: no group of clk has an arrival"
   }
-  puts [format "top_clock_balance: %s: %d groups (%d nets with registers and other loads left out),\
-    mean arrival %.1f to %.1f ps, 10%% %.1f, median %.1f, 90%% %.1f" $label [llength $means] \
-    $::top_cb_mixed [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
-    [top_cb_percentile $means 10] [top_cb_percentile $means 50] [top_cb_percentile $means 90]]
-  return [list $kept $means]
+  foreach corner {SS FF} means [list $slow $fast] {
+    puts [format "top_clock_balance: %s: %s: %d groups (%d nets with registers and other loads left out),\
+      mean arrival %.1f to %.1f ps, 10%% %.1f, median %.1f, 90%% %.1f" $label $corner [llength $means] \
+      $::top_cb_mixed [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+      [top_cb_percentile $means 10] [top_cb_percentile $means 50] [top_cb_percentile $means 90]]
+  }
+  return [list $kept $slow $fast]
 }
 
-# Delay of one chain buffer as measured: the median over the groups that took three or more
-# buffers in the last pass of the rise in their mean arrival per buffer
-proc top_cb_calibrate {groups means per_buffer} {
-  set rates {}
-  foreach group $groups mean $means {
+# Delay of one chain buffer at each corner as measured, {SS FF}: the median over the groups
+# that took three or more buffers in the last pass of the rise in their mean arrival per buffer
+proc top_cb_calibrate {groups slow fast per_buffer} {
+  set rates_slow {}
+  set rates_fast {}
+  foreach group $groups mean_slow $slow mean_fast $fast {
     set name [top_cb_pin_name [lindex $group 1]]
     if {![dict exists $::top_cb_trial $name]} {
       continue
     }
-    lassign [dict get $::top_cb_trial $name] before count
+    lassign [dict get $::top_cb_trial $name] before_slow before_fast count
     if {$count >= 3} {
-      lappend rates [expr {($mean - $before) / $count}]
+      lappend rates_slow [expr {($mean_slow - $before_slow) / $count}]
+      lappend rates_fast [expr {($mean_fast - $before_fast) / $count}]
     }
   }
   set ::top_cb_trial [dict create]
-  if {[llength $rates] < 10} {
+  if {[llength $rates_slow] < 10} {
     return $per_buffer
   }
-  set measured [top_cb_percentile $rates 50]
-  puts [format "top_clock_balance: one chain buffer measured %.1f ps (median of %d groups)" $measured [llength $rates]]
+  set measured [list [top_cb_percentile $rates_slow 50] [top_cb_percentile $rates_fast 50]]
+  puts [format "top_clock_balance: one chain buffer measured %.1f ps at SS and %.1f ps at FF (medians of %d groups)" \
+    {*}$measured [llength $rates_slow]]
   return $measured
 }
 
-# Report the latest groups
-proc top_cb_report_late {groups means count} {
-  set order [lsort -real -decreasing -indices $means]
+# Report the latest groups at SS, with their FF means
+proc top_cb_report_late {groups slow fast count} {
+  set order [lsort -real -decreasing -indices $slow]
   foreach index [lrange $order 0 [expr {$count - 1}]] {
     lassign [lindex $groups $index] kind head registers above
-    puts [format "top_clock_balance: late %-5s %7.1f ps %s (%d registers%s)" $kind [lindex $means $index] \
-      [top_cb_pin_name $head] [llength $registers] [expr {$above ne "" ? ", under $above" : ""}]]
+    puts [format "top_clock_balance: late %-5s %7.1f ps (FF %6.1f) %s (%d registers%s)" $kind [lindex $slow $index] \
+      [lindex $fast $index] [top_cb_pin_name $head] [llength $registers] \
+      [expr {$above ne "" ? ", under $above" : ""}]]
   }
 }
 
-# Balance: one pass of delay chains from the measured shortfall, with the delay of one chain
-# buffer taken as per_buffer ps
-proc top_cb_pass {target insertion per_buffer pass} {
-  lassign [top_cb_measure "pass $pass, before" $insertion] groups means
+# Report the earliest groups at FF, with their SS means
+proc top_cb_report_early_fast {groups slow fast count} {
+  set order [lsort -real -increasing -indices $fast]
+  foreach index [lrange $order 0 [expr {$count - 1}]] {
+    lassign [lindex $groups $index] kind head registers above
+    puts [format "top_clock_balance: early at FF %-5s %6.1f ps (SS %7.1f) %s (%d registers%s)" $kind \
+      [lindex $fast $index] [lindex $slow $index] [top_cb_pin_name $head] [llength $registers] \
+      [expr {$above ne "" ? ", under $above" : ""}]]
+  }
+}
+
+# Chain length for a group from its shortfalls at both corners: the least-squares fit of
+# count * per_buffer to the shortfalls, the FF one scaled by weight. Negative for a late group.
+proc top_cb_count {short_slow short_fast per_buffer weight} {
+  lassign $per_buffer buffer_slow buffer_fast
+  set numerator [expr {$buffer_slow * $short_slow + $weight * $weight * $buffer_fast * $short_fast}]
+  set denominator [expr {$buffer_slow * $buffer_slow + $weight * $weight * $buffer_fast * $buffer_fast}]
+  return [expr {int(round($numerator / $denominator))}]
+}
+
+# Balance: one pass of delay chains from the measured shortfalls at both corners against the
+# targets {SS FF}, with the delay of one chain buffer taken as per_buffer {SS FF} ps
+proc top_cb_pass {targets insertion per_buffer pass} {
+  lassign [top_cb_measure "pass $pass, before" $insertion] groups slow fast
+  lassign $targets target_slow target_fast
+  set weight [expr {$::env(TOP_CLOCK_BALANCE_FF_WEIGHT) * $target_slow / $target_fast}]
   set tolerance $::env(TOP_CLOCK_BALANCE_TOLERANCE)
   set added 0
   set late 0
   set trimmed 0
   set delayed [dict create]
   foreach kind {gate slice leaf} {
-    foreach group $groups mean $means {
+    foreach group $groups mean_slow $slow mean_fast $fast {
       lassign $group group_kind head registers above
       if {$group_kind ne $kind || ($above ne "" && [dict exists $delayed $above])} {
         continue
       }
-      set shortfall [expr {$target - $mean}]
-      if {$shortfall < -$tolerance} {
+      set short_slow [expr {$target_slow - $mean_slow}]
+      set short_fast [expr {$target_fast - $mean_fast}]
+      if {abs($short_slow) <= $tolerance && abs($short_fast) * $weight <= $tolerance} {
+        continue
+      }
+      set count [top_cb_count $short_slow $short_fast $per_buffer $weight]
+      if {$count < 0} {
         incr late
-        set taken [top_cb_trim $head [expr {int(round(-$shortfall / $per_buffer))}]]
+        set taken [top_cb_trim $head [expr {-$count}]]
         incr trimmed $taken
         if {$taken > 0 && $kind eq "gate"} {
           dict set delayed [[$head getInst] getName] 1
         }
         continue
       }
-      set count [expr {int(round($shortfall / $per_buffer))}]
-      if {$count < 1 || $shortfall <= $tolerance} {
+      if {$count < 1} {
         continue
       }
       top_cb_chain $head $count clkbal
       incr added $count
-      dict set ::top_cb_trial [top_cb_pin_name $head] [list $mean $count]
+      dict set ::top_cb_trial [top_cb_pin_name $head] [list $mean_slow $mean_fast $count]
       if {$kind eq "gate"} {
         dict set delayed [[$head getInst] getName] 1
       }
     }
   }
-  puts "top_clock_balance: pass $pass: target $target ps, $added buffers added, $late groups later than the target, $trimmed chain buffers taken out of them"
+  puts [format "top_clock_balance: pass %d: targets %.1f ps at SS and %.1f ps at FF, %d buffers added,\
+    %d groups later than the targets, %d chain buffers taken out of them" $pass $target_slow $target_fast \
+    $added $late $trimmed]
   return [expr {$added + $trimmed}]
 }
 
@@ -442,29 +541,33 @@ proc top_cb_reroute {} {
 proc top_clock_balance {} {
   set ::top_cb_count 0
   set ::top_cb_trial [dict create]
-  set insertion [top_slice_insertion]
+  set insertion [list [top_slice_insertion] [top_cb_fast_insertion]]
+  puts [format "top_clock_balance: slice insertion delay %.1f ps at SS, %.1f ps at FF" {*}$insertion]
   global_route -start_incremental
   puts "top_clock_balance: bypassed [top_cb_bypass] delay buffers"
   puts "top_clock_balance: gave [top_cb_split_mixed] groups of registers on inner nets a leaf buffer"
   top_cb_legalize
   top_cb_reroute
-  lassign [top_cb_measure "after the bypass" $insertion] groups means
-  top_cb_report_late $groups $means 40
-  set target [top_cb_percentile $means $::env(TOP_CLOCK_BALANCE_PERCENTILE)]
-  set per_buffer $::env(TOP_CLOCK_BALANCE_BUFFER_PS)
+  lassign [top_cb_measure "after the bypass" $insertion] groups slow fast
+  top_cb_report_late $groups $slow $fast 40
+  top_cb_report_early_fast $groups $slow $fast 20
+  set targets [list [top_cb_percentile $slow $::env(TOP_CLOCK_BALANCE_PERCENTILE)] \
+    [top_cb_percentile $fast $::env(TOP_CLOCK_BALANCE_PERCENTILE)]]
+  set per_buffer [list $::env(TOP_CLOCK_BALANCE_BUFFER_PS) $::env(TOP_CLOCK_BALANCE_BUFFER_FF_PS)]
   for {set pass 1} {$pass <= 3} {incr pass} {
     if {$pass > 1} {
-      lassign [top_cb_measure "pass $pass, calibration" $insertion] groups means
-      set per_buffer [top_cb_calibrate $groups $means $per_buffer]
+      lassign [top_cb_measure "pass $pass, calibration" $insertion] groups slow fast
+      set per_buffer [top_cb_calibrate $groups $slow $fast $per_buffer]
     }
     global_route -start_incremental
-    set added [top_cb_pass $target $insertion $per_buffer $pass]
+    set added [top_cb_pass $targets $insertion $per_buffer $pass]
     top_cb_legalize
     top_cb_reroute
     if {$added == 0} {
       break
     }
   }
-  lassign [top_cb_measure "after balancing" $insertion] groups means
-  top_cb_report_late $groups $means 20
+  lassign [top_cb_measure "after balancing" $insertion] groups slow fast
+  top_cb_report_late $groups $slow $fast 20
+  top_cb_report_early_fast $groups $slow $fast 20
 }
