@@ -225,6 +225,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum | $(TOP_STAMPS)/place.done
 	$(TOP_ORFS) $(TOP_CTS_SETTINGS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_cts.tcl RUN_LOG_NAME_STEM=4_1_cts
 	test -s $(TOP_RESULTS)/4_1_cts.odb
 	cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_RESULTS)/4_1_cts.sdc
 	cp $< $@
 
 # Global route with repair, which is where a floorplan is judged, then detailed route and
@@ -265,13 +266,17 @@ TOP_GRT_SETTINGS = TOP_CLOCK_BALANCE=$(TOP_CLOCK_BALANCE) TOP_CLOCK_BALANCE_CELL
 TOP_GLOBAL_ROUTE_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.sum | $(TOP_STAMPS)/cts.done
 	@echo "flow: top global route"
-	rm -f $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/4_2_balance.odb
+	rm -f $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/4_2_balance.odb $(TOP_RESULTS)/4_2_balance.sdc
+	test -f $(TOP_RESULTS)/4_1_cts.sdc || cp $(TOP_RESULTS)/4_cts.sdc $(TOP_RESULTS)/4_1_cts.sdc
 	cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_RESULTS)/4_1_cts.sdc $(TOP_RESULTS)/4_cts.sdc
 ifeq ($(TOP_CLOCK_BALANCE),1)
 	$(TOP_ORFS) $(TOP_CTS_SETTINGS) $(TOP_GRT_SETTINGS) GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_balance.tcl RUN_LOG_NAME_STEM=5_0_balance
 	test -s $(TOP_RESULTS)/4_2_balance.odb
+	test -s $(TOP_RESULTS)/4_2_balance.sdc
 	cp $(TOP_RESULTS)/4_2_balance.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_RESULTS)/4_2_balance.sdc $(TOP_RESULTS)/4_cts.sdc
 endif
 	$(TOP_ORFS) $(TOP_CTS_SETTINGS) GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" \
 		SKIP_ANTENNA_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(NRC_ROOT)/flow/scripts/top_grt_pre.tcl do-grt

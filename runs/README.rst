@@ -371,13 +371,25 @@ placed standard cells without taps, endcaps, fill or decap.
    * - top-r15a
      - top
      - 812def7 (clock balancing, M7 every 5.4 um, resets timed from the edge)
-     - detailed route, GDS, sign-off of parasitics, slack, clocks, electrical and IR
+     - detailed route, GDS, whole sign-off (``runs/top-r15a-signoff.txt``)
      - -181.5
      - -22,540
      - -181.9
      - 0
-     - 0 router violations; sign-off DRC not run
+     - 0 router violations; sign-off DRC passes
      - 54,811 in the final report (with taps)
+     - n/a
+     - top clock latencies balanced on the global routes
+   * - top-r16a
+     - top
+     - 08f8ffe with TOP_CLOCK_BALANCE_FF_WEIGHT=1 (BIST flags' second stage, LVT chains)
+     - clock balancing, then stopped
+     - -446.4 (fresh route, before repair)
+     - -30,746
+     - -275.8 (at SS)
+     - not run
+     - not run
+     - +5,728 chain buffers
      - n/a
      - top clock latencies balanced on the global routes
 
