@@ -555,7 +555,9 @@ A test starts in the first cycle the slice sees ``mbist_en`` high and takes well
 4,000 cycles. ``mbist_done`` rises when all three macros are finished, and ``mbist_fail``
 has one bit per macro (bit 0 reference SRAM, bit 1 bank 0, bit 2 bank 1). Both hold until the
 next start or until ``rst_n``. The top reports the AND of all done bits and the OR of all
-fail bits at its pins, and every bit in the registers ``MBIST_DONE`` and ``MBIST_FAIL``.
+fail bits at its pins, and every bit in the registers ``MBIST_DONE`` and ``MBIST_FAIL``. The
+flags cross the die through two register stages, the first beside each slice, so the top's pins
+follow a slice's flags by three cycles.
 
 You must keep ``mbist_en`` high until ``mbist_done`` is seen. After it falls, the ingress
 starts as after a reset, including the hold-back.

@@ -392,5 +392,17 @@ placed standard cells without taps, endcaps, fill or decap.
      - +5,728 chain buffers
      - n/a
      - top clock latencies balanced on the global routes
+   * - top-r16
+     - top
+     - 08f8ffe (BIST flags' second stage, LVT chains at SS)
+     - detailed route, GDS, whole sign-off (``runs/top-r16-signoff.txt``)
+     - -188.0
+     - -19,540
+     - -168.1
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 56,106 in the final report (with taps)
+     - n/a
+     - ``runs/2026-12-27-top-r16.rst``
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

@@ -9,7 +9,7 @@ detects targets with a cell-averaging threshold across range and sends run-lengt
 detections on a 64-bit output link at the east edge. It is built in the ASAP7 kit at 941 ps
 (1.0627 GHz) as two levels: `nrc_slice`, hardened once and placed eight times, and `nrc_top`.
 
-![Routed top level of run top-r15a, M2 to M7 with the slices' layout merged in: eight slices in two rows of four, the top's logic in the strips above and below them and in the end columns, the M7 straps and the column channels between the slices](doc/images/top_route.png)
+![Routed top level of run top-r16, M2 to M7 with the slices' layout merged in: eight slices in two rows of four, the top's logic in the strips above and below them and in the end columns, the M7 straps and the column channels between the slices](doc/images/top_route.png)
 
 ## Status
 
@@ -23,45 +23,44 @@ layout with the RTL whose assertions start at the first reset (below), gate-leve
 from a random start included, and once more with the top's M7 landings every 5.4 um (commit
 8ca4755; IR 0.53% and 0.57% against 0.8%).
 
-The top is routed and not signed off. Its latest layout is run top-r15a (below), whose sign-off
-has run in part, with IR now passing; its last whole sign-off is run top-r14a's. Run top-r14a
-(`runs/2026-12-27-top-r14a.rst`), from
-synthesis at commit 10999a0 with the current RTL (apart from the assertions qualified later),
-routed with no violation and its whole sign-off ran at commit 105532f
-(`runs/top-r14a-signoff.txt`): SIGNOFF OPEN, 24 checks passed, DRC (0 violations) and LVS among
-them for the first time together with equivalence, bench, coverage, mutants, crossings, grid,
-routing, power (256.7 mW) and the constraints' checks. Open are slack (setup -258.8 ps at SS,
-hold -101.9 ps at FF), clocks (port skew 304 ps, clock slew 577 ps), electrical (401 slew pins
-at SS), IR (VDD 1.82%, VSS 1.99% against 1.6%) and the record, which follows a passing run.
-The gate-level simulation from a random start, open in that run, passes on run top-r14a's
-netlists (18 of 18 items) with the RTL whose assertions start at the first reset (below) and
-the bench fix of design review N5: the bench had kept sending samples for a few cycles after a
-core reset, which moved the next frame against its model whenever the register values reached
-the ingress first (`doc/design_review.rst`, N5).
+The top is routed and not signed off. Its latest layout is run top-r16
+(`runs/2026-12-27-top-r16.rst`), from synthesis with the current RTL and flow of commit
+08f8ffe; its whole sign-off at commit a684ff4 (`runs/top-r16-signoff.txt`) printed SIGNOFF
+OPEN, 26 checks passed. Open are slack (setup -188.0 ps at SS over 320 endpoints; hold -168.1
+ps at FF over 957, -175.7 ps at SS over 365), clocks (port skew 80.0 ps at SS and 52.2 ps at FF
+against 47 ps; clock slew 208 ps against 60 ps at TT on 20 pins), electrical (500 slew pins at
+SS, worst 1.38 ns at the input of a long-wire data buffer; one load 1.6 fF over) and the
+record, which follows a passing run. DRC (0 violations in 258 rules on the 341 of 1,702 windows
+that the deck ran), LVS (traced), equivalence, rtl, bench, coverage (99.6% / 99.3%), mutants
+(28 of 30, 18 of 20), gate-level simulation (18 of 18), grid, routing, power (264.1 mW), IR
+(VDD 1.16%, VSS 1.43% against 1.6%) and the constraints' checks pass. The previous layout, run
+top-r15a, had its whole sign-off too (`runs/top-r15a-signoff.txt`, 25 checks passed, DRC among
+them); its rtl check failed only because the RTL change below landed during that run, and run
+top-r15a's netlist predates it.
 
 The top's worst timing misses come from its clock tree. The tree builder balances clk on its
 own wire estimate, before its buffers are legalized into the strips and before any wire is
 routed; on run top-r14a's final parasitics the leaves' mean arrivals spread from 581 to
-1,150 ps at SS, where branches from the north strip to the south strip ran 410 um around the
-slices, 190 ps slower than estimated, and the tree builder's delay buffers made the merge's link
-gates late. A new step (`flow/scripts/top_clock_balance.tcl`, in a session of its own before the
-global route stage) routes the tree, takes the delay buffers out, and delays every early group
-of registers by a chain of buffers to within 10 ps of a common target; the clock stage then
-repairs slew and load only (`runs/2026-12-27-top-clock-balance.rst`). Run top-r15a, the first
-with it, from synthesis at commit 812def7, spread the groups from 901 to 1,008 ps (10% to 90%:
-925 to 948 ps) at SS on its global routes, routed with no violation and went to GDS. Part of
-its sign-off (parasitics, slack, clocks, electrical, IR; `runs/top-r15a-signoff-part.txt`)
-reads setup -181.5 ps at SS over 303 endpoints (run top-r14a: -258.8 ps over 360), the port
-skew passing at SS and TT and 0.3 ps over at FF (304 ps before), clock slew 149 ps (577 ps),
-but hold -181.9 ps at FF over 778 endpoints (-101.9 ps over 890): the chains that balance the
-groups at SS are faster at FF than the wires they stand in for, so the groups spread 155 ps
-(10% to 90%) at FF. Two more fixes went in with it: the M7 straps now come every 5.4 um, which on run top-r14a's
-floorplan cut the solver's IR drop from 1.81% and 1.98% to 0.89% and 1.42%
-(`runs/2026-12-27-top-ir-grid.rst`), and the asynchronous resets are timed from the clock edge
-(their one-period bound had carried the tree's latency). A trial that re-hung the clock gates at
-the clock stage (`TOP_CLOCK_REHANG=1`, `runs/2026-12-26-top-clock-rehang.rst`) is off. A timing
-ECO stage for the routed top (`make top-eco TOP_ECO=1`) exists and is off: it must route every
-net again, which undid its repair on run top-r12a (`runs/2026-12-26-top-r12-r13.rst`).
+1,150 ps at SS. A step of the flow (`flow/scripts/top_clock_balance.tcl`, in a session of its
+own before the global route stage) routes the tree, takes the tree builder's delay buffers
+out, and delays every early group of registers by a chain of buffers to within 10 ps of a
+common target at SS (`runs/2026-12-27-top-clock-balance.rst`). It brings the groups within
+17 ps (10% to 90%) at SS on the global routes, but the groups do not stay together at FF: the
+late groups carry long wires, whose delay falls to about 0.6 of its SS value at FF, while a
+chain buffer's falls to 0.455 (RVT, run top-r15a) or 0.509 (LVT, run top-r16), so the chained
+groups lead at FF by up to 100 ps, and hold repair then costs setup at SS. Fitting the chains to
+both corners at once (run top-r16, attempt a) left skew at both and broke hold at SS, since no
+buffer reaches the wires' ratio. Between the global routes and the final parasitics the
+groups also move apart again (run top-r16: 17 ps at SS on the global routes, port skew 80 ps at
+SS in sign-off). What the runs point to: a tree whose branches carry wire and buffers in the
+same proportion (the north-south branches detour 410 um round the slices), long wires
+buffered on their routed length, and the merge's link gate enables, reached from `advance` and
+the frame end in one cycle, registered. A trial that re-hung the clock gates at the clock stage
+(`TOP_CLOCK_REHANG=1`, `runs/2026-12-26-top-clock-rehang.rst`) is off. A timing ECO stage for
+the routed top (`make top-eco TOP_ECO=1`) exists and is off: it must route every net again,
+which undid its repair on run top-r12a (`runs/2026-12-26-top-r12-r13.rst`). The M7 straps come
+every 5.4 um since run top-r15a, which brought the top's IR drop under its limit
+(`runs/2026-12-27-top-ir-grid.rst`).
 
 **RTL freeze: commit 5b4f69c.** The RTL changed three times since: at commit b857fc2 for design
 review N4, which a failing four-state reset simulation of the top's netlist called for; then
@@ -79,50 +78,49 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top -258.8 ps (func, bist; 360 endpoints); top -181.5 ps (func, bist; 303 endpoints, -22.5 ns) | slice-r5, top-r14a (`runs/top-r14a-signoff.txt`), top-r15a (`runs/top-r15a-signoff-part.txt`) |
-| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top -101.9 ps (890 endpoints), also -75.8 ps at TT and -36.4 ps at SS; top -181.9 ps (778 endpoints), also -156.0 ps at TT and -180.9 ps at SS | slice-r5, top-r14a, top-r15a |
-| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r14a: 304 ps (98 of 98 port registers over), 577 ps on 30 of 7,518 clock pins; top-r15a: passes at SS and TT, 47.3 ps at FF (1 of 98 over), 149 ps on 25 pins | top-r14a, top-r15a |
-| Data slew | 0.32 ns | top-r14a: 401 pins over at SS, worst 0.83 ns at the inputs of two clock leaf buffers; top-r15a: 472 pins, worst 0.71 ns at a clock chain buffer's input | top-r14a, top-r15a |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top -188.0 ps (func, bist; 320 endpoints, -19.5 ns); run top-r15a read -181.5 ps (303 endpoints) | slice-r5, top-r16 (`runs/top-r16-signoff.txt`), top-r15a |
+| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top -168.1 ps (957 endpoints), also -171.6 ps at TT and -175.7 ps at SS; run top-r15a read -181.9 ps (778 endpoints) | slice-r5, top-r16, top-r15a |
+| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r16: 80.0 ps at SS (7 of 98 port registers over), 52.2 ps at FF (1 over), clock slew 208 ps on 20 of 7,550 pins; top-r15a: passed at SS and TT, 47.3 ps at FF, 149 ps on 25 pins | top-r16, top-r15a |
+| Data slew | 0.32 ns | top-r16: 500 pins over at SS, worst 1.38 ns at a long-wire data buffer's input (`wire747`); top-r15a: 472 pins, worst 0.71 ns at a clock chain buffer's input | top-r16, top-r15a |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
-| SLVT share | at most 25% at each level | 0% at both levels (LVT and RVT only) | slice-r3, top-r14a (`make slice-figures`, `make top-figures`) |
+| SLVT share | at most 25% at each level | 0% at both levels (LVT and RVT only) | slice-r3, top-r16 (`make slice-figures`, `make top-figures`) |
 | Slice outline | about 2:1, 53% utilization | 162.0 x 79.92 um (2.0:1), 51.9% | slice-r3 |
 | Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.53%, VSS 0.57% at landings every 5.4 um (0.58% and 0.63% every 10.8 um; 0.97% before the grid fix, run slice-r3) | slice-r5 |
-| Top static IR drop | 1.6% for the top's own grid | VDD 1.39%, VSS 1.42% (9.97 mV at slice 4) with M7 every 5.4 um; top-r14a read 1.82% and 1.99% | top-r15a (`runs/top-r15a-signoff-part.txt`) |
-| Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 2.50% (VSS at slice 4), all 16 instance and net pairs pass (`scripts/ir_per_instance.py` on sign-off's IR of run top-r15a and of run slice-r5 with the 5.4 um landings); top-r14a read 3.28% | top-r15a |
-| DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules (295,179 markers in rules that the stock cells break too, which sign-off counts apart), LVS traced clean (the kit has no LVS deck) | slice-r5, top-r14a |
-| Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r14a, top-r15a (`scripts/bist_netlist_sim.sh`) |
-| Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,487 of 2,116 checks with an unknown control output) | slice-r5, top-r14a |
+| Top static IR drop | 1.6% for the top's own grid | VDD 1.16%, VSS 1.43% (9.99 mV at slice 4) with M7 every 5.4 um; top-r14a read 1.82% and 1.99% | top-r16 (`runs/top-r16-signoff.txt`) |
+| Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 2.50% (VSS at slice 4), all 16 instance and net pairs pass (`scripts/ir_per_instance.py` on sign-off's IR of run top-r16 and of run slice-r5 with the 5.4 um landings); top-r14a read 3.28% | top-r16 |
+| DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules on the 341 of 1,702 windows that the deck ran (488,538 markers in 17 rules that the stock cells break too, which sign-off counts apart), LVS traced clean (the kit has no LVS deck) | slice-r5, top-r16 |
+| Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r16 (`scripts/bist_netlist_sim.sh`) |
+| Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,488 of 2,116 checks with an unknown control output) | slice-r5, top-r16 |
 | Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r5 |
-| Top's own logic | about 12,000 instances | 28,195 synthesized; 54,811 in the final report with taps and 3,309 clock chain buffers (top-r14a: 49,082) | top-r15a |
-| Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r5 and top-r14a sign-off |
-| Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 99.6% and 99.3% | slice-r5 and top-r14a sign-off |
+| Top's own logic | about 12,000 instances | 28,254 synthesized; 56,106 in the final report with taps and 4,910 clock chain buffers (top-r15a: 54,811 with 3,309) | top-r16 |
+| Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r5 and top-r16 sign-off |
+| Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 99.6% and 99.3% | slice-r5 and top-r16 sign-off |
 
 Closed: the specification, the reference model, the whole RTL at full size (eight slices of
 twelve lanes, 24 SRAMs), both self-checking benches, mutation testing and coverage at both
 levels, the four-state reset simulation on the RTL and on the routed slice's netlist, the slice
 to GDS with its whole sign-off passing, the top routed to GDS with no router violation, its
-supplies in one piece and sign-off's DRC, LVS, equivalence, grid, routing, power and
-constraints checks passing (run top-r14a), the top's gate-level simulation from a random start
-on run top-r14a's netlists (18 of 18, after the bench fix of design review N5), the scan shift through all four chains of the routed
-slice and all five chains of the routed top (42,992 flip-flops, run top-r14a), memory BIST on
-both routed netlists (run top-r14a), design review R9 (the `out_ready` path meets setup by
-134.0 ps at SS on run top-r14a's final database, and the slices' `res_ready` pins by 155 to
-465 ps), the top's static IR drop on run top-r15a (VDD 1.39%, VSS 1.42% against 1.6%, and per
-slice instance at most 2.50% against 3%), and the project's scripts for flat timing, per-instance IR, utilization and SLVT share,
-density and netlist BIST, each seen failing on a bad input.
+supplies in one piece and sign-off's DRC, LVS, equivalence, grid, routing, power, IR and
+constraints checks passing (run top-r16), the top's gate-level simulation from a random start
+on run top-r16's netlists (18 of 18), the scan shift through all four chains of the routed
+slice and all five chains of the routed top (43,024 flip-flops, run top-r16), memory BIST on
+both routed netlists (run top-r16), design review R9 (the `out_ready` path meets setup by 134.0
+ps at SS on run top-r14a's final database, and the slices' `res_ready` pins by 155 to 465 ps),
+the top's static IR drop (run top-r16: VDD 1.16%, VSS 1.43% (9.99 mV at slice 4) against 1.6%,
+and per slice instance at most 2.50% against 3%), and the project's scripts for flat timing,
+per-instance IR, utilization and SLVT share, density and netlist BIST, each seen failing on a
+bad input.
 
 Open: the top's sign-off (`signoff/pending`) and its timing, with the clock tree above as the
-main cause (run top-r15a is routed, and only part of its sign-off has run); the flat timing
-across the hierarchy (run top-r15a: setup -181.5 ps at SS over 387 endpoints, hold -181.9 ps at
-FF over 821, one top driver without parasitics; `build/flat_timing/r15` from
-`scripts/flat_timing.sh`); the four-state reset case `core_x`; the top's views and
-hand-off, which follow a signed-off top. Also open: the slice's utilization (51.9% against
-53%); the top's size (28,195 synthesized cells against an estimate of 12,000 and the planned
-24,000 of its limits) and the slice's
-(37,003 against 26,000). Ten surviving mutants are argued equivalent in `doc/verification.rst`,
-not proved.
+main cause; the flat timing across the hierarchy (run top-r16: setup -188.0 ps at SS over 383
+endpoints, hold -175.7 ps at SS over 364 and -168.1 ps at FF over 971, one top driver without
+parasitics; `build/flat_timing/r16` from `scripts/flat_timing.sh`); the four-state reset case
+`core_x`; the top's views and hand-off, which follow a signed-off top. Also open: the slice's
+utilization (51.9% against 53%); the top's size (28,254 synthesized cells against an
+estimate of 12,000 and the planned 24,000 of its limits) and the slice's (37,003 against
+26,000). Ten surviving mutants are argued equivalent in `doc/verification.rst`, not proved.
 
 ## Using the repository
 
@@ -140,7 +138,8 @@ unit tests, the four-state reset simulation, the slice flow through placement wi
 (`make slice-gate`: unmatched constraints, unconstrained endpoints, illegal macros and
 unconnected supplies) and floorplan and scan check (`make slice-check`, which must also fail on
 each planted fault), and `signoff run --early` on the placed slice and on the top's
-synthesized netlist. It took 27 minutes on a clean clone of commit 812def7, beside a top run.
+synthesized netlist. It took 43 minutes on a clean clone of commit a684ff4, beside a top run's
+detailed route (31 minutes on commit 08f8ffe).
 
 Other targets: `make signoff` (the whole rebuild and sign-off of both levels with the
 project's own scripts, which runs every step and fails at the end if any failed), `make handoff`
