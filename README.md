@@ -54,8 +54,8 @@ buffer reaches the wires' ratio. Between the global routes and the final parasit
 groups also move apart again (run top-r16: 17 ps at SS on the global routes, port skew 80 ps at
 SS in sign-off). What the runs point to: a tree whose branches carry wire and buffers in the
 same proportion (the north-south branches detour 410 um round the slices), long wires
-buffered on their routed length, and the merge's link gate enables, reached from `advance` and
-the frame end in one cycle, registered. A trial that re-hung the clock gates at the clock stage
+buffered on their routed length, and the merge's link gate enables, which its frame parity
+reaches through the stale-beat test in one cycle (-128.6 ps at SS on run top-r16), registered. A trial that re-hung the clock gates at the clock stage
 (`TOP_CLOCK_REHANG=1`, `runs/2026-12-26-top-clock-rehang.rst`) is off. A timing ECO stage for
 the routed top (`make top-eco TOP_ECO=1`) exists and is off: it must route every net again,
 which undid its repair on run top-r12a (`runs/2026-12-26-top-r12-r13.rst`). The M7 straps come
