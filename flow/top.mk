@@ -102,7 +102,11 @@ TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sum \
 	$(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sum \
 	$(NRC_ROOT)/flow/scripts/top_grt_pre.tcl \
-	$(NRC_ROOT)/flow/scripts/top_eco.tcl
+	$(NRC_ROOT)/flow/scripts/top_eco.tcl \
+	$(NRC_ROOT)/flow/scripts/top_eco_lib.tcl \
+	$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl \
+	$(NRC_ROOT)/flow/scripts/top_fence_members.tcl \
+	$(NRC_ROOT)/flow/scripts/top_strips.tcl
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/$(TOP_BEFORE_FINAL).sum \
 	$(NRC_SLICE_GDS) \
 	$(NRC_ROOT)/flow/scripts/top_layer_rc.tcl \
@@ -136,16 +140,30 @@ $(TOP_STAMPS)/route.sum: $(TOP_STAMPS)/cts.sum nrc-flow-force
 	$(call top_checksum,$(TOP_ROUTE_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)) $(TOP_CTS_SETTINGS) $(TOP_GRT_SETTINGS))
 
 $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
-	$(call top_checksum,$(TOP_ECO_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)) $(TOP_CTS_SETTINGS))
+	$(call top_checksum,$(TOP_ECO_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)) $(TOP_ECO_SETTINGS))
 
-# The timing ECO can stand between routing and the final stage (TOP_ECO=1). It is off, because
-# it routes every net again, which undid its repair on run top-r12a (setup -227.3 to -253.2 ps,
-# hold failures at FF from 150 to 678), and the final stage reads the routed database as it is.
+# The timing ECO stands between routing and the final stage (TOP_ECO=1). On the routed wires,
+# extracted in a session of their own, it swaps the cells of the paths within
+# TOP_ECO_SETUP_MARGIN ps of failing setup at SS to SLVT (TOP_ECO_VT_PASSES passes; same
+# footprint and pins, so no wire moves), repairs hold with a margin of TOP_ECO_HOLD_MARGIN ps
+# (TOP_ECO_HOLD=1), and routes only the nets that the repair changed (top_eco.tcl). An earlier
+# form routed every net again, which undid its repair on run top-r12a. With the ECO, the stages
+# after it load the SLVT libraries too.
 TOP_ECO ?= 0
+TOP_ECO_HOLD ?= 0
+TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_VT_PASSES ?= 4
+TOP_ECO_HOLD_MARGIN ?= 10
+TOP_ECO_BUFFER_PERCENT ?= 25
+TOP_VT_SETTINGS = $(if $(filter 1,$(TOP_ECO)),ASAP7_USE_VT="LVT RVT SLVT")
+TOP_ECO_SETTINGS = TOP_ECO_HOLD=$(TOP_ECO_HOLD) \
+	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_VT_PASSES=$(TOP_ECO_VT_PASSES) \
+	TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_BUFFER_PERCENT=$(TOP_ECO_BUFFER_PERCENT) \
+	ASAP7_USE_VT="LVT RVT SLVT"
 TOP_BEFORE_FINAL = $(if $(filter 1,$(TOP_ECO)),eco,route)
 
 $(TOP_STAMPS)/final.sum: $(TOP_STAMPS)/$(TOP_BEFORE_FINAL).sum nrc-flow-force
-	$(call top_checksum,$(TOP_FINAL_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)))
+	$(call top_checksum,$(TOP_FINAL_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)) $(TOP_VT_SETTINGS))
 
 # The slice's views. From the routed slice they are slice-views, written one session a corner.
 # The abstract of the placed slice or its floorplan is written here the same way. The flow reads
@@ -288,15 +306,20 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum | $(TOP_STAMPS)/grt.done
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-# Timing ECO on the routed top with extracted parasitics: repair, legalization, a new global
-# and detailed route of every net, and fill. Its database takes the place of the routed one, so
-# the final stage reads it unchanged, and the stage itself always starts again from
-# 5_3_fillcell.odb.
+# Timing ECO on the routed top: extraction, SLVT swap and hold repair with the changed nets
+# routed again, and extraction of the result, each in a session of its own. Its database takes
+# the place of the routed one, so the final stage reads it unchanged, and the stage itself always
+# starts again from 5_3_fillcell.odb.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum | $(TOP_STAMPS)/route.done
 	@echo "flow: top timing ECO"
-	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc
-	$(TOP_ORFS) $(TOP_CTS_SETTINGS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_4_eco_*.spef
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_3_fillcell.odb NRC_ECO_LABEL=before \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $(TOP_RESULTS)/5_4_eco.odb
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco.odb NRC_ECO_LABEL=after \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
 	cp $< $@
@@ -305,16 +328,16 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum | $(TOP_STAMPS)/route.done
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum | $(TOP_STAMPS)/$(TOP_BEFORE_FINAL).done
 	@echo "flow: top final database and GDS"
 	test -s $(NRC_SLICE_GDS)
-	$(TOP_ORFS) do-finish
-	$(TOP_ORFS) do-gds
-	$(TOP_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_final.tcl RUN_LOG_NAME_STEM=top_final
+	$(TOP_ORFS) $(TOP_VT_SETTINGS) do-finish
+	$(TOP_ORFS) $(TOP_VT_SETTINGS) do-gds
+	$(TOP_ORFS) $(TOP_VT_SETTINGS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_final.tcl RUN_LOG_NAME_STEM=top_final
 	test -s $(TOP_BUILD)/reports/top_final.rpt
 	test -s $(TOP_RESULTS)/6_final.odb
 	test -s $(TOP_RESULTS)/6_final.gds
 	cp $< $@
 
 # Views of the routed top, one session a corner, for whoever places it next
-TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/block_views.tcl \
+TOP_VIEW_RUN = $(TOP_ORFS) $(TOP_VT_SETTINGS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/block_views.tcl \
 	NRC_VIEW_DIR=$(TOP_BUILD)/views NRC_VIEW_SDC=$(NRC_ROOT)/constraints/nrc_top.func.sdc \
 	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_VIEWS)/nrc_slice_typical.lib'
 .PHONY: top-views
