@@ -65,7 +65,9 @@ than at TT, the flow keeps at least 100 ps of SS setup slack on every path to or
 macro pin and reports it.
 
 LVT is the main threshold flavour (flip-flops, clock buffers and port drivers). RVT is used
-where slack allows. SLVT must stay at or below 25% of the instances at each level.
+where slack allows. SLVT must stay at or below 25% of the instances at each level. After
+routing, the top's timing ECO swaps the cells on the paths that fail setup at SS, flip-flops
+among them, to SLVT, whose cells have the footprint and pins of the other flavours.
 
 
 Modes

@@ -148,8 +148,11 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 # footprint and pins, so no wire moves), repairs hold with a margin of TOP_ECO_HOLD_MARGIN ps
 # (TOP_ECO_HOLD=1), and routes only the nets that the repair changed (top_eco.tcl). An earlier
 # form routed every net again, which undid its repair on run top-r12a. With the ECO, the stages
-# after it load the SLVT libraries too.
-TOP_ECO ?= 0
+# after it load the SLVT libraries too. The swap alone closed setup on run top-r16's layout (run
+# top-r16s, sign-off's routing and LVS unchanged). The hold repair is off: on the same layout it
+# met hold in its own view with about 4,400 buffers, but the route of the 8,020 changed nets
+# still had 2,254 violations after eight iterations (run top-r16h, runs/2026-12-27-top-eco.rst).
+TOP_ECO ?= 1
 TOP_ECO_HOLD ?= 0
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_VT_PASSES ?= 4

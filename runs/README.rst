@@ -404,5 +404,41 @@ placed standard cells without taps, endcaps, fill or decap.
      - 56,106 in the final report (with taps)
      - n/a
      - ``runs/2026-12-27-top-r16.rst``
+   * - top-r16e
+     - top
+     - top-r16's routed database, ECO in its first form (SLVT swap, extraction in the same session)
+     - ECO, GDS, part of sign-off
+     - +3.0
+     - 0
+     - -168.1
+     - n/a
+     - sign-off routing and LVS fail (wires' patches lost to the extraction)
+     - 45,977 (3,419 SLVT)
+     - n/a
+     - ``runs/2026-12-27-top-eco.rst``
+   * - top-r16s
+     - top
+     - top-r16's routed database through the ECO of a4630b5 (SLVT swap alone)
+     - ECO, GDS, whole sign-off (``runs/top-r16s-signoff.txt``)
+     - +3.0
+     - 0
+     - -168.1
+     - n/a
+     - routing and LVS pass
+     - 45,977 (3,419 SLVT)
+     - n/a
+     - ``runs/2026-12-27-top-eco.rst``
+   * - top-r16h
+     - top
+     - top-r16's routed database through the ECO of a4630b5 with hold repair (margin 10 ps)
+     - ECO's detailed route, killed at its ninth iteration (out of memory)
+     - +3.0 (repair's view)
+     - 0
+     - +10.0 (repair's view)
+     - n/a
+     - 2,254 router violations after eight iterations
+     - +4,392 hold buffers
+     - n/a
+     - ``runs/2026-12-27-top-eco.rst``
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.
