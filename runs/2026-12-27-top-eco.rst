@@ -151,8 +151,8 @@ the SLVT libraries (``build/nrc_top_r16s``, 4 and 8 threads). The stage's report
    SLVT swap (3419 cells)                    3.0/0.0 (0)   -168.1/-24940.9 (1012)    -175.7/-12511.8 (418)    420     1
    after (extracted)                         3.0/0.0 (0)   -168.1/-24940.9 (1012)    -175.7/-12511.8 (418)    420     1
 
-Whole sign-off at commit a4630b5 (``runs/top-r16s-signoff.txt``): see that excerpt and the
-README for the verdict. Setup +3.0 ps at SS in func and bist, +100.0 ps at TT, +158.9 ps at FF,
+Whole sign-off at commit a4630b5 (``runs/top-r16s-signoff.txt``): SIGNOFF OPEN, 26 checks
+passed, open slack (hold only), clocks, electrical and record, as for run top-r16. Setup +3.0 ps at SS in func and bist, +100.0 ps at TT, +158.9 ps at FF,
 +6.97 ns at SS in shift; hold -175.7 ps at SS, -171.6 ps at TT, -168.1 ps at FF in every mode;
 routing and LVS pass, so the separate extraction sessions keep the wires intact.
 

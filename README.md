@@ -102,7 +102,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 2.50% (VSS at slice 4), all 16 instance and net pairs pass (`scripts/ir_per_instance.py` on sign-off's IR of run top-r16s and of run slice-r5 with the 5.4 um landings); top-r14a read 3.28% | top-r16s |
 | DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules on the 341 of 1,702 windows that the deck ran (488,538 markers in 17 rules that the stock cells break too, which sign-off counts apart), LVS traced clean (the kit has no LVS deck) | slice-r5, top-r16s |
 | Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r16s (`scripts/bist_netlist_sim.sh`) |
-| Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,488 of 2,116 checks with an unknown control output) | slice-r5, top-r16 |
+| Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,488 of 2,116 checks with an unknown control output) | slice-r5, top-r16s, top-r16 |
 | Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r5 |
 | Top's own logic | about 12,000 instances | 28,254 synthesized; 56,106 in the final report with taps and 4,910 clock chain buffers (top-r15a: 54,811 with 3,309) | top-r16 |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r5 and top-r16 sign-off |
@@ -116,8 +116,8 @@ supplies in one piece and sign-off's DRC, LVS, equivalence, grid, routing, power
 constraints checks passing (runs top-r16 and top-r16s), the top's setup at SS in every mode
 (run top-r16s, after the ECO's SLVT swap), the top's gate-level simulation from a random start
 on the routed netlists (18 of 18, runs top-r16 and top-r16s), the scan shift through all four
-chains of the routed slice and all five chains of the routed top (43,024 flip-flops, run
-top-r16), memory BIST on both routed netlists (runs top-r16 and top-r16s), design review R9 (the `out_ready` path meets setup by 134.0
+chains of the routed slice and all five chains of the routed top (43,024 flip-flops, runs
+top-r16 and top-r16s), memory BIST on both routed netlists (runs top-r16 and top-r16s), design review R9 (the `out_ready` path meets setup by 134.0
 ps at SS on run top-r14a's final database, and the slices' `res_ready` pins by 155 to 465 ps),
 the top's static IR drop (run top-r16s: VDD 1.16%, VSS 1.43% (9.99 mV at slice 4) against 1.6%,
 and per slice instance at most 2.50% against 3%), and the project's scripts for flat timing,
