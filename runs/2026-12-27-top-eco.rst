@@ -170,15 +170,24 @@ beside it on the 47 GB machine. There is no database. The violations after the f
 iteration were spread over M2 to M5 (shorts 1,064, end-of-line keep-out 997, spacing 248,
 end-of-line 216, cut spacing 151).
 
+Run top-r16h2 repeated run top-r16h at 12 threads with nothing beside it but a CI dry run. The
+repair and the route repeated run top-r16h's figures exactly (2,075 endpoints; 23,428, 6,403,
+5,211, 3,081, 2,681, 2,455 violations by iteration), at about 8 minutes an iteration. The
+router's report after its fifth iteration places the violations: 2,018 of the 2,455 lie at x =
+650 to 700 um and y = 0 to 20 um, in the south strip's east end, most between nets of link strip
+7 (``g_link[7].u_link_strip``) and its new buffers; 429 more lie in the north strip (y = 190 to
+210 um) and the west end. The hold buffers crowd the few rows of that corner, whose registers
+take the scan and skid paths of the seventh link.
+
 What this leaves
 ----------------
 
 - Setup at SS closes on run top-r16's layout by the SLVT swap alone, at 7.4% SLVT, and the flow
   now runs it (``TOP_ECO ?= 1``).
 - Hold needs buffers, and buffers need routing. The incremental route of 4,392 hold buffers did
-  not converge in eight iterations; a next try should give the route the whole machine, spread
-  the buffers (a margin of 5 ps, or buffers limited per row), and measure the route before the
-  repair grows. The hold misses lie mostly at scan inputs between clock groups that the
+  not converge in eight iterations, because most of its violations sit in one corner, the south
+  strip's east end under link strip 7; a next try should limit the buffers there (take that
+  corner's hold misses out at the clock, or give the corner more rows) before the route. The hold misses lie mostly at scan inputs between clock groups that the
   detailed routes pulled apart (89 ps at SS, 10% to 90%), so balancing the groups on the
   detailed routes first, with chains re-cut from an extraction in a session of its own, would
   take many of them out before any buffer.

@@ -440,5 +440,17 @@ placed standard cells without taps, endcaps, fill or decap.
      - +4,392 hold buffers
      - n/a
      - ``runs/2026-12-27-top-eco.rst``
+   * - top-r16h2
+     - top
+     - as top-r16h, at 12 threads with nothing beside it
+     - ECO's detailed route, ended with the session
+     - +3.0 (repair's view)
+     - 0
+     - +10.0 (repair's view)
+     - n/a
+     - the same counts as top-r16h by iteration; 2,018 of 2,455 in the south strip's east end
+     - +4,392 hold buffers
+     - n/a
+     - ``runs/2026-12-27-top-eco.rst``
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

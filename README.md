@@ -150,8 +150,8 @@ unit tests, the four-state reset simulation, the slice flow through placement wi
 (`make slice-gate`: unmatched constraints, unconstrained endpoints, illegal macros and
 unconnected supplies) and floorplan and scan check (`make slice-check`, which must also fail on
 each planted fault), and `signoff run --early` on the placed slice and on the top's
-synthesized netlist. It took 26 minutes on a clean clone of commit 9f4f6cb (43 minutes on
-commit a684ff4 beside a top run's detailed route).
+synthesized netlist. It took 21 minutes on a clean clone of commit 451533f (29 minutes on
+commit a4630b5 beside a top ECO's detailed route).
 
 Other targets: `make signoff` (the whole rebuild and sign-off of both levels with the
 project's own scripts, which runs every step and fails at the end if any failed), `make handoff`
