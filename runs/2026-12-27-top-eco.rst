@@ -152,9 +152,10 @@ the SLVT libraries (``build/nrc_top_r16s``, 4 and 8 threads). The stage's report
    after (extracted)                         3.0/0.0 (0)   -168.1/-24940.9 (1012)    -175.7/-12511.8 (418)    420     1
 
 Whole sign-off at commit a4630b5 (``runs/top-r16s-signoff.txt``): SIGNOFF OPEN, 26 checks
-passed, open slack (hold only), clocks, electrical and record, as for run top-r16. Setup +3.0 ps at SS in func and bist, +100.0 ps at TT, +158.9 ps at FF,
-+6.97 ns at SS in shift; hold -175.7 ps at SS, -171.6 ps at TT, -168.1 ps at FF in every mode;
-routing and LVS pass, so the separate extraction sessions keep the wires intact.
+passed, open slack (hold only), clocks, electrical and record, as for run top-r16. Setup
++3.0 ps at SS in func and bist, +100.0 ps at TT, +158.9 ps at FF, +6.97 ns at SS in shift;
+hold -175.7 ps at SS, -171.6 ps at TT, -168.1 ps at FF in every mode; routing and LVS pass, so
+the separate extraction sessions keep the wires intact.
 
 Run top-r16h: run top-r16's routed database through the stage of commit a4630b5 with the swap and
 the hold repair (margin 10 ps, ``build/nrc_top_r16h``, 8 threads). The repair took about 7
@@ -167,16 +168,17 @@ at a tenth of its first pass (no flood), and then, by iteration: 23,428, 6,403, 
 10, 10, 0). After 88 minutes, in its ninth iteration, the kernel's out-of-memory killer ended
 the session (19.3 GB resident), while sign-off of run top-r16s and three netlist simulations ran
 beside it on the 47 GB machine. There is no database. The violations after the fourth
-iteration were spread over M2 to M5 (shorts 1,064, end-of-line keep-out 997, spacing 248,
+iteration were spread over M2 to M5 (shorts 1,066, end-of-line keep-out 997, spacing 249,
 end-of-line 216, cut spacing 151).
 
-Run top-r16h2 repeated run top-r16h at 12 threads with nothing beside it but a CI dry run. The
+Run top-r16h2 repeated run top-r16h at 12 threads, with only a CI dry run and a netlist
+simulation beside it. The
 repair and the route repeated run top-r16h's figures exactly (2,075 endpoints; 23,428, 6,403,
 5,211, 3,081, 2,681, 2,455 violations by iteration), at about 8 minutes an iteration. The
 router's report after its fifth iteration places the violations: 2,018 of the 2,455 lie at x =
-650 to 700 um and y = 0 to 20 um, in the south strip's east end, most between nets of link strip
-7 (``g_link[7].u_link_strip``) and its new buffers; 429 more lie in the north strip (y = 190 to
-210 um) and the west end. The hold buffers crowd the few rows of that corner, whose registers
+650 to 700 um, nearly all at y = 0 to 20 um, in the south strip's east end, most between nets
+of link strip 7 (``g_link[7].u_link_strip``) and nets that the repair made; 429 lie in the north
+strip (y = 190 to 210 um). The hold buffers crowd the few rows of that corner, whose registers
 take the scan and skid paths of the seventh link.
 
 What this leaves
@@ -187,8 +189,9 @@ What this leaves
 - Hold needs buffers, and buffers need routing. The incremental route of 4,392 hold buffers did
   not converge in eight iterations, because most of its violations sit in one corner, the south
   strip's east end under link strip 7; a next try should limit the buffers there (take that
-  corner's hold misses out at the clock, or give the corner more rows) before the route. The hold misses lie mostly at scan inputs between clock groups that the
-  detailed routes pulled apart (89 ps at SS, 10% to 90%), so balancing the groups on the
+  corner's hold misses out at the clock, or give the corner more rows) before the route. The
+  hold misses lie mostly at scan inputs between clock groups that the detailed routes pulled
+  apart (89 ps at SS, 10% to 90%), so balancing the groups on the
   detailed routes first, with chains re-cut from an extraction in a session of its own, would
   take many of them out before any buffer.
 - The clock nets on M6 and M7 were probed on the global routes only.
