@@ -174,7 +174,9 @@ end-of-line 216, cut spacing 151).
 Run top-r16h2 repeated run top-r16h at 12 threads, with only a CI dry run and a netlist
 simulation beside it. The
 repair and the route repeated run top-r16h's figures exactly (2,075 endpoints; 23,428, 6,403,
-5,211, 3,081, 2,681, 2,455 violations by iteration), at about 8 minutes an iteration. The
+5,211, 3,081, 2,681, 2,455, 2,379, 2,254 violations by iteration), at about 8 minutes an
+iteration, and went on to 2,193 and 2,106 in its ninth and tenth iterations; it was still
+routing, about 150 violations an iteration lower, when the session ended. The
 router's report after its fifth iteration places the violations: 2,018 of the 2,455 lie at x =
 650 to 700 um, nearly all at y = 0 to 20 um, in the south strip's east end, most between nets
 of link strip 7 (``g_link[7].u_link_strip``) and nets that the repair made; 429 lie in the north

@@ -448,7 +448,7 @@ placed standard cells without taps, endcaps, fill or decap.
      - 0
      - +10.0 (repair's view)
      - n/a
-     - the same counts as top-r16h by iteration; 2,018 of 2,455 in the south strip's east end
+     - the same counts as top-r16h by iteration, then 2,193 and 2,106; 2,018 of 2,455 in the south strip's east end
      - +4,392 hold buffers
      - n/a
      - ``runs/2026-12-27-top-eco.rst``
