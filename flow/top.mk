@@ -105,6 +105,10 @@ TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sum \
 	$(NRC_ROOT)/flow/scripts/top_eco.tcl \
 	$(NRC_ROOT)/flow/scripts/top_eco_lib.tcl \
 	$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl \
+	$(NRC_ROOT)/flow/scripts/top_eco_skew.tcl \
+	$(NRC_ROOT)/flow/scripts/top_eco_skew.py \
+	$(NRC_ROOT)/flow/scripts/top_clock_balance.tcl \
+	$(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl \
 	$(NRC_ROOT)/flow/scripts/top_fence_members.tcl \
 	$(NRC_ROOT)/flow/scripts/top_strips.tcl
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/$(TOP_BEFORE_FINAL).sum \
@@ -152,7 +156,17 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 # top-r16s, sign-off's routing and LVS unchanged). The hold repair is off: on the same layout it
 # met hold in its own view with about 4,400 buffers, but the route of the 8,020 changed nets
 # still had 2,254 violations after eight iterations (run top-r16h, runs/2026-12-27-top-eco.rst).
+# The skew step (TOP_ECO_SKEW=1, top_eco_skew.tcl) comes first: it swaps as above, then moves
+# the clock groups at the ends of the failing hold paths by adding chain buffers in front of
+# the early ones and taking the balancing's chain buffers out of the late ones, as far as the
+# setup paths allow down to TOP_ECO_SKEW_SETUP_MARGIN ps at SS (the swap after it takes that
+# back), and routes the changed clock nets; the swap and the hold repair then start from its
+# database and its extraction.
 TOP_ECO ?= 1
+TOP_ECO_SKEW ?= 0
+TOP_ECO_SKEW_SETUP_MARGIN ?= -20
+TOP_ECO_SKEW_HOLD_MARGIN ?= 10
+TOP_ECO_SKEW_MAX_ADD ?= 12
 TOP_ECO_HOLD ?= 0
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_VT_PASSES ?= 4
@@ -162,6 +176,10 @@ TOP_VT_SETTINGS = $(if $(filter 1,$(TOP_ECO)),ASAP7_USE_VT="LVT RVT SLVT")
 TOP_ECO_SETTINGS = TOP_ECO_HOLD=$(TOP_ECO_HOLD) \
 	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_VT_PASSES=$(TOP_ECO_VT_PASSES) \
 	TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_BUFFER_PERCENT=$(TOP_ECO_BUFFER_PERCENT) \
+	TOP_ECO_SKEW=$(TOP_ECO_SKEW) TOP_ECO_SKEW_SETUP_MARGIN=$(TOP_ECO_SKEW_SETUP_MARGIN) \
+	TOP_ECO_SKEW_HOLD_MARGIN=$(TOP_ECO_SKEW_HOLD_MARGIN) TOP_ECO_SKEW_MAX_ADD=$(TOP_ECO_SKEW_MAX_ADD) \
+	TOP_CLOCK_BALANCE_CELL=$(TOP_CLOCK_BALANCE_CELL) \
+	TOP_CLOCK_BALANCE_DRIVE_CELL=$(TOP_CLOCK_BALANCE_DRIVE_CELL) \
 	ASAP7_USE_VT="LVT RVT SLVT"
 TOP_BEFORE_FINAL = $(if $(filter 1,$(TOP_ECO)),eco,route)
 
@@ -315,11 +333,22 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum | $(TOP_STAMPS)/grt.done
 # starts again from 5_3_fillcell.odb.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum | $(TOP_STAMPS)/route.done
 	@echo "flow: top timing ECO"
-	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_4_eco_*.spef
+	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_4_eco_*.spef \
+		$(TOP_RESULTS)/5_4_skew.odb $(TOP_RESULTS)/5_4_skew.sdc
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_3_fillcell.odb NRC_ECO_LABEL=before \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
+ifeq ($(TOP_ECO_SKEW),1)
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_skew.tcl RUN_LOG_NAME_STEM=5_4_eco_skew
+	test -s $(TOP_RESULTS)/5_4_skew.odb
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_skew.odb NRC_ECO_LABEL=skew \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_skew_extract
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_INPUT=5_4_skew.odb NRC_ECO_INPUT_LABEL=skew \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+else
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+endif
 	test -s $(TOP_RESULTS)/5_4_eco.odb
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco.odb NRC_ECO_LABEL=after \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after

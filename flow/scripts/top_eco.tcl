@@ -10,12 +10,13 @@
 # repair's global route.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(NRC_ROOT)/flow/scripts/top_eco_lib.tcl
-eco_load 5_3_fillcell.odb
+# The skew step (top_eco_skew.tcl, TOP_ECO_SKEW=1) hands on its database and its extraction
+eco_load [eco_setting NRC_ECO_INPUT 5_3_fillcell.odb]
 source $::env(FASTROUTE_TCL)
 source $::env(NRC_ROOT)/flow/scripts/top_grt_pre.tcl
 set start [clock seconds]
 set block [ord::get_db_block]
-eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_[eco_setting NRC_ECO_INPUT_LABEL before].spef
 set seconds [dict create]
 
 # Steps that add cells route again; the SLVT swap alone changes no wire
