@@ -147,35 +147,39 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 	$(call top_checksum,$(TOP_ECO_INPUTS),$(subst NUM_CORES=$(TOP_THREADS),,$(TOP_ORFS)) $(TOP_ECO_SETTINGS))
 
 # The timing ECO stands between routing and the final stage (TOP_ECO=1). On the routed wires,
-# extracted in a session of their own, it swaps the cells of the paths within
+# extracted in sessions of their own, it swaps the cells of the paths within
 # TOP_ECO_SETUP_MARGIN ps of failing setup at SS to SLVT (TOP_ECO_VT_PASSES passes; same
 # footprint and pins, so no wire moves), repairs hold with a margin of TOP_ECO_HOLD_MARGIN ps
-# (TOP_ECO_HOLD=1), and routes only the nets that the repair changed (top_eco.tcl). An earlier
-# form routed every net again, which undid its repair on run top-r12a. With the ECO, the stages
-# after it load the SLVT libraries too. The swap alone closed setup on run top-r16's layout (run
-# top-r16s, sign-off's routing and LVS unchanged). The hold repair is off: on the same layout it
-# met hold in its own view with about 4,400 buffers, but the route of the 8,020 changed nets
-# still had 2,254 violations after eight iterations (run top-r16h, runs/2026-12-27-top-eco.rst).
+# (TOP_ECO_HOLD=1), and routes only the nets that it changed (top_eco.tcl). An earlier form
+# routed every net again, which undid its repair on run top-r12a. With the ECO, the stages after
+# it load the SLVT libraries too.
 # The skew step (TOP_ECO_SKEW=1, top_eco_skew.tcl) comes first: it swaps as above, then moves
 # the clock groups at the ends of the failing hold paths by adding chain buffers in front of
 # the early ones and taking the balancing's chain buffers out of the late ones, as far as the
 # setup paths allow down to TOP_ECO_SKEW_SETUP_MARGIN ps at SS (the swap after it takes that
 # back), and routes the changed clock nets; the swap and the hold repair then start from its
-# database and its extraction.
+# database and its extraction. Without it, the hold repair on run top-r16's layout took 4,392
+# buffers, whose route stalled above 2,000 violations in one corner (run top-r16h); with it,
+# 479 buffers that routed clean (run top-r16k, runs/2026-12-27-top-skew.rst).
+# With hold repair, a second pass on the repaired and extracted database takes hold buffers
+# out of the paths that then fail setup where hold allows, sizes what is left, and repairs hold
+# again at TOP_ECO_HOLD_MARGIN_2 ps.
 TOP_ECO ?= 1
-TOP_ECO_SKEW ?= 0
+TOP_ECO_SKEW ?= 1
 TOP_ECO_SKEW_SETUP_MARGIN ?= -20
 TOP_ECO_SKEW_HOLD_MARGIN ?= 10
 TOP_ECO_SKEW_MAX_ADD ?= 12
-TOP_ECO_HOLD ?= 0
+TOP_ECO_HOLD ?= 1
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_VT_PASSES ?= 4
 TOP_ECO_HOLD_MARGIN ?= 10
+TOP_ECO_HOLD_MARGIN_2 ?= 5
 TOP_ECO_BUFFER_PERCENT ?= 25
 TOP_VT_SETTINGS = $(if $(filter 1,$(TOP_ECO)),ASAP7_USE_VT="LVT RVT SLVT")
 TOP_ECO_SETTINGS = TOP_ECO_HOLD=$(TOP_ECO_HOLD) \
 	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_VT_PASSES=$(TOP_ECO_VT_PASSES) \
 	TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_BUFFER_PERCENT=$(TOP_ECO_BUFFER_PERCENT) \
+	TOP_ECO_HOLD_MARGIN_2=$(TOP_ECO_HOLD_MARGIN_2) \
 	TOP_ECO_SKEW=$(TOP_ECO_SKEW) TOP_ECO_SKEW_SETUP_MARGIN=$(TOP_ECO_SKEW_SETUP_MARGIN) \
 	TOP_ECO_SKEW_HOLD_MARGIN=$(TOP_ECO_SKEW_HOLD_MARGIN) TOP_ECO_SKEW_MAX_ADD=$(TOP_ECO_SKEW_MAX_ADD) \
 	TOP_CLOCK_BALANCE_CELL=$(TOP_CLOCK_BALANCE_CELL) \
@@ -334,7 +338,8 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum | $(TOP_STAMPS)/grt.done
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum | $(TOP_STAMPS)/route.done
 	@echo "flow: top timing ECO"
 	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_4_eco_*.spef \
-		$(TOP_RESULTS)/5_4_skew.odb $(TOP_RESULTS)/5_4_skew.sdc
+		$(TOP_RESULTS)/5_4_skew.odb $(TOP_RESULTS)/5_4_skew.sdc \
+		$(TOP_RESULTS)/5_4_eco2.odb $(TOP_RESULTS)/5_4_eco2.sdc
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_3_fillcell.odb NRC_ECO_LABEL=before \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
 ifeq ($(TOP_ECO_SKEW),1)
@@ -352,8 +357,19 @@ endif
 	test -s $(TOP_RESULTS)/5_4_eco.odb
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco.odb NRC_ECO_LABEL=after \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
+ifeq ($(TOP_ECO_HOLD),1)
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_SETUP_REPAIR=1 TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN_2) \
+		NRC_ECO_INPUT=5_4_eco.odb NRC_ECO_INPUT_LABEL=after NRC_ECO_OUTPUT=5_4_eco2 \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco2
+	test -s $(TOP_RESULTS)/5_4_eco2.odb
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco2.odb NRC_ECO_LABEL=after2 \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after2
+	cp $(TOP_RESULTS)/5_4_eco2.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco2.sdc $(TOP_RESULTS)/5_route.sdc
+else
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
+endif
 	cp $< $@
 
 # Final database, reports, GDS with the slices' layout merged in, and the top's report

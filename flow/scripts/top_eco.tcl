@@ -19,8 +19,9 @@ set block [ord::get_db_block]
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_[eco_setting NRC_ECO_INPUT_LABEL before].spef
 set seconds [dict create]
 
-# Steps that add cells route again; the SLVT swap alone changes no wire
-set rerouting [eco_setting TOP_ECO_HOLD 0]
+# Steps that add or resize cells route again; the SLVT swap alone changes no wire
+set rerouting [expr {[eco_setting TOP_ECO_HOLD 0] || [eco_setting TOP_ECO_SETUP_REPAIR 0]
+  || [eco_setting TOP_ECO_SLEW 0]}]
 if {$rerouting} {
   if {![grt::have_routes]} {
     utl::error FLW 985 "top_eco: the routed database keeps no global route guides"
@@ -34,24 +35,77 @@ set vt_margin [eco_setting TOP_ECO_SETUP_MARGIN 10]
 set vt_passes [eco_setting TOP_ECO_VT_PASSES 4]
 set pins_before [eco_net_pins $block]
 set old_cells [eco_old_cells $block]
+if {$rerouting} {
+  global_route -start_incremental
+}
+
+# Size up the drivers of the nets whose loads see too much slew (TOP_ECO_SLEW=1, off). A probe
+# on run top-r16k's first pass took the data pins over the Liberty limit from 432 to 277 with
+# 400 cells sized in four passes, but moved hold at SS from -0.3 to -21.8 ps and left the
+# worst pins (long wires of up to 68 fF) and the worst clock pins (191 ps at SS) as they were:
+# those wires need repeaters, which the stage does not place.
+set slew_sized 0
+if {[eco_setting TOP_ECO_SLEW 0]} {
+  set slew_sized [eco_slew_upsize [eco_setting TOP_ECO_CLOCK_SLEW_PS 80] 4]
+  eco_report "slew sizing ($slew_sized cells)" [eco_figures slew_sized]
+}
 set vt_swapped [eco_vt_swap $vt_margin $vt_passes]
 eco_report "SLVT swap ($vt_swapped cells)" [eco_figures swapped]
 dict set seconds swap [expr {[clock seconds] - $part_began}]
+# The repairs below estimate the nets that they change from the placement; the swap above and
+# the sizing before it time every net on the extracted parasitics
+if {$rerouting} {
+  est::set_parasitics_src placement
+}
+
+# Repair what the swap left of setup by sizing alone (TOP_ECO_SETUP_REPAIR=1), for a second
+# pass on a database that the stage has repaired once. On run top-r16k the hold repair's
+# buffers on one path into slice 6 stood on long wires once legalized (each driving 7 to 15 fF)
+# and its setup read -393.5 ps on the extraction after the route, against +5.8 ps in the
+# repair's own view; after a pass of swap and sizing it still read -121.6 ps, with 165.6 ps of
+# hold slack at FF. So hold buffers come out of the failing setup paths first where hold allows
+# (eco_unbuffer_setup), and then the sizing, which keeps every buffer, takes the rest.
+set unbuffered 0
+if {[eco_setting TOP_ECO_SETUP_REPAIR 0]} {
+  set part_began [clock seconds]
+  set unbuffered [eco_unbuffer_setup [eco_setting TOP_ECO_HOLD_MARGIN 10]]
+  eco_report "hold buffers out ($unbuffered)" [eco_figures unbuffered]
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning -skip_size_down -verbose
+  eco_report "setup repair, its own view" [eco_figures setup_repaired]
+  dict set seconds setup [expr {[clock seconds] - $part_began}]
+}
 
 # Repair hold on the extracted parasitics, with the nets that the repair changes estimated from
-# their placement. The repair adds buffers only, and none where it would break setup.
+# their placement. The repair adds buffers, none where its view says setup would break, and
+# replaces hold buffers of the earlier stages on the paths it repairs: on run top-r16k's skew
+# database it inserted 479 buffers and changed 5,081 nets, with or without -skip_buffer_removal.
+# Their detailed route converged there (15,612, 3,110, 2,419 ... 0 violations, 41 minutes at 12
+# threads); the same repair on the database without the skew step (run top-r16h, 4,392 buffers,
+# 8,020 nets) stalled above 2,000 violations in the corner where its buffers crowded.
 set hold_margin [eco_setting TOP_ECO_HOLD_MARGIN 10]
 set buffer_percent [eco_setting TOP_ECO_BUFFER_PERCENT 25]
 set changed 0
 set drvs 0
 if {[eco_setting TOP_ECO_HOLD 0]} {
   set part_began [clock seconds]
-  global_route -start_incremental
-  est::set_parasitics_src placement
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent -verbose
+  if {[eco_setting TOP_ECO_HOLD_MODE resizer] eq "chains"} {
+    # Chains in front of the failing endpoints alone (eco_hold_chains); the new nets have no
+    # parasitics until the extraction after the stage, so this view counts their wires as ideal
+    set ::eco_hold_count 0
+    lassign [eco_hold_chains $hold_margin [eco_setting TOP_ECO_HOLD_CELL BUFx2_ASAP7_75t_L] \
+      [list [eco_setting TOP_ECO_HOLD_BUFFER_PS 19.9] [eco_setting TOP_ECO_HOLD_BUFFER_FF_PS 9.7]] 3] \
+      hold_buffers hold_endpoints
+    puts "Top ECO: hold chains: $hold_buffers buffers in front of $hold_endpoints endpoints"
+  } else {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent \
+      -skip_buffer_removal -verbose
+  }
   eco_report "hold repair, its own view" [eco_figures repaired]
   dict set seconds hold [expr {[clock seconds] - $part_began}]
+}
 
+if {$rerouting} {
   set part_began [clock seconds]
   set changed [eco_legalize_and_route $pins_before $old_cells hold]
   dict set seconds global_route [expr {[clock seconds] - $part_began}]
@@ -78,11 +132,14 @@ if {[eco_setting TOP_ECO_HOLD 0]} {
 }
 
 set file [open $::env(REPORTS_DIR)/top_eco.rpt a]
-puts $file "settings: SLVT swap within $vt_margin ps of setup at SS, $vt_passes passes; hold repair\
+puts $file "settings: SLVT swap within $vt_margin ps of setup at SS, $vt_passes passes; setup repair by\
+  sizing [expr {[eco_setting TOP_ECO_SETUP_REPAIR 0] ? "on" : "off"}]; hold repair\
   [expr {[eco_setting TOP_ECO_HOLD 0] ? "margin $hold_margin ps, at most $buffer_percent% buffers" : "off"}]"
-puts $file "cells swapped to SLVT $vt_swapped; nets routed again $changed; router violations $drvs"
+puts $file "cells swapped to SLVT $vt_swapped; cells sized for slew $slew_sized; hold buffers taken out\
+  $unbuffered; nets routed again $changed; router violations $drvs"
 puts $file "runtime s: $seconds, total [expr {[clock seconds] - $start}]"
 close $file
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+set output [eco_setting NRC_ECO_OUTPUT 5_4_eco]
+write_db $::env(RESULTS_DIR)/$output.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc

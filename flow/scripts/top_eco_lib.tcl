@@ -272,3 +272,277 @@ proc eco_old_cells {block} {
 proc eco_setting {name default} {
   return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
+
+# Hold repair by chains of buffers in front of the failing endpoints' pins alone, so that only
+# the endpoint's net and the chain's own nets change (TOP_ECO_HOLD_MODE=chains; the resizer's
+# hold repair also replaces hold buffers of the earlier stages). On run top-r16k's skew database
+# it took more buffers and changed more nets than the resizer (3,785 buffers and 5,923 nets at
+# a margin of 10 ps against 479 and 5,081; 1,962 and 2,996 at 3 ps against 326 and 2,450), so
+# the resizer stays the default. Each pass takes the endpoints within the margin of failing hold at FF or SS, and
+# gives each as many buffers of the cell as its shortfall needs at the corner that needs more,
+# at the delays per buffer given {SS FF}, but no more than its setup slack at SS, less the
+# margin, pays for. Ports are left out. Returns {buffers endpoints}.
+proc eco_hold_chains {margin cell per_buffer passes} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 995 "top_eco: no cell $cell"
+  }
+  lassign $per_buffer delay_slow delay_fast
+  set total 0
+  set touched [dict create]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set short [dict create]
+    foreach scene {fast slow} delay [list $delay_fast $delay_slow] {
+      foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000000 \
+          -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set name [get_full_name $pin]
+        set need [expr {int(ceil(($margin - [get_property $path slack]) / $delay))}]
+        if {![dict exists $short $name] || [dict get $short $name] < $need} {
+          dict set short $name $need
+        }
+      }
+    }
+    set added 0
+    set limited 0
+    dict for {name need} $short {
+      set setup [find_timing_paths -path_delay max -scenes slow -to [get_pins $name]]
+      if {$setup ne ""} {
+        set room [expr {int(floor(([get_property [lindex $setup 0] slack] - $margin) / $delay_slow))}]
+        if {$room < $need} {
+          set need [expr {max(0, $room)}]
+          incr limited
+        }
+      }
+      if {$need < 1} {
+        continue
+      }
+      set pin [sta::sta_to_db_pin [get_pins $name]]
+      set net [$pin getNet]
+      lassign [$pin getAvgXY] found x y
+      if {!$found} {
+        lassign [[$pin getInst] getLocation] x y
+      }
+      $pin disconnect
+      set previous $net
+      for {set index 0} {$index < $need} {incr index} {
+        incr ::eco_hold_count
+        set buffer [odb::dbInst_create $block $master eco_hold_$::eco_hold_count]
+        set next [odb::dbNet_create $block eco_hold_net_$::eco_hold_count]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $next
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set previous $next
+      }
+      $pin connect $previous
+      incr added $need
+      dict set touched $name 1
+    }
+    incr total $added
+    puts "Top ECO: hold chains pass $pass: [dict size $short] endpoints within $margin ps, $added\
+      buffers added, $limited held back by setup"
+    if {$added == 0} {
+      break
+    }
+  }
+  return [list $total [dict size $touched]]
+}
+
+# Drive strengths of a cell's family in the loaded libraries, weakest first, as {name drive}:
+# the same function and threshold voltage, the drive read from the name (x2, x4f, x1p5 ...)
+proc eco_family {master} {
+  if {![regexp {^([A-Z0-9]+?)x([0-9p]+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> stem drive fast vt]} {
+    return {}
+  }
+  set family {}
+  foreach cell [get_lib_cells -quiet */${stem}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {[regexp "^${stem}x(\[0-9p\]+)(f?)_ASAP7_75t_${vt}\$" $name -> other_drive other_fast]
+        && [[ord::get_db] findMaster $name] ne "NULL" && ![eco_dont_use $name]} {
+      lappend family [list $name [string map {p .} $other_drive]]
+    }
+  }
+  return [lsort -unique -real -index 1 $family]
+}
+
+proc eco_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Size up the drivers of the nets whose loads see more slew at SS than the limit: the
+# Liberty limit for data pins (the electrical check's), and clock_limit ps for the clock pins
+# of registers and slices (sign-off's clock slew check is 60 ps at TT, and SS reads about a
+# third more). The long wires of the routed top had 420 data pins over the limit on run top-r16s,
+# which the flow's repair had not seen on its wire estimates, and 20 clock pins over sign-off's
+# clock slew. Each pass takes every such driver one step up its family (drive read from the
+# name); a cell at the top of its family or outside one is counted and left. Returns the
+# number of cells sized.
+proc eco_slew_upsize {clock_limit passes} {
+  set sized 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set drivers [dict create]
+    set path $::env(REPORTS_DIR)/top_eco_slew_pass$pass.rpt
+    report_check_types -max_slew -violators -max_count 100000 > $path
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+          dict set drivers [eco_driver $pin] 1
+        }
+      }
+    }
+    close $file
+    foreach pin [get_pins -quiet -hierarchical */CLK] {
+      if {[get_property $pin is_clock] ne "" && [eco_pin_slew $pin] > $clock_limit} {
+        dict set drivers [eco_driver $pin] 1
+      }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set pin [get_pins -quiet "[$inst getName]/clk"]
+        if {$pin ne "" && [eco_pin_slew $pin] > $clock_limit} {
+          dict set drivers [eco_driver $pin] 1
+        }
+      }
+    }
+    set count 0
+    set stuck 0
+    foreach driver [dict keys $drivers] {
+      if {$driver eq ""} {
+        continue
+      }
+      set cell [get_cells $driver]
+      set master [get_property $cell ref_name]
+      set family [eco_family $master]
+      set next ""
+      set here [lsearch -index 0 $family $master]
+      if {$here >= 0 && $here + 1 < [llength $family]} {
+        set next [lindex $family [expr {$here + 1}] 0]
+      }
+      if {$next eq ""} {
+        incr stuck
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */$next] 0]
+      incr count
+    }
+    incr sized $count
+    puts "Top ECO: slew pass $pass: [dict size $drivers] drivers, $count sized up, $stuck at the top\
+      of their family or outside one"
+    if {$count == 0} {
+      break
+    }
+  }
+  return $sized
+}
+
+# The instance that drives a pin's net, by name, or nothing for a port
+proc eco_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach other [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    return [get_full_name [get_cells -of_objects $other]]
+  }
+  return ""
+}
+
+# Worst slew at a pin over both edges at SS, in ps
+proc eco_pin_slew {pin} {
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+# Take hold buffers out of the paths that fail setup at SS, where hold allows: for each failing
+# endpoint, the buffers named hold* on its worst path go, the slowest at SS first, while the
+# endpoint's hold slack at FF and at SS, less the buffers' delay at that corner, stays above
+# the margin. A buffer's loads move to its input net. On run top-r16k the first pass's hold
+# repair put four buffers into a path into slice 6 that zigzagged 60 um between the south strip
+# and the channel between the slice rows; the path then failed setup by 121.6 ps with 165.6 ps
+# of hold slack at FF to spare. Returns the number of buffers taken out.
+proc eco_unbuffer_setup {margin} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_property $path endpoint]
+    set hold [dict create]
+    foreach scene {fast slow} {
+      set paths [find_timing_paths -path_delay min -scenes $scene -to $endpoint]
+      dict set hold $scene [expr {$paths eq "" ? 1e9 : [get_property [lindex $paths 0] slack]}]
+    }
+    # Hold buffers on the path with their delay at SS
+    set buffers {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [regexp {^hold[0-9]+$} [get_full_name $cell]]} {
+        set name [get_full_name $cell]
+        if {[lsearch -index 0 $buffers $name] < 0} {
+          lappend buffers [list $name [eco_arc_delay $name slow]]
+        }
+      }
+    }
+    foreach entry [lsort -real -decreasing -index 1 $buffers] {
+      set name [lindex $entry 0]
+      set fast [eco_arc_delay $name fast]
+      set slow [eco_arc_delay $name slow]
+      if {[dict get $hold fast] - $fast < $margin || [dict get $hold slow] - $slow < $margin} {
+        continue
+      }
+      dict set hold fast [expr {[dict get $hold fast] - $fast}]
+      dict set hold slow [expr {[dict get $hold slow] - $slow}]
+      set inst [$block findInst $name]
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength [$out_net getBTerms]] > 0} {
+        continue
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      incr removed
+      puts "Top ECO: took $name out of the path to [get_full_name $endpoint]"
+    }
+  }
+  return $removed
+}
+
+# Delay of a buffer from its input to its output at a corner, the later of the two edges
+proc eco_arc_delay {name scene} {
+  set worst 0.0
+  foreach edge {rise fall} {
+    set in [get_property [get_pins $name/A] arrival_[expr {$scene eq "fast" ? "min" : "max"}]_$edge]
+    set out [get_property [get_pins $name/Y] arrival_[expr {$scene eq "fast" ? "min" : "max"}]_$edge]
+    if {$in ne "" && $out ne "" && $out - $in > $worst} {
+      set worst [expr {$out - $in}]
+    }
+  }
+  return $worst
+}
