@@ -163,7 +163,9 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 # 479 buffers that routed clean (run top-r16k, runs/2026-12-27-top-skew.rst).
 # With hold repair, a second pass on the repaired and extracted database takes hold buffers
 # out of the paths that then fail setup where hold allows, sizes what is left, and repairs hold
-# again at TOP_ECO_HOLD_MARGIN_2 ps.
+# again at TOP_ECO_HOLD_MARGIN_2 ps, and a third swaps to SLVT alone on its extraction. Run
+# top-r16k took four passes while the stage took this form (its record says which did what);
+# the recipe as it stands has not been run end to end.
 TOP_ECO ?= 1
 TOP_ECO_SKEW ?= 1
 TOP_ECO_SKEW_SETUP_MARGIN ?= -20
@@ -339,7 +341,8 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum | $(TOP_STAMPS)/route.done
 	@echo "flow: top timing ECO"
 	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_4_eco_*.spef \
 		$(TOP_RESULTS)/5_4_skew.odb $(TOP_RESULTS)/5_4_skew.sdc \
-		$(TOP_RESULTS)/5_4_eco2.odb $(TOP_RESULTS)/5_4_eco2.sdc
+		$(TOP_RESULTS)/5_4_eco2.odb $(TOP_RESULTS)/5_4_eco2.sdc \
+		$(TOP_RESULTS)/5_4_eco3.odb $(TOP_RESULTS)/5_4_eco3.sdc
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_3_fillcell.odb NRC_ECO_LABEL=before \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
 ifeq ($(TOP_ECO_SKEW),1)
@@ -364,8 +367,14 @@ ifeq ($(TOP_ECO_HOLD),1)
 	test -s $(TOP_RESULTS)/5_4_eco2.odb
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco2.odb NRC_ECO_LABEL=after2 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after2
-	cp $(TOP_RESULTS)/5_4_eco2.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_4_eco2.sdc $(TOP_RESULTS)/5_route.sdc
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_HOLD=0 \
+		NRC_ECO_INPUT=5_4_eco2.odb NRC_ECO_INPUT_LABEL=after2 NRC_ECO_OUTPUT=5_4_eco3 \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco3
+	test -s $(TOP_RESULTS)/5_4_eco3.odb
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco3.odb NRC_ECO_LABEL=after3 \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after3
+	cp $(TOP_RESULTS)/5_4_eco3.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco3.sdc $(TOP_RESULTS)/5_route.sdc
 else
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc

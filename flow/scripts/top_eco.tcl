@@ -115,8 +115,12 @@ if {$rerouting} {
     exit
   }
 
+  # The detailed router takes about ten minutes a pass over the whole top even with nothing to
+  # route, so a pass that changed no net skips it
   set part_began [clock seconds]
-  set drvs [eco_detailed_route hold]
+  if {$changed > 0} {
+    set drvs [eco_detailed_route hold]
+  }
   dict set seconds detailed_route [expr {[clock seconds] - $part_began}]
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 

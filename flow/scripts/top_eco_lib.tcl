@@ -481,29 +481,34 @@ proc eco_pin_slew {pin} {
 proc eco_unbuffer_setup {margin} {
   set block [ord::get_db_block]
   set removed 0
+  # Read every failing path first: a timing query in between frees the path objects
+  set failing {}
   foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max 0] {
-    set endpoint [get_property $path endpoint]
-    set hold [dict create]
-    foreach scene {fast slow} {
-      set paths [find_timing_paths -path_delay min -scenes $scene -to $endpoint]
-      dict set hold $scene [expr {$paths eq "" ? 1e9 : [get_property [lindex $paths 0] slack]}]
-    }
-    # Hold buffers on the path with their delay at SS
-    set buffers {}
+    set names {}
     foreach point [get_property $path points] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
       if {$cell ne "" && [regexp {^hold[0-9]+$} [get_full_name $cell]]} {
-        set name [get_full_name $cell]
-        if {[lsearch -index 0 $buffers $name] < 0} {
-          lappend buffers [list $name [eco_arc_delay $name slow]]
-        }
+        lappend names [get_full_name $cell]
       }
     }
+    lappend failing [list [get_full_name [get_property $path endpoint]] [lsort -unique $names]]
+  }
+  foreach entry $failing {
+    lassign $entry endpoint names
+    set hold [dict create]
+    foreach scene {fast slow} {
+      set paths [find_timing_paths -path_delay min -scenes $scene -to [get_pins $endpoint]]
+      dict set hold $scene [expr {$paths eq "" ? 1e9 : [get_property [lindex $paths 0] slack]}]
+    }
+    # Hold buffers on the path with their delays, all read before any goes: a removed buffer's
+    # nets lose their parasitics, and the next buffer's delay would read too small
+    set buffers {}
+    foreach name $names {
+      lappend buffers [list $name [eco_arc_delay $name slow] [eco_arc_delay $name fast]]
+    }
     foreach entry [lsort -real -decreasing -index 1 $buffers] {
-      set name [lindex $entry 0]
-      set fast [eco_arc_delay $name fast]
-      set slow [eco_arc_delay $name slow]
+      lassign $entry name slow fast
       if {[dict get $hold fast] - $fast < $margin || [dict get $hold slow] - $slow < $margin} {
         continue
       }
@@ -528,7 +533,7 @@ proc eco_unbuffer_setup {margin} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out_net
       incr removed
-      puts "Top ECO: took $name out of the path to [get_full_name $endpoint]"
+      puts "Top ECO: took $name out of the path to $endpoint"
     }
   }
   return $removed
