@@ -84,21 +84,84 @@ Run top-r16k
      - -0.3 / -0.3 (1)
      - 479 hold buffers, 5,081 nets changed; route 15,612, 3,110, 2,419 ... 50, 28, 28 ... 0
        violations in 41 minutes at 12 threads; 49,230 cells
-   * - ECO pass 2: swap (172 cells), sizing, hold repair at 5 ps
-     - (see below)
-     -
-     -
-     - 2 cells sized up, 22 hold buffers, 47 nets changed
+   * - ECO pass 2: swap (172 cells), sizing (2 cells up), hold repair at 5 ps (22 buffers),
+       extracted
+     - -121.6 / -121.6 (1)
+     - +3.6 / 0 (0)
+     - +6.2 / 0 (0)
+     - 47 nets changed, 0 violations after 30 minutes at 10 threads
+   * - ECO pass 3: swap (2 cells), six hold buffers out of the failing path, hold repair at
+       5 ps, extracted
+     - -52.5 / -52.5 (1)
+     - +5.1 / 0 (0)
+     - +6.2 / 0 (0)
+     - 21 nets changed, 0 violations after 28 minutes at 12 threads
+   * - ECO pass 4: swap alone (7 cells), extracted
+     - +13.3 / 0 (0)
+     - +5.1 / 0 (0)
+     - +6.2 / 0 (0)
+     - no wire moved; 420 slew and 1 load violations at SS, as before the step (500 and 1 on
+       run top-r16)
 
 The hold repair replaces hold buffers of the route stage on the paths it repairs: in a probe
 session on the skew database it inserted 479 buffers and changed 5,081 nets, the same with
 ``-skip_buffer_removal``; at a margin of 3 ps it inserted 326 and changed 2,450. Chains of
-buffers in front of each failing endpoint alone (a probe of that form) took 3,785 buffers and
-5,923 nets at 10 ps, 1,962 buffers and 2,996 nets at 3 ps, so the stage keeps the resizer.
+buffers in front of each failing endpoint alone (``TOP_ECO_HOLD_MODE=chains``, a probe) took
+3,785 buffers and 5,923 nets at 10 ps, 1,962 buffers and 2,996 nets at 3 ps, so the stage keeps
+the resizer.
 
 Pass 1 left one path 393.5 ps short of setup at SS: ``g_slice[6].near_drop_q`` to slice 6's
-``res_drop`` pin, through six hold buffers, four of them new, each driving 7 to 15 fF (long
-wires once legalized; the repair's own view read +5.8 ps). The skew step had delayed slice 6's
-clock pin by 8 chain buffers, which took hold out of the paths that it launches and put it
-into the paths that it captures. Pass 2 (``TOP_ECO_SETUP_REPAIR=1``) swapped that path to SLVT
-(-102.1 ps left) and sized two of its buffers up (+10.3 ps in its own view).
+``res_drop`` pin, through six hold buffers, four of them new, each driving 7 to 15 fF: the path
+zigzagged about 60 um between the south strip (y = 17 um) and the channel between the slice
+rows (y = 75 to 79 um) once legalized, while the repair's own view, on wires estimated from
+the placement, read +5.8 ps. The skew step had delayed slice 6's clock pin by 8 chain buffers,
+which took hold out of the paths that it launches and put it into the paths that it captures.
+Pass 2 swapped that path to SLVT and sized two of its buffers up (+10.3 ps in its own view,
+-121.6 ps on its routed wires, with 165.6 ps of hold slack at FF). Pass 3 took hold buffers out
+of it where hold allowed; reading each buffer's delay after the one before had gone (whose nets
+had then lost their parasitics), it took all six out, and the hold repair put buffers back
+(-52.5 ps on the routed wires). The stage now reads the delays before it takes any buffer out
+(commit b5dc56b). Pass 4 swapped seven cells of that path to SLVT and met setup.
+
+The stage's code changed between the passes, each running the working tree of its time:
+passes 1 and 2 ran the stage as commit 30ed7e1 has it (pass 1 before the second pass and its
+sizing existed, with the same hold repair); pass 3 ran it with the first of the two fixes of
+commit b5dc56b (the failing paths read before any other timing query; without it the session
+crashed in the timer) but not the second (the delays read before any buffer goes); pass 4 ran
+the swap alone, whose code did not change.
+
+The flow's recipe (``make top-eco``) runs the skew step and three passes in the stage's final
+form: hold repair at 10 ps; buffers out, sizing and hold repair at 5 ps; a swap alone. Run
+top-r16k ran the stage's earlier forms as the passes above say; the recipe as it stands has not
+been run end to end.
+
+Sign-off of run top-r16k
+------------------------
+
+The final stage with the SLVT libraries, then ``signoff run signoff/nrc_top.toml`` at commit
+b5dc56b (excerpt ``runs/top-r16k-signoff.txt``): SIGNOFF FAIL, 26 checks passed. Setup and hold
+passed in every mode and corner (worst setup +13.3 ps, worst hold +5.1 ps); the slack check's
+one failed item was its pending row for run top-r16s's misses, which nothing matched any more,
+and the row is gone. DRC (0 violations in 258 rules on 341 of 1,702 windows), LVS (traced),
+equivalence, rtl, bench, coverage, mutants, gate-level simulation (18 of 18), grid, routing,
+power (264.5 mW), IR (VDD 1.16%, VSS 1.43%) and the constraints' checks passed. Open:
+
+- clocks: port skew 55.2 ps at SS (``u_outlink/u_output_stage/out_data[31]`` 55 ps before the
+  mean of 870.3 ps), 52.9 ps at TT and 55.7 ps at FF (``u_ingress/in_rx_q_q[4]``), against
+  47.05 ps (run top-r16s: 82.4 ps at SS, 49.4 ps at FF). The skew step held each port
+  register's group to the mean before it moved any group, and the mean moved; clock slew
+  180.7 ps at TT on 20 of 7,550 register clock pins (run top-r16s: 208 ps);
+- electrical: 420 pins over 0.32 ns of slew at SS, 150 at TT and 133 at FF, worst 1.331 ns at
+  ``wire747/A``; one load 94.8 fF against 92.16 fF at ``u_ingress/_1811_/Y``;
+- record, which follows a passing run.
+
+The project's own scripts on the same layout: scan shift through all five chains PASS (43,024
+flip-flops, 1,511 s); netlist BIST PASS; SLVT share 8.0% (3,923 of 49,259 cells) PASS;
+per-instance IR PASS (worst 2.57%, VSS at slice 4); four-state reset on the netlist: both,
+core, fabric and fabric_x pass, core_x fails (1,488 of 2,116 checks, listed); flat timing
+FAIL: setup -52.5 ps at SS in func and bist over 66 endpoints (paths into the slices, about
+0.5 ns of slew at the slice pins, as on run top-r16s), hold -11.6 ps at FF over 27 endpoints and
+-2.8 ps at SS over 4, on paths into the slices' registers (slice 5 to slice 6's west inputs,
+the near_delay registers into slices 0 and 6), which sign-off's timing through the slice's
+views passes; the skew step had moved slice 6's clock pin by 8 chain buffers on the margins
+of those views.

@@ -452,5 +452,18 @@ placed standard cells without taps, endcaps, fill or decap.
      - +4,392 hold buffers
      - n/a
      - ``runs/2026-12-27-top-eco.rst``
+   * - top-r16k
+     - top
+     - top-r16's routed database through the skew step (60ea3ee) and four ECO passes (the
+       stage's forms of 30ed7e1 and b5dc56b; the record says which pass ran which)
+     - ECO, GDS, whole sign-off (``runs/top-r16k-signoff.txt``)
+     - +13.3 (stage's extraction); sign-off passes
+     - 0
+     - +5.1 (stage's extraction); sign-off passes
+     - n/a
+     - routing and LVS pass
+     - 49,259 (3,923 SLVT)
+     - n/a
+     - ``runs/2026-12-27-top-skew.rst``
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

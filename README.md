@@ -9,7 +9,7 @@ detects targets with a cell-averaging threshold across range and sends run-lengt
 detections on a 64-bit output link at the east edge. It is built in the ASAP7 kit at 941 ps
 (1.0627 GHz) as two levels: `nrc_slice`, hardened once and placed eight times, and `nrc_top`.
 
-![Routed top level of run top-r16 (run top-r16s has the same wires), M2 to M7 with the slices' layout merged in: eight slices in two rows of four, the top's logic in the strips above and below them and in the end columns, the M7 straps and the column channels between the slices](doc/images/top_route.png)
+![Routed top level of run top-r16k, M2 to M7 with the slices' layout merged in: eight slices in two rows of four, the top's logic in the strips above and below them and in the end columns, the M7 straps and the column channels between the slices](doc/images/top_route.png)
 
 ## Status
 
@@ -23,24 +23,35 @@ layout with the RTL whose assertions start at the first reset (below), gate-leve
 from a random start included, and once more with the top's M7 landings every 5.4 um (commit
 8ca4755; IR 0.53% and 0.57% against 0.8%).
 
-The top is routed and not signed off. Its latest layout is run top-r16s
-(`runs/2026-12-27-top-eco.rst`): run top-r16's routed top (`runs/2026-12-27-top-r16.rst`,
-from synthesis with the current RTL and the flow of commit 08f8ffe) through the timing ECO stage
-of commit a4630b5, which swapped the 3,419 LVT and RVT cells on the paths that failed setup to
-SLVT (same footprint and pins, so no wire moved; 7.4% of the top's cells). Its whole sign-off
-at commit a4630b5 (`runs/top-r16s-signoff.txt`) printed SIGNOFF OPEN, 26 checks passed. Setup
-now passes in every mode and corner (+3.0 ps at SS; run top-r16 read -188.0 ps over 320
-endpoints). Open are hold (-168.1 ps at FF over 1,012 endpoints, -175.7 ps at SS over 418,
-mostly scan inputs between clock groups), clocks (port skew 82.4 ps at SS and 49.4 ps at FF
-against 47 ps; clock slew 208 ps against 60 ps at TT on 20 pins), electrical (420 slew pins at
-SS, worst 1.32 ns at the input of a long-wire data buffer; one load 1.8 fF over) and the
-record, which follows a passing run. DRC (0 violations in 258 rules on the 341 of 1,702
-windows that the deck ran), LVS (traced), equivalence, rtl, bench, coverage (99.6% / 99.3%),
-mutants (28 of 30, 18 of 20), gate-level simulation (18 of 18), grid, routing, power
-(264.3 mW), IR (VDD 1.16%, VSS 1.43% against 1.6%) and the constraints' checks pass. The
-same stage with hold repair (run top-r16h) met hold in its own view with 4,392 buffers, but
-its route of the 8,020 changed nets still had 2,254 violations after eight iterations when the
-session ran out of memory; the flow runs the swap alone (`TOP_ECO ?= 1`, `TOP_ECO_HOLD ?= 0`).
+The top is routed and not signed off. Its latest layout is run top-r16k
+(`runs/2026-12-27-top-skew.rst`): run top-r16's routed top (`runs/2026-12-27-top-r16.rst`,
+from synthesis with the current RTL and the flow of commit 08f8ffe) through the timing ECO
+stage's new clock skew step and four passes of swap, hold repair and sizing, with only the
+changed nets routed again each time. Its whole sign-off at commit b5dc56b
+(`runs/top-r16k-signoff.txt`) printed SIGNOFF FAIL (26 passed; failed: slack; open: clocks, electrical, record). Setup and hold now pass in every
+mode and corner: the only item of the slack check that failed is the pending row for the
+slack misses of run top-r16s, which no longer fail (run top-r16s: hold -168.1 ps at FF over
+1,012 endpoints). Open are clocks (port skew 55.2 ps at SS, 52.9 ps at TT and 55.7 ps at FF
+against 47.05 ps; clock slew 180.7 ps against 60 ps at TT on 20 pins), electrical (420 slew
+pins at SS, worst 1.33 ns at the input of a long-wire data buffer; one load 2.7 fF over) and
+the record, which follows a passing run. DRC (0 violations in 258 rules on the 341 of 1,702
+windows that the deck ran), LVS (traced), equivalence, rtl, bench, coverage, mutants, gate-level
+simulation (18 of 18), grid, routing, power (264.5 mW), IR (VDD 1.16%, VSS 1.43% against 1.6%)
+and the constraints' checks pass. Sign-off's worst slacks: setup +13.3 ps, hold +5.1 ps.
+
+The skew step (`flow/scripts/top_eco_skew.tcl`, `top_eco_skew.py`) takes the hold misses out
+at the clock before any hold buffer goes in: on the extracted routes it writes the paths near
+failing setup and hold with the clock group at each end, chooses for each group how many chain
+buffers to add or take out of the balancing's chain (the least sum of squared hold shortfalls,
+with setup kept above -20 ps at SS and the port registers kept within the port skew bound),
+and routes the 872 changed clock nets (0 violations in 25 minutes). It took hold at FF from
+-168.1 ps over 1,012 endpoints to -75.1 ps over 635 and at SS from -175.7 ps to -57.0 ps. The
+hold repair after it took 479 buffers, whose changed nets routed clean in 41 minutes, where the
+same repair without the skew step (run top-r16h) took 4,392 buffers and its route stalled above
+2,000 violations in one crowded corner. The passes after it took hold buffers out of a path
+into slice 6 that they had stretched over long wires, and swapped its cells to SLVT. The flow
+runs the skew step and three passes by default (`TOP_ECO_SKEW ?= 1`, `TOP_ECO_HOLD ?= 1`); the
+recipe in its final form has not been run end to end.
 
 The top's worst timing misses come from its clock tree. The tree builder balances clk on its
 own wire estimate, before its buffers are legalized into the strips and before any wire is
@@ -62,13 +73,12 @@ buffered on their routed length, and the merge's link gate enables, which its fr
 reaches through the stale-beat test in one cycle (-128.6 ps at SS on run top-r16 before the
 SLVT swap), registered. A trial that re-hung the clock gates at the clock stage
 (`TOP_CLOCK_REHANG=1`, `runs/2026-12-26-top-clock-rehang.rst`) is off. The timing ECO stage
-(`make top-eco`, on by default) extracts the routed wires in a session of its own, since the
+(`make top-eco`, on by default) extracts the routed wires in sessions of their own, since the
 detailed router of a session that has extracted floods with violations and a database written
 after an extraction loses its wires' patches (run top-r16e failed sign-off's routing and LVS
-that way); it then swaps cells and, with `TOP_ECO_HOLD=1`, repairs hold and routes only the
-nets it changed. On the extracted detailed routes of run top-r16 the clock groups spread 89 ps
-at SS (10% to 90%) against 17 ps on the global routes that they were balanced on, which is
-where the hold misses come from. The M7 straps come
+that way). On the extracted detailed routes of run top-r16 the clock groups spread 89 ps at SS
+(10% to 90%) against 17 ps on the global routes that they were balanced on, which is where the
+hold misses came from; the skew step above moves the groups on those routes. The M7 straps come
 every 5.4 um since run top-r15a, which brought the top's IR drop under its limit
 (`runs/2026-12-27-top-ir-grid.rst`).
 
@@ -88,23 +98,23 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top +3.0 ps (func, bist) after the ECO's SLVT swap; -188.0 ps (320 endpoints) before it | slice-r5, top-r16s (`runs/top-r16s-signoff.txt`), top-r16 |
-| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top -168.1 ps (1,012 endpoints), also -171.6 ps at TT and -175.7 ps at SS; run top-r16 read -168.1 ps (957 endpoints) | slice-r5, top-r16s, top-r16 |
-| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r16s: 82.4 ps at SS (11 of 98 port registers over), 49.4 ps at FF (1 over), clock slew 208 ps on 20 of 7,550 pins; top-r15a: passed at SS and TT, 47.3 ps at FF, 149 ps on 25 pins | top-r16s, top-r15a |
-| Data slew | 0.32 ns | top-r16s: 420 pins over at SS, worst 1.32 ns at a long-wire data buffer's input (`wire747`); top-r16: 500 pins | top-r16s, top-r16 |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top +13.3 ps, every mode and corner passing, after the ECO; -188.0 ps (320 endpoints) before it | slice-r5, top-r16k (`runs/top-r16k-signoff.txt`), top-r16 |
+| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top +5.1 ps, every mode and corner passing (+6.2 ps at SS on the stage's own extraction); run top-r16s read -168.1 ps (1,012 endpoints) | slice-r5, top-r16k, top-r16s |
+| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF, clock slew 180.7 ps on 20 of 7,550 pins; top-r16s: 82.4 ps at SS, 49.4 ps at FF, 208 ps on 20 pins; top-r15a: passed at SS and TT, 47.3 ps at FF | top-r16k, top-r16s, top-r15a |
+| Data slew | 0.32 ns | top-r16k: 420 pins over at SS, worst 1.33 ns at a long-wire data buffer's input (`wire747`); top-r16: 500 pins | top-r16k, top-r16 |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
-| SLVT share | at most 25% at each level | slice 0%; top 7.4% (3,419 of 45,977 cells, from the ECO's swap) | slice-r3, top-r16s (`make slice-figures`, `make top-figures`) |
+| SLVT share | at most 25% at each level | slice 0%; top 8.0% (3,923 of 49,259 cells, from the ECO's swaps) | slice-r3, top-r16k (`make slice-figures`, `make top-figures`) |
 | Slice outline | about 2:1, 53% utilization | 162.0 x 79.92 um (2.0:1), 51.9% | slice-r3 |
 | Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.53%, VSS 0.57% at landings every 5.4 um (0.58% and 0.63% every 10.8 um; 0.97% before the grid fix, run slice-r3) | slice-r5 |
-| Top static IR drop | 1.6% for the top's own grid | VDD 1.16%, VSS 1.43% (9.99 mV at slice 4) with M7 every 5.4 um; top-r14a read 1.82% and 1.99% | top-r16s (`runs/top-r16s-signoff.txt`), top-r16 |
-| Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 2.50% (VSS at slice 4), all 16 instance and net pairs pass (`scripts/ir_per_instance.py` on sign-off's IR of run top-r16s and of run slice-r5 with the 5.4 um landings); top-r14a read 3.28% | top-r16s |
-| DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules on the 341 of 1,702 windows that the deck ran (488,538 markers in 17 rules that the stock cells break too, which sign-off counts apart), LVS traced clean (the kit has no LVS deck) | slice-r5, top-r16s |
-| Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r16s (`scripts/bist_netlist_sim.sh`) |
-| Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,488 of 2,116 checks with an unknown control output) | slice-r5, top-r16s, top-r16 |
+| Top static IR drop | 1.6% for the top's own grid | VDD 1.16%, VSS 1.43% with M7 every 5.4 um; top-r14a read 1.82% and 1.99% | top-r16k (`runs/top-r16k-signoff.txt`), top-r16s |
+| Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 2.57% (VSS at slice 4), all 16 instance and net pairs pass (`scripts/ir_per_instance.py` on sign-off's IR of run top-r16k and of run slice-r5 with the 5.4 um landings); top-r16s read 2.50%, top-r14a 3.28% | top-r16k |
+| DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules on the 341 of 1,702 windows that the deck ran (492,520 markers in 17 rules that the stock cells break too, which sign-off counts apart), LVS traced clean (the kit has no LVS deck) | slice-r5, top-r16k |
+| Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r16k (`scripts/bist_netlist_sim.sh`) |
+| Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,488 of 2,116 checks with an unknown control output) | slice-r5, top-r16k, top-r16s |
 | Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r5 |
-| Top's own logic | about 12,000 instances | 28,254 synthesized; 56,106 in the final report with taps and 4,910 clock chain buffers (top-r15a: 54,811 with 3,309) | top-r16 |
+| Top's own logic | about 12,000 instances | 28,254 synthesized; 59,388 in the final report with taps (13,699 timing repair buffers; top-r16: 56,106) | top-r16k |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r5 and top-r16 sign-off |
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 99.6% and 99.3% | slice-r5 and top-r16 sign-off |
 
@@ -113,22 +123,24 @@ twelve lanes, 24 SRAMs), both self-checking benches, mutation testing and covera
 levels, the four-state reset simulation on the RTL and on the routed slice's netlist, the slice
 to GDS with its whole sign-off passing, the top routed to GDS with no router violation, its
 supplies in one piece and sign-off's DRC, LVS, equivalence, grid, routing, power, IR and
-constraints checks passing (runs top-r16 and top-r16s), the top's setup at SS in every mode
-(run top-r16s, after the ECO's SLVT swap), the top's gate-level simulation from a random start
-on the routed netlists (18 of 18, runs top-r16 and top-r16s), the scan shift through all four
-chains of the routed slice and all five chains of the routed top (43,024 flip-flops, runs
-top-r16 and top-r16s), memory BIST on both routed netlists (runs top-r16 and top-r16s), design review R9 (the `out_ready` path meets setup by 134.0
+constraints checks passing (runs top-r16, top-r16s and top-r16k), the top's setup and hold in
+every mode and corner (run top-r16k, after the ECO's skew step, hold repair and SLVT swaps), the
+top's gate-level simulation from a random start on the routed netlists (18 of 18, runs top-r16,
+top-r16s and top-r16k), the scan shift through all four chains of the routed slice and all five
+chains of the routed top (43,024 flip-flops, runs top-r16s and top-r16k), memory BIST on both
+routed netlists (runs top-r16s and top-r16k), design review R9 (the `out_ready` path meets setup by 134.0
 ps at SS on run top-r14a's final database, and the slices' `res_ready` pins by 155 to 465 ps),
-the top's static IR drop (run top-r16s: VDD 1.16%, VSS 1.43% (9.99 mV at slice 4) against 1.6%,
-and per slice instance at most 2.50% against 3%), and the project's scripts for flat timing,
+the top's static IR drop (run top-r16k: VDD 1.16%, VSS 1.43% against 1.6%, and per slice
+instance at most 2.57% against 3%), and the project's scripts for flat timing,
 per-instance IR, utilization and SLVT share, density and netlist BIST, each seen failing on a
 bad input.
 
-Open: the top's sign-off (`signoff/pending`) and its hold, clock and slew figures, with the
-clock tree above as the main cause; the flat timing across the hierarchy (run top-r16s, see
-`signoff/pending`: hold as in sign-off, and setup -51.4 ps at SS in func and bist over 62 endpoints
-on paths into the slices whose top wire arrives at the slice's pin with 0.52 ns of slew, which
-the slice's timing view does not see; one top driver without parasitics); the four-state reset case
+Open: the top's sign-off (`signoff/pending`): its clock figures (port skew 55.2 ps against 47
+ps, clock slew on 20 pins) and its data slew on long wires; the flat timing across the
+hierarchy (run top-r16k, see `signoff/pending`: setup -52.5 ps at SS in func and bist over 66
+endpoints on paths into the slices whose top wire arrives at the slice's pin with about 0.5 ns
+of slew, and hold -11.6 ps at FF over 27 endpoints on paths into the slices' registers, which
+the slices' timing views pass; one top driver without parasitics); the four-state reset case
 `core_x`; the top's views and hand-off, which follow a signed-off top. Also open: the slice's
 utilization (51.9% against 53%); the top's size (28,254 synthesized cells against an
 estimate of 12,000 and the planned 24,000 of its limits) and the slice's (37,003 against
@@ -150,8 +162,8 @@ unit tests, the four-state reset simulation, the slice flow through placement wi
 (`make slice-gate`: unmatched constraints, unconstrained endpoints, illegal macros and
 unconnected supplies) and floorplan and scan check (`make slice-check`, which must also fail on
 each planted fault), and `signoff run --early` on the placed slice and on the top's
-synthesized netlist. It took 21 minutes on a clean clone of commit 451533f (29 minutes on
-commit a4630b5 beside a top ECO's detailed route).
+synthesized netlist. It took 21 minutes on a clean clone of commit 451533f, and 24 minutes on
+commit b5dc56b beside the top's sign-off and netlist simulations.
 
 Other targets: `make signoff` (the whole rebuild and sign-off of both levels with the
 project's own scripts, which runs every step and fails at the end if any failed), `make handoff`
