@@ -28,8 +28,8 @@ The top is routed and not signed off. Its latest layout is run top-r16k
 from synthesis with the current RTL and the flow of commit 08f8ffe) through the timing ECO
 stage's new clock skew step and four passes of swap, hold repair and sizing, with only the
 changed nets routed again each time. Its whole sign-off at commit b5dc56b
-(`runs/top-r16k-signoff.txt`) printed SIGNOFF FAIL (26 passed; failed: slack; open: clocks, electrical, record). Setup and hold now pass in every
-mode and corner: the only item of the slack check that failed is the pending row for the
+(`runs/top-r16k-signoff.txt`) printed SIGNOFF FAIL (26 passed; failed: slack; open: clocks,
+electrical, record). Setup and hold now pass in every mode and corner: the only item of the slack check that failed is the pending row for the
 slack misses of run top-r16s, which no longer fail (run top-r16s: hold -168.1 ps at FF over
 1,012 endpoints). Open are clocks (port skew 55.2 ps at SS, 52.9 ps at TT and 55.7 ps at FF
 against 47.05 ps; clock slew 180.7 ps against 60 ps at TT on 20 pins), electrical (420 slew
@@ -43,7 +43,9 @@ The skew step (`flow/scripts/top_eco_skew.tcl`, `top_eco_skew.py`) takes the hol
 at the clock before any hold buffer goes in: on the extracted routes it writes the paths near
 failing setup and hold with the clock group at each end, chooses for each group how many chain
 buffers to add or take out of the balancing's chain (the least sum of squared hold shortfalls,
-with setup kept above -20 ps at SS and the port registers kept within the port skew bound),
+with setup kept above -20 ps at SS and each port register's group kept within 45 ps of the
+port registers' mean as it stood before the moves, or no further out; the mean then moved, and
+port skew still fails),
 and routes the 872 changed clock nets (0 violations in 25 minutes). It took hold at FF from
 -168.1 ps over 1,012 endpoints to -75.1 ps over 635 and at SS from -175.7 ps to -57.0 ps. The
 hold repair after it took 479 buffers, whose changed nets routed clean in 41 minutes, where the
