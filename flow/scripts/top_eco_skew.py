@@ -46,8 +46,11 @@ def main():
     parser.add_argument("--buffer-fast", type=float, required=True)
     parser.add_argument("--setup-margin", type=float, default=0.0)
     parser.add_argument("--hold-margin", type=float, default=10.0)
+    parser.add_argument("--slice-hold-margin", type=float, default=None,
+                        help="hold margin of the paths that a slice's clock pin captures")
     parser.add_argument("--max-add", type=int, default=12)
-    parser.add_argument("--port-skew", type=float, default=45.0)
+    parser.add_argument("--port-skew", type=float, default=38.0)
+    parser.add_argument("--port-weight", type=float, default=10.0)
     parser.add_argument("--sweeps", type=int, default=60)
     parser.add_argument("--objective", choices=("worst", "squares"), default="squares")
     parser.add_argument("--explain", type=int, default=0,
@@ -60,7 +63,7 @@ def main():
             sys.exit(f"top_eco_skew.py: bad line in groups.tsv: {row}")
         gid, kind, head, trim, registers, slow, fast = row
         groups[int(gid)] = {"kind": kind, "head": head, "trim": int(trim),
-                            "slow": float(slow), "fast": float(fast)}
+                            "registers": int(registers), "slow": float(slow), "fast": float(fast)}
     if not groups:
         sys.exit("top_eco_skew.py: no groups")
     member = {}
@@ -109,18 +112,33 @@ def main():
         if b is not None:
             incident[b].append((index, 1 if setup else -1))
 
-    # Port registers' groups, held within the port skew bound around the mean
-    port_groups = set()
-    for row in read_tsv(f"{args.work}/ports.tsv"):
-        if len(row) != 2:
-            sys.exit(f"top_eco_skew.py: bad line in ports.tsv: {row}")
-        gid = member.get(plain(row[1]))
-        if gid is not None and groups[gid]["kind"] != "slice":
-            port_groups.add(gid)
-    mean = {}
-    if port_groups:
-        for corner in ("slow", "fast"):
-            mean[corner] = sum(groups[g][corner] for g in port_groups) / len(port_groups)
+    # Hold margin of each path: a slice's clock pin capture takes its own, since the slice's
+    # Liberty views read the paths into its registers some ps looser than flat timing does
+    slice_margin = args.hold_margin if args.slice_hold_margin is None else args.slice_hold_margin
+    margin_of = [slice_margin if kind != "setup_slow" and b is not None
+                 and groups[b]["kind"] == "slice" else args.hold_margin
+                 for (kind, a, b), _ in paths]
+
+    # Port registers, held within the port skew bound around the mean arrival of all the clock's
+    # registers, which moves with every group that moves
+    port_regs = []
+    for row in read_tsv(f"{args.work}/port_arrivals.tsv"):
+        if len(row) != 3:
+            sys.exit(f"top_eco_skew.py: bad line in port_arrivals.tsv: {row}")
+        gid = member.get(plain(row[0]))
+        if gid is None:
+            continue
+        port_regs.append((gid if movable(gid) else None, float(row[1]), float(row[2])))
+    if not port_regs:
+        sys.exit("top_eco_skew.py: no port register in the clock's groups")
+    port_groups = set(gid for gid, _, _ in port_regs if gid is not None)
+    weight = {gid: groups[gid]["registers"] for gid in groups if groups[gid]["kind"] == "leaf"}
+    total_registers = sum(weight.values())
+    if total_registers == 0:
+        sys.exit("top_eco_skew.py: no registers in the leaf groups")
+    mean = {corner: sum(weight[g] * groups[g][corner] for g in weight) / total_registers
+            for corner in ("slow", "fast")}
+    per_buffer = {"slow": args.buffer_slow, "fast": args.buffer_fast}
 
     move = {gid: 0 for gid in groups if movable(gid)}
 
@@ -130,15 +148,48 @@ def main():
         sign = 1 if kind == "setup_slow" else -1
         return slack + sign * delay[kind] * shift
 
+    state = {"moved_weight": 0.0}
+
+    def port_arrival(entry, corner, gid=None, shift=0):
+        group, slow, fast = entry
+        arrival = slow if corner == "slow" else fast
+        if group is not None:
+            arrival += per_buffer[corner] * (move[group] + (shift if group == gid else 0))
+        return arrival
+
+    def refresh_ports():
+        for corner in ("slow", "fast"):
+            values = [port_arrival(entry, corner) for entry in port_regs]
+            state[corner] = (min(values), max(values))
+
     def port_excess(gid, value):
-        worst_excess = 0.0
-        for corner, per in (("slow", args.buffer_slow), ("fast", args.buffer_fast)):
-            arrival = groups[gid][corner] + per * value
-            worst_excess = max(worst_excess, abs(arrival - mean[corner]) - args.port_skew)
-        return worst_excess
+        """Sum over the port registers and the two corners of the squared ps by which each
+        stands outside the bound, with group gid moved to value and every other where it is."""
+        total = 0.0
+        shift = value - move[gid]
+        for corner in ("slow", "fast"):
+            per = per_buffer[corner]
+            centre = mean[corner] + per * (state["moved_weight"] + weight.get(gid, 0) * shift) \
+                / total_registers
+            low, high = state[corner]
+            if not (gid in port_groups and shift) and high - centre <= args.port_skew \
+                    and centre - low <= args.port_skew:
+                continue
+            for entry in port_regs:
+                outside = abs(port_arrival(entry, corner, gid, shift) - centre) - args.port_skew
+                if outside > 0:
+                    total += outside * outside
+        return total
+
+    def accept(gid, value):
+        state["moved_weight"] += weight.get(gid, 0) * (value - move[gid])
+        move[gid] = value
+        refresh_ports()
+
+    refresh_ports()
 
     def score(gid, value):
-        """Score of a move of one group, or None when it breaks a setup path or a port bound."""
+        """Score of a move of one group, or None when it breaks a setup path."""
         current = move[gid]
         worst_hold = float("inf")
         shortfall = 0.0
@@ -151,16 +202,15 @@ def main():
                 if slack < floor - 1e-6:
                     return None
             else:
-                worst_hold = min(worst_hold, slack)
-                shortfall += max(0.0, args.hold_margin - slack)
-                squares += max(0.0, args.hold_margin - slack) ** 2
-        if gid in port_groups:
-            excess = port_excess(gid, value)
-            if excess > max(0.0, port_excess(gid, 0)) + 1e-6:
-                return None
+                margin = margin_of[index]
+                worst_hold = min(worst_hold, slack - margin + args.hold_margin)
+                shortfall += max(0.0, margin - slack)
+                squares += max(0.0, margin - slack) ** 2
+        # The port registers' squared excess counts port_weight times a hold path's
+        penalty = args.port_weight * port_excess(gid, value)
         if args.objective == "squares":
-            return (-squares, -abs(value))
-        return (min(worst_hold, args.hold_margin), -shortfall, -abs(value))
+            return (-squares - penalty, -abs(value))
+        return (min(worst_hold, args.hold_margin), -shortfall - penalty, -abs(value))
 
     def summary():
         figures = {}
@@ -172,7 +222,13 @@ def main():
 
     def show(label):
         text = ", ".join(f"{kind} {w:.1f}/{t:.1f} ({n})" for kind, (w, t, n) in summary().items())
-        print(f"top_eco_skew.py: {label}: worst/total (failing) of the changeable pairs: {text}")
+        ports = []
+        for corner in ("slow", "fast"):
+            centre = mean[corner] + per_buffer[corner] * state["moved_weight"] / total_registers
+            low, high = state[corner]
+            ports.append(f"{corner} {low - centre:+.1f}/{high - centre:+.1f}")
+        print(f"top_eco_skew.py: {label}: worst/total (failing) of the changeable pairs: {text}; "
+              f"port registers about the mean {', '.join(ports)} ps")
 
     show("before")
     for sweep in range(1, args.sweeps + 1):
@@ -181,7 +237,7 @@ def main():
             (slack_of(i) for i, _ in incident[g] if paths[i][0][0] != "setup_slow"),
             default=float("inf")))
         for gid in order:
-            if not incident[gid]:
+            if not incident[gid] and gid not in port_groups:
                 continue
             best_value = move[gid]
             best = score(gid, best_value)
@@ -193,7 +249,7 @@ def main():
                 if candidate is not None and candidate > best:
                     best, best_value = candidate, value
             if best_value != move[gid]:
-                move[gid] = best_value
+                accept(gid, best_value)
                 changed += 1
         show(f"sweep {sweep}, {changed} groups moved")
         if changed == 0:
@@ -220,7 +276,7 @@ def main():
                             reason = f"setup {paths[other][0]} at {slack_of(other):.1f}"
                             break
                     else:
-                        if gid in port_groups and port_excess(gid, value) > max(0.0, port_excess(gid, 0)) + 1e-6:
+                        if port_excess(gid, value) > port_excess(gid, move[gid]) + 1e-6:
                             reason = "port skew"
                         else:
                             reason = "hold elsewhere"

@@ -22,12 +22,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(NRC_ROOT)/flow/scripts/top_eco_lib.tcl
 source $::env(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl
 source $::env(NRC_ROOT)/flow/scripts/top_clock_balance.tcl
-eco_load 5_3_fillcell.odb
+eco_load [eco_setting NRC_ECO_INPUT 5_3_fillcell.odb]
 source $::env(FASTROUTE_TCL)
 source $::env(NRC_ROOT)/flow/scripts/top_grt_pre.tcl
 set start [clock seconds]
 set block [ord::get_db_block]
-eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_[eco_setting NRC_ECO_INPUT_LABEL before].spef
 set work $::env(RESULTS_DIR)/skew
 file mkdir $work
 
@@ -36,6 +36,21 @@ set vt_margin [eco_setting TOP_ECO_SETUP_MARGIN 10]
 set vt_passes [eco_setting TOP_ECO_VT_PASSES 4]
 set swapped [eco_vt_swap $vt_margin $vt_passes]
 eco_report "skew step: SLVT swap ($swapped cells)" [eco_figures skew_swap]
+
+# From here on the netlist changes: keep what stands now, and let the global router follow
+set pins_before [eco_net_pins $block]
+set old_cells [eco_old_cells $block]
+remove_fillers
+global_route -start_incremental
+
+# Clock repeaters on the clock nets whose register or slice pins see too much slew, before the
+# groups are read, so that the repeater becomes its leaf group's head
+set repeaters 0
+if {[eco_setting TOP_ECO_CLOCK_REPEAT 1]} {
+  set repeaters [eco_clock_repeaters [eco_setting TOP_ECO_CLOCK_SLEW_PS 70] \
+    [eco_setting TOP_ECO_CLOCK_REPEATER_CELL BUFx4_ASAP7_75t_L]]
+  eco_report "skew step: $repeaters clock repeaters" [eco_figures skew_repeaters]
+}
 
 # Delay of one chain buffer at each corner: median over the balancing's chain buffers that drive
 # one chain buffer, of the rise in arrival from input to output
@@ -141,46 +156,66 @@ dict for {name id} $member {
 }
 close $file
 
-# Port registers: the registers and slices that a port reaches, or is reached from, through
-# buffers and inverters only
-proc skew_port_registers {file} {
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-    set queue [list $net]
-    set seen [dict create]
-    while {[llength $queue]} {
-      set net [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      if {[dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach pin [$net getITerms] {
-        if {$output ? ![$pin isOutputSignal] : ![$pin isInputSignal]} {
-          continue
-        }
-        set inst [$pin getInst]
-        set master [$inst getMaster]
-        if {[regexp {^(BUF|INV)} [$master getName]]} {
-          set next [$inst findITerm [expr {$output ? "A" : "Y"}]]
-          if {$next ne "NULL" && [$next getNet] ne "NULL"} {
-            lappend queue [$next getNet]
-          }
-        } elseif {[$master isBlock] || ([$master findMTerm CLK] ne "NULL" \
-            && [[$pin getMTerm] getName] in {D QN Q})} {
-          puts $file "[$bterm getName]\t[$inst getName]"
-        }
-      }
+# Port registers: the registers that a timed path from an input port ends at, other than under
+# a set_max_delay, and those that a path to an output port starts from, through any logic; the
+# scan and test inputs, which these constraints leave free, and the clock inputs are left out.
+# (Through buffers and inverters alone, as before, the step missed u_cfar's product3_q registers,
+# 50 ps before the mean at SS on run top-r16k.) Each one's clock pin arrival goes with it.
+proc skew_port_registers {file arrivals} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
     }
   }
+  set found [dict create]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || [regexp {^(scan_|test_mode)} $name]} {
+      continue
+    }
+    foreach end [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 1000000 \
+        -endpoint_path_count 1] {
+      if {[$end is_path_delay] || ![$end is_check]} {
+        continue
+      }
+      set pin [get_property $end endpoint]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      dict set found [get_full_name [get_cells -of_objects $pin]] $name
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![regexp {^scan_} [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    dict set found [get_full_name [get_cells -of_objects $pin]] output
+  }
+  set count 0
+  dict for {inst port} $found {
+    set clock_pin [sta::find_pin "$inst/CLK"]
+    if {$clock_pin eq "" || $clock_pin eq "NULL"} {
+      continue
+    }
+    puts $file "$port\t$inst"
+    puts $arrivals [format "%s\t%.2f\t%.2f" $inst \
+      [get_property $clock_pin arrival_max_rise] [get_property $clock_pin arrival_min_rise]]
+    incr count
+  }
+  puts "top_eco_skew: $count port registers"
 }
 set file [open $work/ports.tsv w]
-skew_port_registers $file
+set arrivals [open $work/port_arrivals.tsv w]
+skew_port_registers $file $arrivals
 close $file
+close $arrivals
 
 # Near-critical paths with the instances at their ends: setup at SS, hold at FF and at SS
 proc skew_write_paths {file kind side scene margin per_endpoint} {
@@ -213,6 +248,9 @@ exec python3 $::env(NRC_ROOT)/flow/scripts/top_eco_skew.py --work $work \
   --buffer-slow $delay_slow --buffer-fast $delay_fast \
   --setup-margin [eco_setting TOP_ECO_SKEW_SETUP_MARGIN -20] \
   --hold-margin [eco_setting TOP_ECO_SKEW_HOLD_MARGIN 10] \
+  --slice-hold-margin [eco_setting TOP_ECO_SKEW_SLICE_HOLD_MARGIN 20] \
+  --port-skew [eco_setting TOP_ECO_SKEW_PORT_SKEW 38] \
+  --port-weight [eco_setting TOP_ECO_SKEW_PORT_WEIGHT 100] \
   --max-add [eco_setting TOP_ECO_SKEW_MAX_ADD 12] --explain 20 >@ stdout 2>@ stderr
 if {[eco_setting NRC_ECO_STOP ""] eq "solve"} {
   puts "top_eco_skew: stopped after the solution, [expr {[clock seconds] - $start}] s"
@@ -220,11 +258,13 @@ if {[eco_setting NRC_ECO_STOP ""] eq "solve"} {
 }
 
 # Apply the moves: chains in front of the early groups' heads, chain buffers out of the late ones
-set pins_before [eco_net_pins $block]
-set old_cells [eco_old_cells $block]
-remove_fillers
-global_route -start_incremental
+# (past every chain buffer's number, since the step can run on a database that it changed before)
 set ::top_cb_count 1000000
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbal_([0-9]+)$} [$inst getName]  -> number] && $number > $::top_cb_count} {
+    set ::top_cb_count $number
+  }
+}
 set added 0
 set removed 0
 set file [open $solution]
@@ -268,7 +308,7 @@ if {$violations ne ""} {
 }
 global_connect
 set file [open $::env(REPORTS_DIR)/top_eco.rpt a]
-puts $file "skew step: $swapped cells swapped to SLVT; [llength [split [string trim [exec cat $solution]] \n]]\
+puts $file "skew step: $swapped cells swapped to SLVT; $repeaters clock repeaters; [llength [split [string trim [exec cat $solution]] \n]]\
   groups moved, $added chain buffers added, $removed taken out; nets routed again $changed; router\
   violations $drvs; [expr {[clock seconds] - $start}] s"
 close $file
