@@ -106,6 +106,7 @@ TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sum \
 	$(NRC_ROOT)/flow/scripts/top_eco_lib.tcl \
 	$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl \
 	$(NRC_ROOT)/flow/scripts/top_eco_skew.tcl \
+	$(NRC_ROOT)/flow/scripts/top_eco_repeat.tcl \
 	$(NRC_ROOT)/flow/scripts/top_eco_skew.py \
 	$(NRC_ROOT)/flow/scripts/top_clock_balance.tcl \
 	$(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl \
@@ -177,6 +178,10 @@ TOP_ECO_SKEW_PORT_WEIGHT ?= 100
 TOP_ECO_CLOCK_REPEAT ?= 1
 TOP_ECO_CLOCK_SLEW_PS ?= 70
 TOP_ECO_CLOCK_REPEATER_CELL ?= BUFx4_ASAP7_75t_L
+TOP_ECO_CLOCK_BUFFER_SLEW_PS ?= 250
+ifeq ($(TOP_ECO_CLOCK_REPEAT),1)
+TOP_ECO_SKEW_INPUT = NRC_ECO_INPUT=5_4_repeat.odb NRC_ECO_INPUT_LABEL=repeat
+endif
 TOP_ECO_HOLD ?= 1
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_VT_PASSES ?= 4
@@ -194,6 +199,7 @@ TOP_ECO_SETTINGS = TOP_ECO_HOLD=$(TOP_ECO_HOLD) \
 	TOP_ECO_SKEW_PORT_SKEW=$(TOP_ECO_SKEW_PORT_SKEW) TOP_ECO_SKEW_PORT_WEIGHT=$(TOP_ECO_SKEW_PORT_WEIGHT) \
 	TOP_ECO_CLOCK_REPEAT=$(TOP_ECO_CLOCK_REPEAT) TOP_ECO_CLOCK_SLEW_PS=$(TOP_ECO_CLOCK_SLEW_PS) \
 	TOP_ECO_CLOCK_REPEATER_CELL=$(TOP_ECO_CLOCK_REPEATER_CELL) \
+	TOP_ECO_CLOCK_BUFFER_SLEW_PS=$(TOP_ECO_CLOCK_BUFFER_SLEW_PS) \
 	TOP_CLOCK_BALANCE_CELL=$(TOP_CLOCK_BALANCE_CELL) \
 	TOP_CLOCK_BALANCE_DRIVE_CELL=$(TOP_CLOCK_BALANCE_DRIVE_CELL) \
 	ASAP7_USE_VT="LVT RVT SLVT"
@@ -351,12 +357,20 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum | $(TOP_STAMPS)/route.done
 	@echo "flow: top timing ECO"
 	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_4_eco_*.spef \
 		$(TOP_RESULTS)/5_4_skew.odb $(TOP_RESULTS)/5_4_skew.sdc \
+		$(TOP_RESULTS)/5_4_repeat.odb $(TOP_RESULTS)/5_4_repeat.sdc \
 		$(TOP_RESULTS)/5_4_eco2.odb $(TOP_RESULTS)/5_4_eco2.sdc \
 		$(TOP_RESULTS)/5_4_eco3.odb $(TOP_RESULTS)/5_4_eco3.sdc
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_3_fillcell.odb NRC_ECO_LABEL=before \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
-ifeq ($(TOP_ECO_SKEW),1)
+ifeq ($(TOP_ECO_CLOCK_REPEAT),1)
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_repeat.tcl RUN_LOG_NAME_STEM=5_4_eco_repeat
+	test -s $(TOP_RESULTS)/5_4_repeat.odb
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_repeat.odb NRC_ECO_LABEL=repeat \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_repeat_extract
+endif
+ifeq ($(TOP_ECO_SKEW),1)
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) $(TOP_ECO_SKEW_INPUT) \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_skew.tcl RUN_LOG_NAME_STEM=5_4_eco_skew
 	test -s $(TOP_RESULTS)/5_4_skew.odb
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_skew.odb NRC_ECO_LABEL=skew \

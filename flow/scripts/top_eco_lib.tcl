@@ -552,46 +552,38 @@ proc eco_arc_delay {name scene} {
   return $worst
 }
 
-# Clock repeaters. A leaf buffer of the tree in one strip can drive registers in the other strip
-# or in a column, and a slice's last chain buffer can stand up to 100 um from the slice's clock
-# pin; on run top-r16k such wires gave 20 register clock pins 82 to 181 ps of slew at TT against
-# the specification's 60 ps, and four slices' clock pins 89 to 228 ps. For each clock net with
-# a register or slice clock pin whose slew at SS exceeds limit_ps, a buffer of cell_name at the
-# middle of the net's loads takes all of them over, and the net's driver drives the long wire to
-# that buffer alone. The two nets take estimated parasitics until the next extraction. Returns
-# the number of repeaters.
+# Clock repeaters (top_eco_repeat.tcl). For each clock net with a register or slice clock pin
+# whose slew at SS exceeds limit_ps, or another load (a buffer's input) whose slew exceeds
+# buffer_limit_ps, a buffer of cell_name at the middle of those loads takes them over, and the
+# net's driver drives the long wire to that buffer and its other loads. Returns how many.
 set ::eco_clock_repeater_index 1
-proc eco_clock_repeaters {limit_ps cell_name} {
+proc eco_clock_repeaters {limit_ps buffer_limit_ps cell_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell_name]
   if {$master eq "NULL"} {
     utl::error FLW 995 "top_eco: no cell $cell_name"
   }
-  set limit $limit_ps
   set nets [dict create]
   set checked 0
-  foreach inst [$block getInsts] {
-    set inst_master [$inst getMaster]
-    if {[$inst_master isBlock]} {
-      set pin [$inst findITerm clk]
-    } elseif {[$inst_master findMTerm CLK] ne "NULL" && ![regexp {^ICG} [$inst_master getName]]} {
-      set pin [$inst findITerm CLK]
-    } else {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-      continue
-    }
-    set sta_pin [sta::find_pin [top_cb_pin_name $pin]]
-    if {$sta_pin eq "" || $sta_pin eq "NULL"} {
-      continue
-    }
-    incr checked
-    set slew [eco_pin_slew $sta_pin]
-    if {$slew > $limit} {
-      set net [$pin getNet]
-      if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] < $slew} {
-        dict set nets [$net getName] $slew
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst_master [[$pin getInst] getMaster]
+      set register [expr {[$inst_master isBlock] || ([[$pin getMTerm] getName] eq "CLK"
+        && ![regexp {^ICG} [$inst_master getName]])}]
+      set sta_pin [sta::find_pin [top_cb_pin_name $pin]]
+      if {$sta_pin eq "" || $sta_pin eq "NULL"} {
+        continue
+      }
+      incr checked
+      set slew [eco_pin_slew $sta_pin]
+      if {$slew > ($register ? $limit_ps : $buffer_limit_ps)} {
+        dict lappend nets [$net getName] [list $pin $slew]
       }
     }
   }
@@ -599,18 +591,25 @@ proc eco_clock_repeaters {limit_ps cell_name} {
     utl::error FLW 996 "top_eco: only $checked clock pins to read for slew"
   }
   set count 0
-  est::set_parasitics_src placement
-  dict for {name slew} $nets {
+  dict for {name entries} $nets {
     set net [$block findNet $name]
-    set loads {}
     set driver ""
-    set sum_x 0.0
-    set sum_y 0.0
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} {
         set driver $pin
-        continue
       }
+    }
+    if {$driver eq ""} {
+      puts "Top ECO: clock net $name: no driver, left alone"
+      continue
+    }
+    set loads {}
+    set slew 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $entries {
+      lassign $entry pin pin_slew
+      set slew [expr {max($slew, $pin_slew)}]
       lassign [$pin getAvgXY] found x y
       if {!$found} {
         lassign [[$pin getInst] getLocation] x y
@@ -618,10 +617,6 @@ proc eco_clock_repeaters {limit_ps cell_name} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
       lappend loads $pin
-    }
-    if {$driver eq "" || [llength $loads] == 0} {
-      puts "Top ECO: clock net $name: no driver or no loads, left alone"
-      continue
     }
     incr count
     while {[$block findInst clkrep_$::eco_clock_repeater_index] ne "NULL"} {
@@ -641,15 +636,9 @@ proc eco_clock_repeaters {limit_ps cell_name} {
     set y [expr {int($sum_y / [llength $loads])}]
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
-    foreach changed [list $net $out] {
-      set sta_net [sta::find_net [$changed getName]]
-      if {$sta_net eq "" || $sta_net eq "NULL"} {
-        utl::error FLW 997 "top_eco: the timer has no net [$changed getName]"
-      }
-      est::estimate_parasitic_net $sta_net
-    }
-    puts [format "Top ECO: clock repeater clkrep_%d at (%.1f, %.1f) um on %s: %d loads, %.1f ps at SS before" \
-      $index [expr {$x / 1000.0}] [expr {$y / 1000.0}] $name [llength $loads] $slew]
+    puts [format "Top ECO: clock repeater clkrep_%d at (%.1f, %.1f) um on %s: %d of %d loads, worst %.1f ps at SS before" \
+      $index [expr {$x / 1000.0}] [expr {$y / 1000.0}] $name [llength $loads] \
+      [expr {[llength [$net getITerms]] - 1 + [llength $loads] - 1}] $slew]
   }
   return $count
 }

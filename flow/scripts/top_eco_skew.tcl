@@ -37,20 +37,11 @@ set vt_passes [eco_setting TOP_ECO_VT_PASSES 4]
 set swapped [eco_vt_swap $vt_margin $vt_passes]
 eco_report "skew step: SLVT swap ($swapped cells)" [eco_figures skew_swap]
 
-# From here on the netlist changes: keep what stands now, and let the global router follow
+# Keep what stands now, and let the global router follow the changes
 set pins_before [eco_net_pins $block]
 set old_cells [eco_old_cells $block]
 remove_fillers
 global_route -start_incremental
-
-# Clock repeaters on the clock nets whose register or slice pins see too much slew, before the
-# groups are read, so that the repeater becomes its leaf group's head
-set repeaters 0
-if {[eco_setting TOP_ECO_CLOCK_REPEAT 1]} {
-  set repeaters [eco_clock_repeaters [eco_setting TOP_ECO_CLOCK_SLEW_PS 70] \
-    [eco_setting TOP_ECO_CLOCK_REPEATER_CELL BUFx4_ASAP7_75t_L]]
-  eco_report "skew step: $repeaters clock repeaters" [eco_figures skew_repeaters]
-}
 
 # Delay of one chain buffer at each corner: median over the balancing's chain buffers that drive
 # one chain buffer, of the rise in arrival from input to output
@@ -308,7 +299,7 @@ if {$violations ne ""} {
 }
 global_connect
 set file [open $::env(REPORTS_DIR)/top_eco.rpt a]
-puts $file "skew step: $swapped cells swapped to SLVT; $repeaters clock repeaters; [llength [split [string trim [exec cat $solution]] \n]]\
+puts $file "skew step: $swapped cells swapped to SLVT; [llength [split [string trim [exec cat $solution]] \n]]\
   groups moved, $added chain buffers added, $removed taken out; nets routed again $changed; router\
   violations $drvs; [expr {[clock seconds] - $start}] s"
 close $file
