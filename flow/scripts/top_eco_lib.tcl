@@ -642,3 +642,217 @@ proc eco_clock_repeaters {limit_ps buffer_limit_ps cell_name} {
   }
   return $count
 }
+
+# Data repeaters (top_eco_repeat.tcl). The slices block M2 to M6, so a wire between the columns,
+# the strips and the slices' pins runs round them on those layers, and on run top-r16k 420 pins
+# read more than the Liberty's 0.32 ns of slew at SS, the worst 1.33 ns at a long-wire buffer's
+# input: its net from u_ingress in the west column to the north strip has 12.0 kOhm and 68 fF
+# of routed wire, an Elmore delay of about 400 ps in the wire alone, which no driver size
+# changes. For each signal net with a load over limit_ps at SS, this takes the path of corridors
+# (the columns, the strips and the channels between the slices) from the driver to the middle of
+# the failing loads with the least length over a slice, and puts a chain of buffers of
+# cell_name along it, one every segment_um, the last driving the failing loads. A net whose path
+# is shorter than segment_um is left to driver sizing. Returns {nets repeaters}.
+proc eco_repeat_overlap {x1 y1 x2 y2 box} {
+  lassign $box bx1 by1 bx2 by2
+  if {$x1 == $x2} {
+    if {$x1 <= $bx1 || $x1 >= $bx2} {
+      return 0.0
+    }
+    return [expr {max(0.0, min(max($y1, $y2), $by2) - max(min($y1, $y2), $by1))}]
+  }
+  if {$y1 <= $by1 || $y1 >= $by2} {
+    return 0.0
+  }
+  return [expr {max(0.0, min(max($x1, $x2), $bx2) - max(min($x1, $x2), $bx1))}]
+}
+proc eco_repeat_path_cost {points slices} {
+  set length 0.0
+  set blocked 0.0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a x1 y1
+    lassign $b x2 y2
+    set length [expr {$length + abs($x2 - $x1) + abs($y2 - $y1)}]
+    foreach box $slices {
+      set blocked [expr {$blocked + [eco_repeat_overlap $x1 $y1 $x2 $y2 $box]}]
+    }
+  }
+  return [list [expr {$length + 10.0 * $blocked}] $length $blocked]
+}
+proc eco_repeat_point {points distance} {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a x1 y1
+    lassign $b x2 y2
+    set step [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$distance <= $step && $step > 0} {
+      set f [expr {double($distance) / $step}]
+      return [list [expr {$x1 + $f * ($x2 - $x1)}] [expr {$y1 + $f * ($y2 - $y1)}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lindex $points end]
+}
+proc eco_data_repeaters {limit_ps segment_um cell_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 1000 "top_eco: no cell $cell_name"
+  }
+  # Slices, with the rows' keep-out, and the corridors between and round them (um)
+  set slices {}
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set b [list [expr {double([$box xMin]) / $dbu - 1.35}] [expr {double([$box yMin]) / $dbu - 1.35}] \
+        [expr {double([$box xMax]) / $dbu + 1.35}] [expr {double([$box yMax]) / $dbu + 1.35}]]
+      lappend slices $b
+      lappend xs [lindex $b 0] [lindex $b 2]
+      lappend ys [lindex $b 1] [lindex $b 3]
+    }
+  }
+  if {[llength $slices] == 0} {
+    utl::error FLW 1001 "top_eco: no slice to route round"
+  }
+  set die [$block getDieArea]
+  set width [expr {double([$die xMax]) / $dbu}]
+  set height [expr {double([$die yMax]) / $dbu}]
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set vertical [list [expr {[lindex $xs 0] / 2.0}] [expr {([lindex $xs end] + $width) / 2.0}]]
+  foreach a [lrange $xs 1 end-2] b [lrange $xs 2 end-1] {
+    if {$b - $a > 2.0 && [lsearch -real $xs $a] % 2 == 1} {
+      lappend vertical [expr {($a + $b) / 2.0}]
+    }
+  }
+  set horizontal [list [expr {[lindex $ys 0] / 2.0}] [expr {([lindex $ys end] + $height) / 2.0}]]
+  foreach a [lrange $ys 1 end-2] b [lrange $ys 2 end-1] {
+    if {$b - $a > 2.0 && [lsearch -real $ys $a] % 2 == 1} {
+      lappend horizontal [expr {($a + $b) / 2.0}]
+    }
+  }
+  puts "Top ECO: data repeaters: vertical corridors at $vertical um, horizontal at $horizontal um"
+
+  # Failing loads, by net
+  set path $::env(REPORTS_DIR)/top_eco_repeat_slew.rpt
+  report_check_types -max_slew -violators -max_count 100000 > $path
+  set file [open $path]
+  set failing [dict create]
+  set read 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      incr read
+      if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        puts "Top ECO: data repeaters: no instance $inst_name"
+        continue
+      }
+      set pin [$inst findITerm $pin_name]
+      if {$pin eq "NULL" || ![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      set net [$pin getNet]
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      dict lappend failing [$net getName] $pin
+    }
+  }
+  close $file
+  set nets 0
+  set count 0
+  set short 0
+  dict for {name loads} $failing {
+    set net [$block findNet $name]
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set dx [expr {double($dx) / $dbu}]
+    set dy [expr {double($dy) / $dbu}]
+    set tx 0.0
+    set ty 0.0
+    foreach pin [lsort -unique $loads] {
+      lassign [$pin getAvgXY] found x y
+      set tx [expr {$tx + double($x) / $dbu}]
+      set ty [expr {$ty + double($y) / $dbu}]
+    }
+    set loads [lsort -unique $loads]
+    set tx [expr {$tx / [llength $loads]}]
+    set ty [expr {$ty / [llength $loads]}]
+    set candidates [list [list [list $dx $dy] [list $dx $ty] [list $tx $ty]] \
+      [list [list $dx $dy] [list $tx $dy] [list $tx $ty]]]
+    foreach cx $vertical {
+      lappend candidates [list [list $dx $dy] [list $cx $dy] [list $cx $ty] [list $tx $ty]]
+    }
+    foreach cy $horizontal {
+      lappend candidates [list [list $dx $dy] [list $dx $cy] [list $tx $cy] [list $tx $ty]]
+    }
+    set best ""
+    foreach points $candidates {
+      set cost [eco_repeat_path_cost $points $slices]
+      if {$best eq "" || [lindex $cost 0] < [lindex $best 1 0]} {
+        set best [list $points $cost]
+      }
+    }
+    lassign $best points cost
+    lassign $cost - length blocked
+    set n [expr {int(ceil($length / $segment_um)) - 1}]
+    if {$n < 1} {
+      incr short
+      continue
+    }
+    incr nets
+    foreach pin $loads {
+      $pin disconnect
+    }
+    set previous $net
+    for {set k 1} {$k <= $n} {incr k} {
+      lassign [eco_repeat_point $points [expr {$length * $k / ($n + 1.0)}]] x y
+      # Out of a slice's box, to its nearest side
+      foreach box $slices {
+        lassign $box bx1 by1 bx2 by2
+        if {$x > $bx1 && $x < $bx2 && $y > $by1 && $y < $by2} {
+          set sides [list [list [expr {$x - $bx1}] [expr {$bx1 - 1.0}] $y] [list [expr {$bx2 - $x}] [expr {$bx2 + 1.0}] $y] \
+            [list [expr {$y - $by1}] $x [expr {$by1 - 1.0}]] [list [expr {$by2 - $y}] $x [expr {$by2 + 1.0}]]]
+          lassign [lindex [lsort -real -index 0 $sides] 0] - x y
+        }
+      }
+      while {[$block findInst datarep_$::eco_data_repeater_index] ne "NULL"} {
+        incr ::eco_data_repeater_index
+      }
+      set index $::eco_data_repeater_index
+      set buffer [odb::dbInst_create $block $master datarep_$index]
+      set next [odb::dbNet_create $block datarep_net_$index]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $next
+      $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set previous $next
+      incr count
+    }
+    foreach pin $loads {
+      $pin connect $previous
+    }
+    puts [format "Top ECO: data repeaters: %d on %s (%d failing loads, path %.0f um, %.0f um over a slice)" \
+      $n $name [llength $loads] $length $blocked]
+  }
+  puts "Top ECO: data repeaters: $read pins over the limit, $count repeaters on $nets nets; $short nets\
+    shorter than $segment_um um left to sizing"
+  return [list $nets $count]
+}
+set ::eco_data_repeater_index 1

@@ -28,9 +28,20 @@ remove_fillers
 global_route -start_incremental
 set repeaters [eco_clock_repeaters [eco_setting TOP_ECO_CLOCK_SLEW_PS 70] \
   [eco_setting TOP_ECO_CLOCK_BUFFER_SLEW_PS 250] [eco_setting TOP_ECO_CLOCK_REPEATER_CELL BUFx4_ASAP7_75t_L]]
+set data_nets 0
+set data_repeaters 0
+if {[eco_setting TOP_ECO_DATA_REPEAT 0]} {
+  lassign [eco_data_repeaters [eco_setting TOP_ECO_DATA_SLEW_PS 320] [eco_setting TOP_ECO_DATA_REPEAT_UM 60] \
+    [eco_setting TOP_ECO_DATA_REPEATER_CELL BUFx4_ASAP7_75t_L]] data_nets data_repeaters
+}
+if {[eco_setting NRC_ECO_STOP ""] eq "insert"} {
+  write_db $::env(OBJECTS_DIR)/5_4_repeat_inserted.odb
+  puts "top_eco_repeat: stopped after the insertion, [expr {[clock seconds] - $start}] s"
+  exit
+}
 set changed 0
 set drvs 0
-if {$repeaters > 0} {
+if {$repeaters + $data_repeaters > 0} {
   set changed [eco_legalize_and_route $pins_before $old_cells repeat]
   set drvs [eco_detailed_route repeat]
 }
@@ -41,7 +52,7 @@ if {$violations ne ""} {
 }
 global_connect
 set file [open $::env(REPORTS_DIR)/top_eco.rpt a]
-puts $file "clock repeaters: $repeaters; nets routed again $changed; router violations $drvs;\
+puts $file "clock repeaters: $repeaters; data repeaters: $data_repeaters on $data_nets nets; nets routed again $changed; router violations $drvs;\
   [expr {[clock seconds] - $start}] s"
 close $file
 write_db $::env(RESULTS_DIR)/5_4_repeat.odb
