@@ -167,6 +167,13 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 # again at TOP_ECO_HOLD_MARGIN_2 ps, and a third swaps to SLVT alone on its extraction. Run
 # top-r16k took four passes while the stage took this form (its record says which did what);
 # the recipe as it stands has not been run end to end.
+# Before the skew step, a repeater session (TOP_ECO_CLOCK_REPEAT=1, TOP_ECO_DATA_REPEAT=1,
+# top_eco_repeat.tcl) gives each clock net whose register or slice pins read over
+# TOP_ECO_CLOCK_SLEW_PS at SS (or buffer inputs over TOP_ECO_CLOCK_BUFFER_SLEW_PS) a buffer at the
+# middle of those loads, and each signal net with a load over TOP_ECO_DATA_SLEW_PS a chain of
+# buffers along the corridors round the slices, one every TOP_ECO_DATA_REPEAT_UM um, and routes
+# them; the skew step then reads their extracted wires. The setup-repair pass sizes drivers up
+# for slew first (TOP_ECO_SLEW=1).
 TOP_ECO ?= 1
 TOP_ECO_SKEW ?= 1
 TOP_ECO_SKEW_SETUP_MARGIN ?= -20

@@ -2,25 +2,29 @@
 """Choose clock chain changes for the top's timing ECO (top_eco_skew.tcl).
 
 Reads, from the work folder that top_eco_skew.tcl writes:
-  groups.tsv   the clock groups: id, kind, head pin, chain buffers that can come out, registers,
-               mean arrival at SS and FF (ps)
-  members.tsv  instance -> group
-  ports.tsv    port -> instance reached in one stage
-  paths.tsv    near-critical paths: kind (setup_slow, hold_fast, hold_slow), start instance,
-               end instance ('-' for a port), slack (ps)
+  groups.tsv         the clock groups: id, kind, head pin, chain buffers that can come out,
+                     registers, mean arrival at SS and FF (ps)
+  members.tsv        instance -> group
+  port_arrivals.tsv  port register -> its clock pin's arrival at SS and FF (ps)
+  paths.tsv          near-critical paths: kind (setup_slow, hold_fast, hold_slow), start
+                     instance, end instance ('-' for a port), slack (ps)
 and writes moves.tsv: head pin, chain buffers to add (positive) or take out (negative).
 
 A group moved by n buffers arrives n times the chain buffer's delay later (earlier for n < 0) at
 each corner. A path's setup slack rises with its capture group's move and falls with its launch
 group's; its hold slack the other way. The search is coordinate ascent: each group in turn takes
-the move that gives the least sum of squared hold shortfalls (below the hold margin) over its own
-paths, then the smallest move ('--objective worst': the best worst hold slack first, then the
-least summed shortfall), among the moves that leave every setup path of its own at or above the
-lower of its slack before and the setup margin, and every port register's group within the port
-skew bound or no further out than before. Sweeps repeat until no group moves. On run top-r16's
+the move that gives the least sum of squared hold shortfalls (below the hold margin; paths that a
+slice's clock pin captures have a margin of their own) over its own paths, plus port_weight
+times the sum of squared ps by which the port registers stand outside the port skew bound
+around the mean arrival of all the clock's registers at SS and at FF, then the smallest move,
+among the moves that leave every setup path of its own at or above the lower of its slack
+before and the setup margin. Sweeps repeat until no group moves. ('--objective worst' puts the
+best worst hold slack first.) The mean is the one that sign-off's port skew measures against;
+the step held the port registers to their own mean before, and on run top-r16k's sign-off the
+clock's mean stood 45 ps after theirs at SS (port skew 55.2 ps against 47.05 ps). On run top-r16's
 paths, the squares left 329 group pairs failing hold at FF (-4.0 ns) against 519 (-4.5 ns) for
-the worst-first order, with 694 chain buffers added against 881. Paths between instances that no movable group holds, and a group's paths to
-itself, cannot change and are left out.
+the worst-first order, with 694 chain buffers added against 881. Paths between instances that no
+movable group holds, and a group's paths to itself, cannot change and are left out.
 """
 
 import argparse

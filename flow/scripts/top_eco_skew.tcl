@@ -18,6 +18,12 @@
 # and on the extraction after it hold read -75.1 ps at FF over 635 endpoints and -57.0 ps at SS
 # over 276, against -168.1 ps over 1,012 and -175.7 ps over 418 after the swap alone; setup
 # read -23.3 ps at SS over 22 endpoints, which the swap of the stage after it took back.
+# The solver holds the port registers (those that a timed path from an input port reaches or a
+# path to an output starts from, through any logic) within TOP_ECO_SKEW_PORT_SKEW ps of the mean
+# of all the clock's registers, as sign-off measures port skew, and gives the hold paths that a
+# slice's clock pin captures a margin of TOP_ECO_SKEW_SLICE_HOLD_MARGIN ps, since flat timing
+# read such paths of run top-r16k 10 to 17 ps tighter than the slice's Liberty views. The input
+# is 5_3_fillcell.odb with its extraction 'before', or NRC_ECO_INPUT and NRC_ECO_INPUT_LABEL.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(NRC_ROOT)/flow/scripts/top_eco_lib.tcl
 source $::env(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl
