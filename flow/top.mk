@@ -167,13 +167,15 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 # again at TOP_ECO_HOLD_MARGIN_2 ps, and a third swaps to SLVT alone on its extraction. Run
 # top-r16k took four passes while the stage took this form (its record says which did what);
 # the recipe as it stands has not been run end to end.
-# Before the skew step, a repeater session (TOP_ECO_CLOCK_REPEAT=1, TOP_ECO_DATA_REPEAT=1,
-# top_eco_repeat.tcl) gives each clock net whose register or slice pins read over
-# TOP_ECO_CLOCK_SLEW_PS at SS (or buffer inputs over TOP_ECO_CLOCK_BUFFER_SLEW_PS) a buffer at the
-# middle of those loads, and each signal net with a load over TOP_ECO_DATA_SLEW_PS a chain of
-# buffers along the corridors round the slices, one every TOP_ECO_DATA_REPEAT_UM um, and routes
-# them; the skew step then reads their extracted wires. The setup-repair pass sizes drivers up
-# for slew first (TOP_ECO_SLEW=1).
+# The skew step also gives each clock net whose register or slice pins read over
+# TOP_ECO_CLOCK_SLEW_PS at SS a buffer at the middle of those loads (TOP_ECO_CLOCK_REPEAT=1).
+# A repeater session before it (TOP_ECO_REPEAT_SESSION=1, top_eco_repeat.tcl) can do the same
+# for clock buffer inputs over TOP_ECO_CLOCK_BUFFER_SLEW_PS, and give each signal net with a load
+# over TOP_ECO_DATA_SLEW_PS a chain of buffers along the corridors round the slices, one every
+# TOP_ECO_DATA_REPEAT_UM um (TOP_ECO_DATA_REPEAT=1); it is off: on run top-r16m its detailed
+# route stopped with DRT-1231 (a pin without an access point) with the data repeaters, and the
+# repeaters on the tree's inner nets moved whole subtrees (hold -435.1 ps at FF after them).
+# The setup-repair pass sizes drivers up for slew first (TOP_ECO_SLEW=1).
 TOP_ECO ?= 1
 TOP_ECO_SKEW ?= 1
 TOP_ECO_SKEW_SETUP_MARGIN ?= -20
@@ -186,12 +188,13 @@ TOP_ECO_CLOCK_REPEAT ?= 1
 TOP_ECO_CLOCK_SLEW_PS ?= 70
 TOP_ECO_CLOCK_REPEATER_CELL ?= BUFx4_ASAP7_75t_L
 TOP_ECO_CLOCK_BUFFER_SLEW_PS ?= 250
+TOP_ECO_REPEAT_SESSION ?= 0
 TOP_ECO_DATA_REPEAT ?= 1
 TOP_ECO_DATA_SLEW_PS ?= 320
 TOP_ECO_DATA_REPEAT_UM ?= 60
 TOP_ECO_DATA_REPEATER_CELL ?= BUFx4_ASAP7_75t_L
 TOP_ECO_SLEW ?= 1
-ifeq ($(TOP_ECO_CLOCK_REPEAT),1)
+ifeq ($(TOP_ECO_REPEAT_SESSION),1)
 TOP_ECO_SKEW_INPUT = NRC_ECO_INPUT=5_4_repeat.odb NRC_ECO_INPUT_LABEL=repeat
 endif
 TOP_ECO_HOLD ?= 1
@@ -212,7 +215,7 @@ TOP_ECO_SETTINGS = TOP_ECO_HOLD=$(TOP_ECO_HOLD) \
 	TOP_ECO_CLOCK_REPEAT=$(TOP_ECO_CLOCK_REPEAT) TOP_ECO_CLOCK_SLEW_PS=$(TOP_ECO_CLOCK_SLEW_PS) \
 	TOP_ECO_CLOCK_REPEATER_CELL=$(TOP_ECO_CLOCK_REPEATER_CELL) \
 	TOP_ECO_CLOCK_BUFFER_SLEW_PS=$(TOP_ECO_CLOCK_BUFFER_SLEW_PS) \
-	TOP_ECO_DATA_REPEAT=$(TOP_ECO_DATA_REPEAT) TOP_ECO_DATA_SLEW_PS=$(TOP_ECO_DATA_SLEW_PS) \
+	TOP_ECO_REPEAT_SESSION=$(TOP_ECO_REPEAT_SESSION) TOP_ECO_DATA_REPEAT=$(TOP_ECO_DATA_REPEAT) TOP_ECO_DATA_SLEW_PS=$(TOP_ECO_DATA_SLEW_PS) \
 	TOP_ECO_DATA_REPEAT_UM=$(TOP_ECO_DATA_REPEAT_UM) TOP_ECO_DATA_REPEATER_CELL=$(TOP_ECO_DATA_REPEATER_CELL) \
 	TOP_CLOCK_BALANCE_CELL=$(TOP_CLOCK_BALANCE_CELL) \
 	TOP_CLOCK_BALANCE_DRIVE_CELL=$(TOP_CLOCK_BALANCE_DRIVE_CELL) \
@@ -376,7 +379,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum | $(TOP_STAMPS)/route.done
 		$(TOP_RESULTS)/5_4_eco3.odb $(TOP_RESULTS)/5_4_eco3.sdc
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_3_fillcell.odb NRC_ECO_LABEL=before \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
-ifeq ($(TOP_ECO_CLOCK_REPEAT),1)
+ifeq ($(TOP_ECO_REPEAT_SESSION),1)
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_repeat.tcl RUN_LOG_NAME_STEM=5_4_eco_repeat
 	test -s $(TOP_RESULTS)/5_4_repeat.odb

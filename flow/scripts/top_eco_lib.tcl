@@ -558,12 +558,13 @@ proc eco_arc_delay {name scene} {
 # net's driver drives the long wire to that buffer and its other loads. Returns how many.
 set ::eco_clock_repeater_index 1
 proc eco_clock_repeaters {limit_ps buffer_limit_ps cell_name} {
+  return [eco_clock_repeaters_insert [eco_clock_repeater_loads $limit_ps $buffer_limit_ps] $cell_name]
+}
+
+# The clock loads over the limits, as {pin slew} pairs, read before any change to the netlist
+proc eco_clock_repeater_loads {limit_ps buffer_limit_ps} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell_name]
-  if {$master eq "NULL"} {
-    utl::error FLW 995 "top_eco: no cell $cell_name"
-  }
-  set nets [dict create]
+  set loads {}
   set checked 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -583,12 +584,29 @@ proc eco_clock_repeaters {limit_ps buffer_limit_ps cell_name} {
       incr checked
       set slew [eco_pin_slew $sta_pin]
       if {$slew > ($register ? $limit_ps : $buffer_limit_ps)} {
-        dict lappend nets [$net getName] [list $pin $slew]
+        lappend loads [list $pin $slew]
       }
     }
   }
   if {$checked < 1000} {
     utl::error FLW 996 "top_eco: only $checked clock pins to read for slew"
+  }
+  return $loads
+}
+
+# A repeater for the loads that share a net as the netlist stands now
+proc eco_clock_repeaters_insert {entries cell_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 995 "top_eco: no cell $cell_name"
+  }
+  set nets [dict create]
+  foreach entry $entries {
+    set net [[lindex $entry 0] getNet]
+    if {$net ne "NULL"} {
+      dict lappend nets [$net getName] $entry
+    }
   }
   set count 0
   dict for {name entries} $nets {

@@ -43,6 +43,11 @@ set changed 0
 set drvs 0
 if {$repeaters + $data_repeaters > 0} {
   set changed [eco_legalize_and_route $pins_before $old_cells repeat]
+  if {[eco_setting NRC_ECO_STOP ""] eq "legal"} {
+    write_db $::env(OBJECTS_DIR)/5_4_repeat_legal.odb
+    puts "top_eco_repeat: stopped after the global route, [expr {[clock seconds] - $start}] s"
+    exit
+  }
   set drvs [eco_detailed_route repeat]
 }
 filler_placement $::env(FILL_CELLS)

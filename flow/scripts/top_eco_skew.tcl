@@ -43,6 +43,17 @@ set vt_passes [eco_setting TOP_ECO_VT_PASSES 4]
 set swapped [eco_vt_swap $vt_margin $vt_passes]
 eco_report "skew step: SLVT swap ($swapped cells)" [eco_figures skew_swap]
 
+# Register and slice clock pins with too much slew, read on the extracted wires before anything
+# changes; their repeaters go in after the moves (eco_clock_repeaters_insert), unseen by the
+# solver. A repeater in the skew step's own view would need estimated parasitics for its two
+# nets, and the estimate over the extracted ones stopped OpenROAD with a segmentation fault.
+set clock_loads {}
+if {[eco_setting TOP_ECO_CLOCK_REPEAT 1]} {
+  set clock_loads [eco_clock_repeater_loads [eco_setting TOP_ECO_CLOCK_SLEW_PS 70] 1e9]
+  puts "top_eco_skew: [llength $clock_loads] register or slice clock pins over\
+    [eco_setting TOP_ECO_CLOCK_SLEW_PS 70] ps at SS"
+}
+
 # Keep what stands now, and let the global router follow the changes
 set pins_before [eco_net_pins $block]
 set old_cells [eco_old_cells $block]
@@ -291,6 +302,8 @@ foreach line [split [read $file] \n] {
 }
 close $file
 puts "top_eco_skew: $added chain buffers added, $removed taken out"
+set repeaters [eco_clock_repeaters_insert $clock_loads \
+  [eco_setting TOP_ECO_CLOCK_REPEATER_CELL BUFx4_ASAP7_75t_L]]
 set changed [eco_legalize_and_route $pins_before $old_cells skew]
 if {[eco_setting NRC_ECO_STOP ""] eq "repair"} {
   write_db $::env(OBJECTS_DIR)/5_4_skew_grt.odb
@@ -305,7 +318,7 @@ if {$violations ne ""} {
 }
 global_connect
 set file [open $::env(REPORTS_DIR)/top_eco.rpt a]
-puts $file "skew step: $swapped cells swapped to SLVT; [llength [split [string trim [exec cat $solution]] \n]]\
+puts $file "skew step: $swapped cells swapped to SLVT; $repeaters clock repeaters; [llength [split [string trim [exec cat $solution]] \n]]\
   groups moved, $added chain buffers added, $removed taken out; nets routed again $changed; router\
   violations $drvs; [expr {[clock seconds] - $start}] s"
 close $file
