@@ -557,6 +557,29 @@ proc eco_arc_delay {name scene} {
 # buffer_limit_ps, a buffer of cell_name at the middle of those loads takes them over, and the
 # net's driver drives the long wire to that buffer and its other loads. Returns how many.
 set ::eco_clock_repeater_index 1
+
+# A point (dbu) moved out of any slice's box and the rows' keep-out round it, to the nearest side
+proc eco_outside_slices {x y} {
+  set block [ord::get_db_block]
+  set keep [expr {round(1.35 * [$block getDbUnitsPerMicron]) + 1}]
+  set step [expr {[$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $keep}]
+    set y1 [expr {[$box yMin] - $keep}]
+    set x2 [expr {[$box xMax] + $keep}]
+    set y2 [expr {[$box yMax] + $keep}]
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      set sides [list [list [expr {$x - $x1}] [expr {$x1 - $step}] $y] [list [expr {$x2 - $x}] [expr {$x2 + $step}] $y] \
+        [list [expr {$y - $y1}] $x [expr {$y1 - $step}]] [list [expr {$y2 - $y}] $x [expr {$y2 + $step}]]]
+      lassign [lindex [lsort -real -index 0 $sides] 0] - x y
+    }
+  }
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
 proc eco_clock_repeaters {limit_ps buffer_limit_ps cell_name} {
   return [eco_clock_repeaters_insert [eco_clock_repeater_loads $limit_ps $buffer_limit_ps] $cell_name]
 }
@@ -652,6 +675,7 @@ proc eco_clock_repeaters_insert {entries cell_name} {
     [$repeater findITerm Y] connect $out
     set x [expr {int($sum_x / [llength $loads])}]
     set y [expr {int($sum_y / [llength $loads])}]
+    lassign [eco_outside_slices $x $y] x y
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
     puts [format "Top ECO: clock repeater clkrep_%d at (%.1f, %.1f) um on %s: %d of %d loads, worst %.1f ps at SS before" \

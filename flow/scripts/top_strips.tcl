@@ -42,11 +42,15 @@ proc ::loose_to_strips {block} {
   set middle [expr {($south + $north) / 2}]
   set row [expr {round(0.27 * $dbu)}]
 
-  # Find the cells in the band
+  # Find the cells in the band. The timing ECO's repeaters (clkrep_, datarep_) stay where it put
+  # them, beside the loads that they drive: moved by their anchors, the clock repeaters of run
+  # top-r16m went to the far strip (slice 6's, put at its clock pin in the south, went to the
+  # north strip, and its two wires read 230 and 214 ps at FF).
   set band [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"
+        || [regexp {^(clkrep|datarep)_[0-9]+$} [$inst getName]]} {
       continue
     }
     lassign [::loose_centre $inst] x y
