@@ -167,15 +167,19 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 # again at TOP_ECO_HOLD_MARGIN_2 ps, and a third swaps to SLVT alone on its extraction. Run
 # top-r16k took four passes while the stage took this form (its record says which did what);
 # the recipe as it stands has not been run end to end.
-# The skew step also gives each clock net whose register or slice pins read over
-# TOP_ECO_CLOCK_SLEW_PS at SS a buffer at the middle of those loads (TOP_ECO_CLOCK_REPEAT=1).
+# The skew step can also give each clock net whose register or slice pins read over
+# TOP_ECO_CLOCK_SLEW_PS at SS a buffer at the middle of those loads (TOP_ECO_CLOCK_REPEAT=1). It
+# is off: kept beside their loads, the repeaters of run top-r16m routed to a stop with DRT-1231
+# (a scan input pin without an access point, no repeater on its net) in the router's third
+# iteration, the same with another router seed (runs/2026-12-28-top-r16m.rst).
 # A repeater session before it (TOP_ECO_REPEAT_SESSION=1, top_eco_repeat.tcl) can do the same
 # for clock buffer inputs over TOP_ECO_CLOCK_BUFFER_SLEW_PS, and give each signal net with a load
 # over TOP_ECO_DATA_SLEW_PS a chain of buffers along the corridors round the slices, one every
 # TOP_ECO_DATA_REPEAT_UM um (TOP_ECO_DATA_REPEAT=1); it is off: on run top-r16m its detailed
 # route stopped with DRT-1231 (a pin without an access point) with the data repeaters, and the
 # repeaters on the tree's inner nets moved whole subtrees (hold -435.1 ps at FF after them).
-# The setup-repair pass sizes drivers up for slew first (TOP_ECO_SLEW=1).
+# The setup-repair pass can size drivers up for slew first (TOP_ECO_SLEW=1); off until a run
+# has taken it through the route.
 TOP_ECO ?= 1
 TOP_ECO_SKEW ?= 1
 TOP_ECO_SKEW_SETUP_MARGIN ?= -20
@@ -184,7 +188,7 @@ TOP_ECO_SKEW_MAX_ADD ?= 12
 TOP_ECO_SKEW_SLICE_HOLD_MARGIN ?= 20
 TOP_ECO_SKEW_PORT_SKEW ?= 38
 TOP_ECO_SKEW_PORT_WEIGHT ?= 100
-TOP_ECO_CLOCK_REPEAT ?= 1
+TOP_ECO_CLOCK_REPEAT ?= 0
 TOP_ECO_CLOCK_SLEW_PS ?= 70
 TOP_ECO_CLOCK_REPEATER_CELL ?= BUFx4_ASAP7_75t_L
 TOP_ECO_CLOCK_BUFFER_SLEW_PS ?= 250
@@ -193,7 +197,7 @@ TOP_ECO_DATA_REPEAT ?= 1
 TOP_ECO_DATA_SLEW_PS ?= 320
 TOP_ECO_DATA_REPEAT_UM ?= 60
 TOP_ECO_DATA_REPEATER_CELL ?= BUFx4_ASAP7_75t_L
-TOP_ECO_SLEW ?= 1
+TOP_ECO_SLEW ?= 0
 ifeq ($(TOP_ECO_REPEAT_SESSION),1)
 TOP_ECO_SKEW_INPUT = NRC_ECO_INPUT=5_4_repeat.odb NRC_ECO_INPUT_LABEL=repeat
 endif

@@ -48,7 +48,7 @@ eco_report "skew step: SLVT swap ($swapped cells)" [eco_figures skew_swap]
 # solver. A repeater in the skew step's own view would need estimated parasitics for its two
 # nets, and the estimate over the extracted ones stopped OpenROAD with a segmentation fault.
 set clock_loads {}
-if {[eco_setting TOP_ECO_CLOCK_REPEAT 1]} {
+if {[eco_setting TOP_ECO_CLOCK_REPEAT 0]} {
   set clock_loads [eco_clock_repeater_loads [eco_setting TOP_ECO_CLOCK_SLEW_PS 70] 1e9]
   puts "top_eco_skew: [llength $clock_loads] register or slice clock pins over\
     [eco_setting TOP_ECO_CLOCK_SLEW_PS 70] ps at SS"
