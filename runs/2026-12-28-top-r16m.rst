@@ -88,11 +88,21 @@ Attempts
      - the detailed router went 895 -> 139 violations, then stopped in its third iteration with
        DRT-1231 (``g_link[5].u_link_strip/skid_data_q[51]`` SI)
    * - e (a8df108, router seed 7)
-     - as d, with ``OR_SEED=7``
-     - see below
+     - as d, with ``OR_SEED=7`` on the make line (the log does not show whether the router read
+       it)
+     - the same counts (895 -> 139) and the same stop on the same pin
 
-The solver's sweeps with the port penalty do not settle monotonically: hundreds of groups move
-in each sweep while the port registers' extremes swing between about 25 and 39 ps; it stops when
-a sweep moves none (17 to 19 sweeps here). Where the out_data registers cannot move later
-without pushing their output paths' setup below the floor, it moves the mean instead, by taking
-chain buffers out of many groups (896 in attempt c).
+With the port penalty the solver's sweeps settle slowly where the start is far off: on attempt
+b's start (hold -435.1 ps) hundreds of groups moved in each of 19 sweeps while the port
+registers' extremes swung between about 25 and 39 ps; on run top-r16k's start (attempts c to
+f) the sweeps moved 406, 244, 106, 38 and then at most 13 groups, and stopped after 17. Where
+the out_data registers cannot move later without pushing their output paths' setup below the
+floor, the solver moves the mean instead, by taking chain buffers out of many groups (896).
+
+In attempt d, the pin that the router stopped on stands in a row of twelve scan flip-flops of
+link strip 5 in the south strip, 24 um from the nearest repeater (clkrep_9, beside slice 6's
+clock pin); its net (``g_link[5].u_link_strip/_083_``) joins a hold buffer, that flip-flop's
+scan input and the previous flip-flop's output, and no repeater. This was read on the database
+after the global route of the same step (a probe with ``NRC_ECO_STOP=repair``), where every
+repeater stood beside its loads. Whether that net was among the changed ones was not read. The
+cause was not found.

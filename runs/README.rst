@@ -465,5 +465,19 @@ placed standard cells without taps, endcaps, fill or decap.
      - 49,259 (3,923 SLVT)
      - n/a
      - ``runs/2026-12-27-top-skew.rst``
+   * - top-r16m
+     - top
+     - run top-r16k's final database through the ECO's skew step with the port registers about
+       the mean of all registers (bad6ef2 to 5bea48a; attempts a to f in the record)
+     - skew step; no new layout (attempts with repeaters stopped with DRT-1231 or moved
+       subtrees)
+     - ATTEMPT_F_SETUP
+     - ATTEMPT_F_TNS
+     - ATTEMPT_F_HOLD
+     - n/a
+     - n/a
+     - ATTEMPT_F_CELLS
+     - n/a
+     - ``runs/2026-12-28-top-r16m.rst``
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

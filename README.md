@@ -39,13 +39,26 @@ windows that the deck ran), LVS (traced), equivalence, rtl, bench, coverage, mut
 simulation (18 of 18), grid, routing, power (264.5 mW), IR (VDD 1.16%, VSS 1.43% against 1.6%)
 and the constraints' checks pass. Sign-off's worst slacks: setup +13.3 ps, hold +5.1 ps.
 
+Work on the open clock and slew items since then is in run top-r16m
+(`runs/2026-12-28-top-r16m.rst`), which started from run top-r16k's final database and has not
+reached a new layout. Read from sign-off's own timing files, port skew is measured against the
+mean arrival of all 7,188 registers of clk (870.3 ps at SS), not the port registers' own mean
+(825.6 ps), which the skew step had held them to; the solver now holds the port registers
+about that mean (commit bad6ef2), and on run top-r16k's paths it put them within -37.6/+35.3 ps
+at SS and -40.2/+26.2 ps at FF (its own model, not yet through a route and an extraction).
+Clock repeaters beside the loads of the 20 register pins and four slice pins over the slew limit
+stopped the detailed router with DRT-1231 (a scan input pin without an access point, not on a
+repeater's net), twice, the second time with `OR_SEED=7` on the make line; repeaters on the tree's inner nets moved whole
+subtrees (hold -435.1 ps at FF); data repeaters every 60 um on the 185 long nets stopped the
+router the same way. These are off by default (`TOP_ECO_CLOCK_REPEAT ?= 0`,
+`TOP_ECO_REPEAT_SESSION ?= 0`).
+
 The skew step (`flow/scripts/top_eco_skew.tcl`, `top_eco_skew.py`) takes the hold misses out
 at the clock before any hold buffer goes in: on the extracted routes it writes the paths near
 failing setup and hold with the clock group at each end, chooses for each group how many chain
 buffers to add or take out of the balancing's chain (the least sum of squared hold shortfalls,
-with setup kept above -20 ps at SS and each port register's group kept within 45 ps of the
-port registers' mean as it stood before the moves, or no further out; the mean then moved, and
-port skew still fails),
+with setup kept above -20 ps at SS; on run top-r16k each port register's group was kept within
+45 ps of the port registers' own mean, and port skew failed),
 and routes the 872 changed clock nets (0 violations in 25 minutes). It took hold at FF from
 -168.1 ps over 1,012 endpoints to -75.1 ps over 635 and at SS from -175.7 ps to -57.0 ps. The
 hold repair after it took 479 buffers, whose changed nets routed clean in 41 minutes, where the
@@ -102,7 +115,7 @@ RTL change needs a reason from a report, a review or a failing test.
 |---|---|---|---|
 | Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top +13.3 ps, every mode and corner passing, after the ECO; -188.0 ps (320 endpoints) before it | slice-r5, top-r16k (`runs/top-r16k-signoff.txt`), top-r16 |
 | Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top +5.1 ps, every mode and corner passing (+6.2 ps at SS on the stage's own extraction); run top-r16s read -168.1 ps (1,012 endpoints) | slice-r5, top-r16k, top-r16s |
-| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF, clock slew 180.7 ps on 20 of 7,550 pins; top-r16s: 82.4 ps at SS, 49.4 ps at FF, 208 ps on 20 pins; top-r15a: passed at SS and TT, 47.3 ps at FF | top-r16k, top-r16s, top-r15a |
+| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF (against the mean of all 7,188 registers), clock slew 180.7 ps on 20 of 7,550 pins; top-r16s: 82.4 ps at SS, 49.4 ps at FF, 208 ps on 20 pins; top-r15a: passed at SS and TT, 47.3 ps at FF | top-r16k, top-r16s, top-r15a |
 | Data slew | 0.32 ns | top-r16k: 420 pins over at SS, worst 1.33 ns at a long-wire data buffer's input (`wire747`); top-r16: 500 pins | top-r16k, top-r16 |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
