@@ -91,6 +91,14 @@ Attempts
      - as d, with ``OR_SEED=7`` on the make line (the log does not show whether the router read
        it)
      - the same counts (895 -> 139) and the same stop on the same pin
+   * - f (5bea48a, clock repeaters off)
+     - skew step alone: the same solution (369 groups, 1 chain buffer in, 896 out); 327 nets
+       routed clean in 2,292 s (780 violations after the first pass)
+     - extraction: setup -12.9 ps at SS (3 endpoints), hold -23.8 ps at FF (53) and -30.8 ps at
+       SS (43), slew pins 419; port registers about the mean of the 7,188 registers
+       -37.2/+35.2 ps at SS and -40.3/+26.4 ps at FF (against 47.05), where the same reading of
+       run top-r16k's start gave -59.8/+33.0 and -51.5/+15.4 (sign-off: -55.2 ps at SS); register
+       clock pins over 70 ps at SS: 20, as before
 
 With the port penalty the solver's sweeps settle slowly where the start is far off: on attempt
 b's start (hold -435.1 ps) hundreds of groups moved in each of 19 sweeps while the port
@@ -106,3 +114,15 @@ scan input and the previous flip-flop's output, and no repeater. This was read o
 after the global route of the same step (a probe with ``NRC_ECO_STOP=repair``), where every
 repeater stood beside its loads. Whether that net was among the changed ones was not read. The
 cause was not found.
+
+Attempt f, the passes after it
+------------------------------
+
+The port figures of attempt f come from a probe session on the step's database and extraction
+(each register's clock pin arrival at SS and FF, ``probe_ports.tcl``, not committed), in the
+ECO's own view, whose mean differs from sign-off's (926.7 ps against 870.3 ps at SS on run
+top-r16k's start) while the port registers' offsets agree within 5 ps. The hold and setup pass
+after it (slew sizing of 401 drivers, 13 SLVT swaps, 11 hold buffers in its own view) read
+setup +8.4 ps, hold +5.0 ps at FF and +5.3 ps at SS, and 263 slew pins, in its own view before
+its route; its route (1,018 changed nets) was still running when the session ended, so run
+top-r16m has no final database, no final stage and no sign-off.

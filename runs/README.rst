@@ -469,14 +469,14 @@ placed standard cells without taps, endcaps, fill or decap.
      - top
      - run top-r16k's final database through the ECO's skew step with the port registers about
        the mean of all registers (bad6ef2 to 5bea48a; attempts a to f in the record)
-     - skew step; no new layout (attempts with repeaters stopped with DRT-1231 or moved
-       subtrees)
-     - ATTEMPT_F_SETUP
-     - ATTEMPT_F_TNS
-     - ATTEMPT_F_HOLD
+     - skew step routed (attempt f); the pass after it not finished; attempts with repeaters
+       stopped with DRT-1231 or moved subtrees
+     - -12.9 (attempt f, after the skew step; stage's extraction)
+     - -27.0
+     - -23.8 (stage's extraction)
      - n/a
      - n/a
-     - ATTEMPT_F_CELLS
+     - 48,364
      - n/a
      - ``runs/2026-12-28-top-r16m.rst``
 

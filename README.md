@@ -44,8 +44,11 @@ Work on the open clock and slew items since then is in run top-r16m
 reached a new layout. Read from sign-off's own timing files, port skew is measured against the
 mean arrival of all 7,188 registers of clk (870.3 ps at SS), not the port registers' own mean
 (825.6 ps), which the skew step had held them to; the solver now holds the port registers
-about that mean (commit bad6ef2), and on run top-r16k's paths it put them within -37.6/+35.3 ps
-at SS and -40.2/+26.2 ps at FF (its own model, not yet through a route and an extraction).
+about that mean (commit bad6ef2). Through the route and the flow's extraction (attempt f) the
+step put them at -37.2/+35.2 ps at SS and -40.3/+26.4 ps at FF about the mean, against 47.05 ps
+(the same reading of run top-r16k gave -59.8 ps at SS, where sign-off read -55.2 ps), with setup
+-12.9 ps and hold -23.8 ps at FF left for the passes after it; the first of those had not
+finished its route when the session ended, so there is no new layout and no new sign-off.
 Clock repeaters beside the loads of the 20 register pins and four slice pins over the slew limit
 stopped the detailed router with DRT-1231 (a scan input pin without an access point, not on a
 repeater's net), twice, the second time with `OR_SEED=7` on the make line; repeaters on the tree's inner nets moved whole
@@ -177,7 +180,8 @@ unit tests, the four-state reset simulation, the slice flow through placement wi
 (`make slice-gate`: unmatched constraints, unconstrained endpoints, illegal macros and
 unconnected supplies) and floorplan and scan check (`make slice-check`, which must also fail on
 each planted fault), and `signoff run --early` on the placed slice and on the top's
-synthesized netlist. It took 21 minutes on a clean clone of commit 451533f, and 24 minutes on
+synthesized netlist. It took 21 minutes on a clean clone of commit 451533f, 28 minutes on
+commit 6f97fb2 beside the top's router, and 24 minutes on
 commit b5dc56b beside the top's sign-off and netlist simulations.
 
 Other targets: `make signoff` (the whole rebuild and sign-off of both levels with the
