@@ -107,6 +107,8 @@ TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sum \
 	$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl \
 	$(NRC_ROOT)/flow/scripts/top_eco_skew.tcl \
 	$(NRC_ROOT)/flow/scripts/top_eco_repeat.tcl \
+	$(NRC_ROOT)/flow/scripts/top_eco_route.tcl \
+	$(NRC_ROOT)/flow/scripts/top_eco_retry.sh \
 	$(NRC_ROOT)/flow/scripts/top_eco_skew.py \
 	$(NRC_ROOT)/flow/scripts/top_clock_balance.tcl \
 	$(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl \
@@ -171,15 +173,22 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 # TOP_ECO_CLOCK_SLEW_PS at SS a buffer at the middle of those loads (TOP_ECO_CLOCK_REPEAT=1). It
 # is off: kept beside their loads, the repeaters of run top-r16m routed to a stop with DRT-1231
 # (a scan input pin without an access point, no repeater on its net) in the router's third
-# iteration, the same with another router seed (runs/2026-12-28-top-r16m.rst).
+# iteration, the same with another router seed (runs/2026-12-28-top-r16m.rst), before the
+# retry below was written; they have not been routed with it.
 # A repeater session before it (TOP_ECO_REPEAT_SESSION=1, top_eco_repeat.tcl) can do the same
 # for clock buffer inputs over TOP_ECO_CLOCK_BUFFER_SLEW_PS, and give each signal net with a load
 # over TOP_ECO_DATA_SLEW_PS a chain of buffers along the corridors round the slices, one every
 # TOP_ECO_DATA_REPEAT_UM um (TOP_ECO_DATA_REPEAT=1); it is off: on run top-r16m its detailed
 # route stopped with DRT-1231 (a pin without an access point) with the data repeaters, and the
 # repeaters on the tree's inner nets moved whole subtrees (hold -435.1 ps at FF after them).
-# The setup-repair pass can size drivers up for slew first (TOP_ECO_SLEW=1); off until a run
-# has taken it through the route.
+# The setup-repair pass can size drivers up for slew first (TOP_ECO_SLEW=1); off: its route on
+# run top-r16m stopped with DRT-1231 and routed clean when run again without that pin's wire,
+# but the sized database has not been taken through extraction and sign-off.
+# Each session that routes runs under top_eco_retry.sh: where the detailed router stops with
+# DRT-1231 (a pin without an access point in one of its windows, top_eco_route.tcl), the
+# step's database before the route is routed again in a session of its own with the wires of
+# that pin's net taken off.
+TOP_ECO_RETRY = $(NRC_ROOT)/flow/scripts/top_eco_retry.sh
 TOP_ECO ?= 1
 TOP_ECO_SKEW ?= 1
 TOP_ECO_SKEW_SETUP_MARGIN ?= -20
@@ -384,36 +393,36 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum | $(TOP_STAMPS)/route.done
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_3_fillcell.odb NRC_ECO_LABEL=before \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
 ifeq ($(TOP_ECO_REPEAT_SESSION),1)
-	$(TOP_ORFS) $(TOP_ECO_SETTINGS) \
+	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco_repeat.log 5_4_repeat $(TOP_ORFS) $(TOP_ECO_SETTINGS) \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_repeat.tcl RUN_LOG_NAME_STEM=5_4_eco_repeat
 	test -s $(TOP_RESULTS)/5_4_repeat.odb
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_repeat.odb NRC_ECO_LABEL=repeat \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_repeat_extract
 endif
 ifeq ($(TOP_ECO_SKEW),1)
-	$(TOP_ORFS) $(TOP_ECO_SETTINGS) $(TOP_ECO_SKEW_INPUT) \
+	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco_skew.log 5_4_skew $(TOP_ORFS) $(TOP_ECO_SETTINGS) $(TOP_ECO_SKEW_INPUT) \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_skew.tcl RUN_LOG_NAME_STEM=5_4_eco_skew
 	test -s $(TOP_RESULTS)/5_4_skew.odb
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_skew.odb NRC_ECO_LABEL=skew \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_skew_extract
-	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_INPUT=5_4_skew.odb NRC_ECO_INPUT_LABEL=skew \
+	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco.log 5_4_eco $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_INPUT=5_4_skew.odb NRC_ECO_INPUT_LABEL=skew \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 else
-	$(TOP_ORFS) $(TOP_ECO_SETTINGS) \
+	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco.log 5_4_eco $(TOP_ORFS) $(TOP_ECO_SETTINGS) \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 endif
 	test -s $(TOP_RESULTS)/5_4_eco.odb
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco.odb NRC_ECO_LABEL=after \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 ifeq ($(TOP_ECO_HOLD),1)
-	$(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_SETUP_REPAIR=1 TOP_ECO_SLEW=$(TOP_ECO_SLEW) \
+	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco2.log 5_4_eco2 $(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_SETUP_REPAIR=1 TOP_ECO_SLEW=$(TOP_ECO_SLEW) \
 		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN_2) \
 		NRC_ECO_INPUT=5_4_eco.odb NRC_ECO_INPUT_LABEL=after NRC_ECO_OUTPUT=5_4_eco2 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco2
 	test -s $(TOP_RESULTS)/5_4_eco2.odb
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco2.odb NRC_ECO_LABEL=after2 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after2
-	$(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_HOLD=0 \
+	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco3.log 5_4_eco3 $(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_HOLD=0 \
 		NRC_ECO_INPUT=5_4_eco2.odb NRC_ECO_INPUT_LABEL=after2 NRC_ECO_OUTPUT=5_4_eco3 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco3
 	test -s $(TOP_RESULTS)/5_4_eco3.odb

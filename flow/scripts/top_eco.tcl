@@ -119,7 +119,7 @@ if {$rerouting} {
   # route, so a pass that changed no net skips it
   set part_began [clock seconds]
   if {$changed > 0} {
-    set drvs [eco_detailed_route hold]
+    set drvs [eco_detailed_route hold [eco_setting NRC_ECO_OUTPUT 5_4_eco]]
   }
   dict set seconds detailed_route [expr {[clock seconds] - $part_began}]
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

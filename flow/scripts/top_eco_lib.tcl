@@ -227,8 +227,13 @@ proc eco_legalize_and_route {pins_before old_cells label} {
   return [dict size $changed]
 }
 
-# Route the nets without wires among the kept ones, with the route stage's settings
-proc eco_detailed_route {label} {
+# Route the nets without wires among the kept ones, with the route stage's settings. The
+# database as it stands before the route is written first (<output>_preroute.odb), so that a
+# route that the router stops can be run again in a session of its own (top_eco_route.tcl).
+proc eco_detailed_route {label {output ""}} {
+  if {$output ne ""} {
+    write_db $::env(RESULTS_DIR)/${output}_preroute.odb
+  }
   set arguments ""
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments OR_SEED -or_seed 1

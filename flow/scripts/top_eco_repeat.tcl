@@ -48,7 +48,7 @@ if {$repeaters + $data_repeaters > 0} {
     puts "top_eco_repeat: stopped after the global route, [expr {[clock seconds] - $start}] s"
     exit
   }
-  set drvs [eco_detailed_route repeat]
+  set drvs [eco_detailed_route repeat 5_4_repeat]
 }
 filler_placement $::env(FILL_CELLS)
 set violations [check_placement -verbose]

@@ -310,7 +310,7 @@ if {[eco_setting NRC_ECO_STOP ""] eq "repair"} {
   puts "top_eco_skew: stopped after the global route, [expr {[clock seconds] - $start}] s"
   exit
 }
-set drvs [eco_detailed_route skew]
+set drvs [eco_detailed_route skew 5_4_skew]
 filler_placement $::env(FILL_CELLS)
 set violations [check_placement -verbose]
 if {$violations ne ""} {

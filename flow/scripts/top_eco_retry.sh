@@ -1,0 +1,53 @@
+#!/bin/bash
+# Run an ECO step's session and, where its detailed route stopped with DRT-1231 (a pin without
+# an access point in a routing window; top_eco_route.tcl says more), route the step's database
+# again in a session of its own with the wires of the nets at the pins that it stopped on taken
+# off, up to three times. Any other failure, or a stop on a pin already taken, fails.
+#
+#   top_eco_retry.sh LOG OUTPUT COMMAND...
+#
+# LOG is the session's log (the flow's LOG_DIR/RUN_LOG_NAME_STEM.log), OUTPUT the step's
+# database name (5_4_eco, 5_4_skew, ...), COMMAND the flow's make command line that runs the
+# session; the route sessions run the same command line with RUN_SCRIPT and RUN_LOG_NAME_STEM
+# replaced (the last setting of a variable on make's command line is the one that holds).
+set -u
+if [ $# -lt 3 ]; then
+  echo "top_eco_retry.sh: usage: LOG OUTPUT COMMAND..." >&2
+  exit 2
+fi
+log=$1
+output=$2
+shift 2
+script_dir=$(cd "$(dirname "$0")" && pwd)
+"$@"
+status=$?
+if [ $status -eq 0 ]; then
+  exit 0
+fi
+base=$(basename "$log" .log)
+pins=$(dirname "$log")/${output}_unroute_pins.txt
+: > "$pins"
+for try in 1 2 3; do
+  pin=$(grep -o 'DRT-1231\] Pin .* does not have access point' "$log" | tail -n 1 |
+    sed -e 's/^DRT-1231\] Pin //' -e 's/ does not have access point$//')
+  if [ -z "$pin" ]; then
+    echo "top_eco_retry.sh: $log failed (status $status) without DRT-1231" >&2
+    exit 1
+  fi
+  if grep -qxF -- "$pin" "$pins"; then
+    echo "top_eco_retry.sh: the router stopped again on $pin, whose net was routed again already" >&2
+    exit 1
+  fi
+  echo "$pin" >> "$pins"
+  echo "top_eco_retry.sh: route $try of $output again, wires off the nets of: $(tr '\n' ' ' < "$pins")"
+  stem=${base}_route$try
+  log=$(dirname "$log")/$stem.log
+  "$@" RUN_SCRIPT="$script_dir/top_eco_route.tcl" RUN_LOG_NAME_STEM="$stem" \
+    NRC_ECO_OUTPUT="$output" NRC_ECO_ROUTE_LABEL="${output}_route$try" NRC_ECO_UNROUTE_PINS="$pins"
+  status=$?
+  if [ $status -eq 0 ]; then
+    exit 0
+  fi
+done
+echo "top_eco_retry.sh: $output not routed after three routes again" >&2
+exit 1

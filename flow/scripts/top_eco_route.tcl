@@ -1,0 +1,79 @@
+# Top timing ECO: the detailed route of an ECO step again, in a session of its own
+#
+# An ECO step (top_eco.tcl, top_eco_skew.tcl, top_eco_repeat.tcl) writes its database just
+# before its detailed route as <output>_preroute.odb. Five routes of run top-r16m stopped with
+# DRT-1231 ("Pin ... does not have access point") in the router's third pass, on one of three
+# scan flip-flop pins (two SI, one SE). Read from the database, each pin's shape crosses a gcell
+# line whose index is 7k + 2 and its access point stands on the far side of that line; if the
+# router's third pass works in windows of 7 gcells offset by -5 (assumed here, not read from its
+# source), a window begins on that line. Each pin's net was kept from the earlier route. The
+# router ends the session at that error and writes nothing. This session reads the database
+# before the route, takes the wires off the nets of the pins that the router stopped on
+# (NRC_ECO_UNROUTE_PINS, a file of inst/pin names, one to a line), so that the first pass routes
+# them again, and runs the route and the rest of the step: antenna check, fill and supplies.
+# top_eco_retry.sh runs it. On run top-r16m's slew-sizing pass (1,018 changed nets), which had
+# stopped on g_link[5].u_link_strip/skid_data_q[51] SI, this session with that one net taken
+# off passed the third pass and routed to 0 violations (4,246 s at 8 threads).
+#
+# NRC_ECO_OUTPUT names the step's database (<output>.odb, <output>.sdc), NRC_ECO_ROUTE_LABEL
+# the route's label in the reports.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(NRC_ROOT)/flow/scripts/top_eco_lib.tcl
+set start [clock seconds]
+set output $::env(NRC_ECO_OUTPUT)
+set label [eco_setting NRC_ECO_ROUTE_LABEL retry]
+eco_load ${output}_preroute.odb
+source $::env(FASTROUTE_TCL)
+source $::env(NRC_ROOT)/flow/scripts/top_grt_pre.tcl
+set block [ord::get_db_block]
+
+# The pins, by their plain names (the database escapes brackets in instance names)
+set wanted [dict create]
+set file [open $::env(NRC_ECO_UNROUTE_PINS)]
+foreach line [split [read $file] \n] {
+  set line [string trim $line]
+  if {$line ne ""} {
+    dict set wanted [string map {\\ ""} $line] 0
+  }
+}
+close $file
+if {[dict size $wanted] == 0} {
+  utl::error FLW 970 "top_eco_route: no pins in $::env(NRC_ECO_UNROUTE_PINS)"
+}
+set unrouted {}
+foreach iterm [$block getITerms] {
+  set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {![dict exists $wanted $name]} {
+    continue
+  }
+  dict set wanted $name 1
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 971 "top_eco_route: pin $name is on no net"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    lappend unrouted [$net getName]
+  }
+}
+dict for {name found} $wanted {
+  if {!$found} {
+    utl::error FLW 972 "top_eco_route: no pin $name in the database"
+  }
+}
+puts "top_eco_route: wires taken off [llength $unrouted] nets: [join $unrouted {, }]"
+
+set drvs [eco_detailed_route $label]
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+set violations [check_placement -verbose]
+if {$violations ne ""} {
+  utl::error FLW 973 "top_eco_route: placement violations after fill: $violations"
+}
+global_connect
+set file [open $::env(REPORTS_DIR)/top_eco.rpt a]
+puts $file "route of $output again ($label): wires taken off [llength $unrouted] nets at\
+  [dict size $wanted] pins; router violations $drvs; [expr {[clock seconds] - $start}] s"
+close $file
+write_db $::env(RESULTS_DIR)/$output.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
