@@ -166,7 +166,8 @@ close $file
 
 # Port registers: the registers that a timed path from an input port ends at, other than under
 # a set_max_delay, and those that a path to an output port starts from, through any logic; the
-# scan and test inputs, which these constraints leave free, and the clock inputs are left out.
+# scan and test inputs, which these constraints leave free, and the clock inputs are left out
+# (the outputs' fanin is read from the netlist, so the scan outputs count).
 # (Through buffers and inverters alone, as before, the step missed u_cfar's product3_q registers,
 # 50 ps before the mean at SS on run top-r16k.) Each one's clock pin arrival goes with it.
 proc skew_port_registers {file arrivals} {
@@ -194,13 +195,12 @@ proc skew_port_registers {file arrivals} {
       dict set found [get_full_name [get_cells -of_objects $pin]] $name
     }
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![regexp {^scan_} [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
-  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+  # Every output, the scan outputs too: the func constraints time scan_out[0] to [3] on clk, and
+  # sign-off counts the chain ends that drive them (on run top-r16m2 the one at scan_out[1],
+  # u_merge/g_link[5].u_link_slice/skid_data_q[8], stood 51.5 ps after the mean at FF, the only
+  # port register over the bound). Registers of other clocks are not in clk's groups, and the
+  # solver passes over them.
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
     if {[$pin is_top_level_port]} {
       continue
     }
