@@ -118,11 +118,93 @@ cause was not found.
 Attempt f, the passes after it
 ------------------------------
 
-The port figures of attempt f come from a probe session on the step's database and extraction
-(each register's clock pin arrival at SS and FF, ``probe_ports.tcl``, not committed), in the
-ECO's own view, whose mean differs from sign-off's (926.7 ps against 870.3 ps at SS on run
-top-r16k's start) while the port registers' offsets agree within 5 ps. The hold and setup pass
-after it (slew sizing of 401 drivers, 13 SLVT swaps, 11 hold buffers in its own view) read
-setup +8.4 ps, hold +5.0 ps at FF and +5.3 ps at SS, and 263 slew pins, in its own view before
-its route; its route (1,018 changed nets) was still running when the session ended, so run
-top-r16m has no final database, no final stage and no sign-off.
+The port figures of attempt f above come from a probe session on the step's database and
+extraction (each register's clock pin arrival at SS and FF, ``probe_ports.tcl``, not
+committed), in the ECO's own view, whose mean differs from sign-off's (926.7 ps against 870.3 ps
+at SS on run top-r16k's start) while the port registers' offsets agree within 5 ps.
+
+The passes after attempt f ran with the scripts of commit 5bea48a (passes 1 and 2) and e9b9095
+(passes 3 and 4), each from the one before and its extraction in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - What ran
+     - Result on the extraction after it (setup at SS, hold at FF, hold at SS, slew pins)
+   * - 1, with slew sizing
+     - slew sizing (401 drivers), 13 SLVT swaps, 108 hold buffers (margin 5 ps); 1,018 nets
+       changed
+     - the detailed router stopped with DRT-1231 in its third pass
+       (``g_link[5].u_link_strip/skid_data_q[51]`` SI, as in attempt d)
+   * - 1
+     - the same without slew sizing: 23 SLVT swaps, 5 cells sized, 113 hold buffers (margin
+       5 ps); 555 nets routed clean in 2,682 s at 12 threads
+     - +5.8 ps, +0.3 ps, -3.5 ps (2 endpoints), 418
+   * - 2
+     - 5 SLVT swaps, no route
+     - +9.5 ps, +0.3 ps, -3.5 ps (2), 417; final stage: layout **top-r16m2**
+   * - 3
+     - hold repair at a margin of 8 ps, 212 hold buffers; 486 nets changed. The router stopped
+       with DRT-1231 (``merge_slot_delay_a_q[154]`` SE); ``top_eco_retry.sh`` routed the
+       step's database again with that pin's net unrouted: 0 violations in 2,748 s at 8 threads
+     - +8.5 ps, +2.9 ps, +1.2 ps, 428
+   * - 4
+     - SLVT swap (nothing within 10 ps of failing), no route
+     - as pass 3; final stage: layout **top-r16m4**
+
+The DRT-1231 stops
+------------------
+
+Every stop came in the router's third pass (its "2nd optimization iteration") on a pin of a
+scan flip-flop (SDFHx1) whose net the ECO had not changed and whose wires were kept from the
+earlier route. Read from the databases before the route:
+
+- the stored access points are not stale: on attempt f's database, a fresh pin access
+  (``pin_access``) moved none of the 139,164 routed pins' preferred access points; on the
+  slew-sizing pass's database it moved 891, all but 11 on nets without wires (the ones the
+  pass changed), and not the pin the router stopped on;
+- each of the three pins crosses a gcell line (gcells of 0.57 um) whose index is 7k + 2, with its
+  access point on the far side: ``g_link[5].u_link_strip/skid_data_q[51]`` SI spans x = 411.995
+  to 412.124 um across the line at 412.110 um, its access point at 412.029 um;
+  ``u_merge/g_link[3].u_link_slice/skid_data_q[31]`` SI spans 699.275 to 699.404 um across
+  699.390 um, its access point at 699.309 um; ``merge_slot_delay_a_q[154]`` SE spans 235.543 to
+  236.582 um across 236.550 um, its access point at 235.557 um. If the router's third pass
+  works in windows of 7 gcells offset by -5 gcells (assumed, not read from its source), a
+  window begins on each of these lines and holds part of the pin but not its access point.
+
+The stop is the router's, and it writes nothing when it stops. ``top_eco_route.tcl`` (commit
+e9b9095) reads the database that each routing step now writes just before its route, takes off
+the wires of the net at the pin that the router stopped on, and routes again;
+``top_eco_retry.sh`` runs it, up to three times, for each routing session of the stage. On the
+slew-sizing pass's database (the first row above) it routed to 0 violations in 4,246 s at 8
+threads, through the third pass where the first route had stopped (run in a build folder of its
+own, not taken further). Pass 3 above is its first use in the recipe.
+
+Sign-off
+--------
+
+Layout top-r16m2 (after pass 2), the whole sign-off at commit a7aa3aa
+(``runs/top-r16m2-signoff.txt``): SIGNOFF FAIL, 26 passed; failed: slack; open: clocks,
+electrical, record.
+
+- Port skew passes at SS and TT and fails at FF by one register: 51.5 ps against 47.05 ps,
+  ``u_merge/g_link[5].u_link_slice/skid_data_q[8]`` at 599.0 ps against the mean of 547.4 ps;
+  the other 97 port registers stand within the bound (run top-r16k: 55.2 ps at SS, 52.9 ps at
+  TT, 55.7 ps at FF). That register is the end of a scan chain and drives ``scan_out[1]``,
+  which the func constraints time on clk; the skew step's list of port registers left the scan
+  outputs out, so the solver did not hold it. Commit 192c7db puts the scan outputs' registers
+  in; no run has used it yet.
+- Clock slew 180.8 ps against 60 ps at TT on 20 pins, as on run top-r16k (no clock repeaters).
+- Slew over 0.32 ns: 417 pins at SS (worst ``wire476/A`` 1.238 ns), 151 at TT, 132 at FF; one
+  load 94.1 fF against 92.16 fF at ``u_ingress/_1811_/Y``.
+- Hold at SS -3.5 ps at 2 of 15,191 endpoints (``g_slice[0].u_slice/res_data[10]`` to
+  ``g_link[0].u_link_strip/skid_data_q[10]``), as the flow's extraction read; setup +9.5 ps at
+  SS, hold +0.02 ps at FF. Passes 3 and 4 were run for this: +1.2 ps at SS and +2.9 ps at FF on
+  the flow's extraction of layout top-r16m4.
+- Passed as before: DRC (0), LVS, routing, equivalence, IR 1.43%, power 263.5 mW, gate-level
+  simulation, bench, coverage, mutants.
+
+Layout top-r16m4 (after pass 4): its final stage ran (``6_final.*``); its sign-off with
+``--record`` was started at commit 192c7db and stopped unfinished to land within the session,
+so it has no sign-off figures. The project's own scripts have not been run on either layout.

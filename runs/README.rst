@@ -468,15 +468,18 @@ placed standard cells without taps, endcaps, fill or decap.
    * - top-r16m
      - top
      - run top-r16k's final database through the ECO's skew step with the port registers about
-       the mean of all registers (bad6ef2 to 5bea48a; attempts a to f in the record)
-     - skew step routed (attempt f); the pass after it not finished; attempts with repeaters
-       stopped with DRT-1231 or moved subtrees
-     - -12.9 (attempt f, after the skew step; stage's extraction)
-     - -27.0
-     - -23.8 (stage's extraction)
+       the mean of all registers (bad6ef2 to 5bea48a; attempts a to f in the record), then
+       four passes (5bea48a, e9b9095): layouts top-r16m2 (after pass 2) and top-r16m4
+     - top-r16m2: GDS, whole sign-off (``runs/top-r16m2-signoff.txt``), FAIL (slack; open
+       clocks, electrical, record); top-r16m4: GDS, sign-off not finished
+     - +9.5 (top-r16m2, sign-off); +8.5 (top-r16m4, stage's extraction)
+     - 0
+     - -3.5 at SS, 2 endpoints (top-r16m2, sign-off); +1.2 (top-r16m4, stage's extraction)
      - n/a
-     - n/a
-     - 48,364
+     - routing and LVS pass (top-r16m2); port skew 51.5 ps at FF on one scan chain end, passes
+       at SS and TT; five router stops with DRT-1231, the last routed again by
+       ``top_eco_retry.sh``
+     - 48,643 (top-r16m2)
      - n/a
      - ``runs/2026-12-28-top-r16m.rst``
 

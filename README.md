@@ -23,7 +23,7 @@ layout with the RTL whose assertions start at the first reset (below), gate-leve
 from a random start included, and once more with the top's M7 landings every 5.4 um (commit
 8ca4755; IR 0.53% and 0.57% against 0.8%).
 
-The top is routed and not signed off. Its latest layout is run top-r16k
+The top is routed and not signed off. Its latest layout on which sign-off passed setup and hold is run top-r16k
 (`runs/2026-12-27-top-skew.rst`): run top-r16's routed top (`runs/2026-12-27-top-r16.rst`,
 from synthesis with the current RTL and the flow of commit 08f8ffe) through the timing ECO
 stage's new clock skew step and four passes of swap, hold repair and sizing, with only the
@@ -39,22 +39,26 @@ windows that the deck ran), LVS (traced), equivalence, rtl, bench, coverage, mut
 simulation (18 of 18), grid, routing, power (264.5 mW), IR (VDD 1.16%, VSS 1.43% against 1.6%)
 and the constraints' checks pass. Sign-off's worst slacks: setup +13.3 ps, hold +5.1 ps.
 
-Work on the open clock and slew items since then is in run top-r16m
-(`runs/2026-12-28-top-r16m.rst`), which started from run top-r16k's final database and has not
-reached a new layout. Read from sign-off's own timing files, port skew is measured against the
-mean arrival of all 7,188 registers of clk (870.3 ps at SS), not the port registers' own mean
-(825.6 ps), which the skew step had held them to; the solver now holds the port registers
-about that mean (commit bad6ef2). Through the route and the flow's extraction (attempt f) the
-step put them at -37.2/+35.2 ps at SS and -40.3/+26.4 ps at FF about the mean, against 47.05 ps
-(the same reading of run top-r16k gave -59.8 ps at SS, where sign-off read -55.2 ps), with setup
--12.9 ps and hold -23.8 ps at FF left for the passes after it; the first of those had not
-finished its route when the session ended, so there is no new layout and no new sign-off.
-Clock repeaters beside the loads of the 20 register pins and four slice pins over the slew limit
-stopped the detailed router with DRT-1231 (a scan input pin without an access point, not on a
-repeater's net), twice, the second time with `OR_SEED=7` on the make line; repeaters on the tree's inner nets moved whole
-subtrees (hold -435.1 ps at FF); data repeaters every 60 um on the 185 long nets stopped the
-router the same way. These are off by default (`TOP_ECO_CLOCK_REPEAT ?= 0`,
-`TOP_ECO_REPEAT_SESSION ?= 0`).
+Run top-r16m (`runs/2026-12-28-top-r16m.rst`) took run top-r16k's final database through the
+skew step again, now holding the port registers about the mean arrival of all 7,188 registers
+of clk (870.3 ps at SS), which is what sign-off measures against (commit bad6ef2), and then
+through four ECO passes. Its layout after two passes, top-r16m2, had the whole sign-off at
+commit a7aa3aa (`runs/top-r16m2-signoff.txt`): SIGNOFF FAIL (26 passed; failed: slack; open:
+clocks, electrical, record). Port skew now passes at SS and TT and fails at FF on one register
+only, 51.5 ps against 47.05 ps: the scan chain end that drives `scan_out[1]`, which the step's
+port list left out (put in by commit 192c7db, not yet run). Hold at SS read -3.5 ps at 2
+endpoints; passes 3 and 4 took it to +1.2 ps on the flow's extraction (layout top-r16m4), whose
+sign-off was started and stopped unfinished to land, so top-r16m4 has no sign-off figures.
+Clock slew (180.8 ps against 60 ps at TT, 20 pins) and data slew (417 pins at SS) stand as on
+run top-r16k: the clock and data repeaters that would take them out are written and off by
+default (`TOP_ECO_CLOCK_REPEAT ?= 0`, `TOP_ECO_REPEAT_SESSION ?= 0`), since their routes
+stopped with DRT-1231. That stop is the detailed router's: in its third pass, on a kept scan
+flip-flop pin whose shape crosses a gcell line that a routing window begins on, with its access
+point on the other side (three pins, read from the databases). Every routing session of the
+ECO now runs under `flow/scripts/top_eco_retry.sh`, which routes the step's database again
+with that pin's net unrouted (commit e9b9095); it routed past the stop on the slew-sizing pass
+and on pass 3 of run top-r16m, both to 0 violations. The repeaters have not been routed with it
+yet.
 
 The skew step (`flow/scripts/top_eco_skew.tcl`, `top_eco_skew.py`) takes the hold misses out
 at the clock before any hold buffer goes in: on the extracted routes it writes the paths near
@@ -118,8 +122,8 @@ RTL change needs a reason from a report, a review or a failing test.
 |---|---|---|---|
 | Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top +13.3 ps, every mode and corner passing, after the ECO; -188.0 ps (320 endpoints) before it | slice-r5, top-r16k (`runs/top-r16k-signoff.txt`), top-r16 |
 | Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top +5.1 ps, every mode and corner passing (+6.2 ps at SS on the stage's own extraction); run top-r16s read -168.1 ps (1,012 endpoints) | slice-r5, top-r16k, top-r16s |
-| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF (against the mean of all 7,188 registers), clock slew 180.7 ps on 20 of 7,550 pins; top-r16s: 82.4 ps at SS, 49.4 ps at FF, 208 ps on 20 pins; top-r15a: passed at SS and TT, 47.3 ps at FF | top-r16k, top-r16s, top-r15a |
-| Data slew | 0.32 ns | top-r16k: 420 pins over at SS, worst 1.33 ns at a long-wire data buffer's input (`wire747`); top-r16: 500 pins | top-r16k, top-r16 |
+| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r16m2: 51.5 ps at FF on one scan chain end, SS and TT within 47 ps, clock slew 180.8 ps on 20 pins; top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF (against the mean of all 7,188 registers), clock slew 180.7 ps on 20 of 7,550 pins; top-r16s: 82.4 ps at SS, 49.4 ps at FF, 208 ps on 20 pins; top-r15a: passed at SS and TT, 47.3 ps at FF | top-r16m2 (`runs/top-r16m2-signoff.txt`), top-r16k, top-r16s, top-r15a |
+| Data slew | 0.32 ns | top-r16m2: 417 pins over at SS, worst 1.24 ns (`wire476`); top-r16k: 420 pins over at SS, worst 1.33 ns at a long-wire data buffer's input (`wire747`); top-r16: 500 pins | top-r16m2, top-r16k, top-r16 |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
