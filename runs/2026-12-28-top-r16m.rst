@@ -205,6 +205,25 @@ electrical, record.
 - Passed as before: DRC (0), LVS, routing, equivalence, IR 1.43%, power 263.5 mW, gate-level
   simulation, bench, coverage, mutants.
 
-Layout top-r16m4 (after pass 4): its final stage ran (``6_final.*``); its sign-off with
-``--record`` was started at commit 192c7db and stopped unfinished to land within the session,
-so it has no sign-off figures. The project's own scripts have not been run on either layout.
+A first sign-off of layout top-r16m4 with ``--record``, started at commit 192c7db, was stopped
+unfinished to land within its session; the second, below, ran to the end.
+
+Layout top-r16m4 (after pass 4), the whole sign-off with ``--record`` at commit 9782183
+(``runs/top-r16m4-signoff.txt``): SIGNOFF FAIL, 26 passed; failed: slack, record; open: clocks,
+electrical. Both failures are the pending rows nrc_top:slack and nrc_top:record, which the check
+says to remove since nothing fails under them; they are removed.
+
+- Setup +8.5 ps at SS, hold +1.2 ps at SS, +1.0 ps at TT and +2.9 ps at FF, every mode (the
+  worst hold path ends at ``g_link[1].u_link_strip/skid_data_q[27]`` SI). The flow's extraction
+  had read +8.5, +1.2 and +2.9 ps.
+- Port skew 35.4 ps at SS, 42.1 ps at TT, 51.9 ps at FF on the same scan chain end as on
+  top-r16m2; clock slew 180.8 ps at TT on 20 pins.
+- Slew over 0.32 ns: 428 pins at SS, 151 at TT, 134 at FF; one load 94.35 fF against 92.16 fF.
+- DRC 0 violations (258 rules, 341 of 1,702 windows), LVS and routing pass, power 263.5 mW,
+  IR VDD 1.13%, VSS 1.43%.
+
+The project's own scripts on top-r16m4's final netlist (``6_final.v``): scan shift through all
+5 chains passes (43,024 flip-flops with the slices' chains, 2,159 s); memory BIST on the
+netlists passes and flags the injected fault; the four-state reset simulation passes both,
+core, fabric and fabric_x and fails core_x, as on run top-r16k; SLVT share 8.1% (3,951 of
+48,890 cells).

@@ -471,15 +471,18 @@ placed standard cells without taps, endcaps, fill or decap.
        the mean of all registers (bad6ef2 to 5bea48a; attempts a to f in the record), then
        four passes (5bea48a, e9b9095): layouts top-r16m2 (after pass 2) and top-r16m4
      - top-r16m2: GDS, whole sign-off (``runs/top-r16m2-signoff.txt``), FAIL (slack; open
-       clocks, electrical, record); top-r16m4: GDS, sign-off not finished
-     - +9.5 (top-r16m2, sign-off); +8.5 (top-r16m4, stage's extraction)
+       clocks, electrical, record); top-r16m4: GDS, whole sign-off with --record at 9782183
+       (``runs/top-r16m4-signoff.txt``), FAIL (slack and record on their stale pending rows
+       only; open clocks, electrical)
+     - +9.5 (top-r16m2, sign-off); +8.5 (top-r16m4, sign-off)
      - 0
-     - -3.5 at SS, 2 endpoints (top-r16m2, sign-off); +1.2 (top-r16m4, stage's extraction)
+     - -3.5 at SS, 2 endpoints (top-r16m2, sign-off); +2.9 at FF, +1.0 at TT (top-r16m4,
+       sign-off)
      - n/a
-     - routing and LVS pass (top-r16m2); port skew 51.5 ps at FF on one scan chain end, passes
-       at SS and TT; five router stops with DRT-1231, the last routed again by
+     - routing, DRC and LVS pass (both); port skew 51.9 ps at FF on one scan chain end, passes
+       at SS and TT (top-r16m4); five router stops with DRT-1231, the last routed again by
        ``top_eco_retry.sh``
-     - 48,643 (top-r16m2)
+     - 48,643 (top-r16m2); 48,890 (top-r16m4)
      - n/a
      - ``runs/2026-12-28-top-r16m.rst``
 

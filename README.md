@@ -23,42 +23,38 @@ layout with the RTL whose assertions start at the first reset (below), gate-leve
 from a random start included, and once more with the top's M7 landings every 5.4 um (commit
 8ca4755; IR 0.53% and 0.57% against 0.8%).
 
-The top is routed and not signed off. Its latest layout on which sign-off passed setup and hold is run top-r16k
-(`runs/2026-12-27-top-skew.rst`): run top-r16's routed top (`runs/2026-12-27-top-r16.rst`,
-from synthesis with the current RTL and the flow of commit 08f8ffe) through the timing ECO
-stage's new clock skew step and four passes of swap, hold repair and sizing, with only the
-changed nets routed again each time. Its whole sign-off at commit b5dc56b
-(`runs/top-r16k-signoff.txt`) printed SIGNOFF FAIL (26 passed; failed: slack; open: clocks,
-electrical, record). Setup and hold now pass in every mode and corner: the only item of the slack check that failed is the pending row for the
-slack misses of run top-r16s, which no longer fail (run top-r16s: hold -168.1 ps at FF over
-1,012 endpoints). Open are clocks (port skew 55.2 ps at SS, 52.9 ps at TT and 55.7 ps at FF
-against 47.05 ps; clock slew 180.7 ps against 60 ps at TT on 20 pins), electrical (420 slew
-pins at SS, worst 1.33 ns at the input of a long-wire data buffer; one load 2.7 fF over) and
-the record, which follows a passing run. DRC (0 violations in 258 rules on the 341 of 1,702
-windows that the deck ran), LVS (traced), equivalence, rtl, bench, coverage, mutants, gate-level
-simulation (18 of 18), grid, routing, power (264.5 mW), IR (VDD 1.16%, VSS 1.43% against 1.6%)
-and the constraints' checks pass. Sign-off's worst slacks: setup +13.3 ps, hold +5.1 ps.
+The top is routed and not signed off. Its latest layout with sign-off figures is top-r16m4
+(`runs/2026-12-28-top-r16m.rst`): run top-r16k's final database (`runs/2026-12-27-top-skew.rst`)
+taken through the timing ECO stage's clock skew step again, now holding the port registers
+about the mean arrival of all 7,188 registers of clk, which is what sign-off measures against
+(commit bad6ef2), and then through four ECO passes of hold repair and SLVT swaps, with only the
+changed nets routed again each time. Its whole sign-off with `--record` at commit 9782183
+(`runs/top-r16m4-signoff.txt`) printed SIGNOFF FAIL (26 passed; failed: slack, record; open:
+clocks, electrical). Slack and record failed only on the pending rows that they told to remove
+(the hold miss of layout top-r16m2 and the missing record): setup (+8.5 ps at SS) and hold
+(+1.0 ps at TT, +1.2 ps at SS, +2.9 ps at FF) pass in every mode and corner, and
+`runs/signoff.csv` now holds the top's figures. Open are clocks and electrical:
 
-Run top-r16m (`runs/2026-12-28-top-r16m.rst`) took run top-r16k's final database through the
-skew step again, now holding the port registers about the mean arrival of all 7,188 registers
-of clk (870.3 ps at SS), which is what sign-off measures against (commit bad6ef2), and then
-through four ECO passes. Its layout after two passes, top-r16m2, had the whole sign-off at
-commit a7aa3aa (`runs/top-r16m2-signoff.txt`): SIGNOFF FAIL (26 passed; failed: slack; open:
-clocks, electrical, record). Port skew now passes at SS and TT and fails at FF on one register
-only, 51.5 ps against 47.05 ps: the scan chain end that drives `scan_out[1]`, which the step's
-port list left out (put in by commit 192c7db, not yet run). Hold at SS read -3.5 ps at 2
-endpoints; passes 3 and 4 took it to +1.2 ps on the flow's extraction (layout top-r16m4), whose
-sign-off was started and stopped unfinished to land, so top-r16m4 has no sign-off figures.
-Clock slew (180.8 ps against 60 ps at TT, 20 pins) and data slew (417 pins at SS) stand as on
-run top-r16k: the clock and data repeaters that would take them out are written and off by
-default (`TOP_ECO_CLOCK_REPEAT ?= 0`, `TOP_ECO_REPEAT_SESSION ?= 0`), since their routes
-stopped with DRT-1231. That stop is the detailed router's: in its third pass, on a kept scan
-flip-flop pin whose shape crosses a gcell line that a routing window begins on, with its access
-point on the other side (three pins, read from the databases). Every routing session of the
-ECO now runs under `flow/scripts/top_eco_retry.sh`, which routes the step's database again
-with that pin's net unrouted (commit e9b9095); it routed past the stop on the slew-sizing pass
-and on pass 3 of run top-r16m, both to 0 violations. The repeaters have not been routed with it
-yet.
+- port skew passes at SS (35.4 ps) and TT (42.1 ps) and fails at FF on one register only,
+  51.9 ps against 47.05 ps: the scan chain end that drives `scan_out[1]`, which the skew step's
+  port list left out (put in by commit 192c7db); clock slew 180.8 ps against 60 ps at TT on 20
+  pins, leaves on long clock wires;
+- slew over 0.32 ns at 428 pins at SS (worst 1.24 ns at the input of a long-wire data buffer,
+  `wire476`), and one load 2.2 fF over its limit.
+
+DRC (0 violations in 258 rules on the 341 of 1,702 windows that the deck ran), LVS (traced),
+equivalence, rtl, bench, coverage, mutants, gate-level simulation (18 of 18), grid, routing,
+power (263.5 mW), IR (VDD 1.13%, VSS 1.43% against 1.6%) and the constraints' checks pass.
+
+The clock and data repeaters that would take the slew misses out had stopped the detailed
+router with DRT-1231: in its third pass, on a kept scan flip-flop pin whose shape crosses a
+gcell line that a routing window begins on, with its access point on the other side (three
+pins, read from the databases). Every routing session of the ECO now runs under
+`flow/scripts/top_eco_retry.sh`, which routes the step's database again with that pin's net
+unrouted (commit e9b9095). Run top-r16q takes layout top-r16m4 through a repeater session
+(clock repeaters at register and slice clock pins, data repeaters on long nets), the skew step
+with the scan chain ends in its port list, and two ECO passes; its record is
+`runs/2026-12-28-top-r16q.rst`.
 
 The skew step (`flow/scripts/top_eco_skew.tcl`, `top_eco_skew.py`) takes the hold misses out
 at the clock before any hold buffer goes in: on the extracted routes it writes the paths near
@@ -120,10 +116,10 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top +13.3 ps, every mode and corner passing, after the ECO; -188.0 ps (320 endpoints) before it | slice-r5, top-r16k (`runs/top-r16k-signoff.txt`), top-r16 |
-| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top +5.1 ps, every mode and corner passing (+6.2 ps at SS on the stage's own extraction); run top-r16s read -168.1 ps (1,012 endpoints) | slice-r5, top-r16k, top-r16s |
-| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r16m2: 51.5 ps at FF on one scan chain end, SS and TT within 47 ps, clock slew 180.8 ps on 20 pins; top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF (against the mean of all 7,188 registers), clock slew 180.7 ps on 20 of 7,550 pins; top-r16s: 82.4 ps at SS, 49.4 ps at FF, 208 ps on 20 pins; top-r15a: passed at SS and TT, 47.3 ps at FF | top-r16m2 (`runs/top-r16m2-signoff.txt`), top-r16k, top-r16s, top-r15a |
-| Data slew | 0.32 ns | top-r16m2: 417 pins over at SS, worst 1.24 ns (`wire476`); top-r16k: 420 pins over at SS, worst 1.33 ns at a long-wire data buffer's input (`wire747`); top-r16: 500 pins | top-r16m2, top-r16k, top-r16 |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top +8.5 ps, every mode and corner passing, after the ECO; -188.0 ps (320 endpoints) before it | slice-r5, top-r16m4 (`runs/top-r16m4-signoff.txt`), top-r16 |
+| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top +2.9 ps at FF, every mode and corner passing (worst +1.0 ps at TT); run top-r16s read -168.1 ps (1,012 endpoints) | slice-r5, top-r16m4, top-r16s |
+| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r16m4: 51.9 ps at FF on one scan chain end, 35.4 ps at SS and 42.1 ps at TT, clock slew 180.8 ps on 20 of 7,550 pins; top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF (against the mean of all 7,188 registers); top-r16s: 82.4 ps at SS, 49.4 ps at FF, 208 ps on 20 pins; top-r15a: passed at SS and TT, 47.3 ps at FF | top-r16m4 (`runs/top-r16m4-signoff.txt`), top-r16k, top-r16s, top-r15a |
+| Data slew | 0.32 ns | top-r16m4: 428 pins over at SS, worst 1.24 ns (`wire476`); top-r16k: 420 pins over at SS, worst 1.33 ns at a long-wire data buffer's input (`wire747`); top-r16: 500 pins | top-r16m4, top-r16k, top-r16 |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
