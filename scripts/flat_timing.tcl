@@ -95,10 +95,16 @@ if {[catch {
     set name [string trim $line]
     if {$name eq ""} continue
 
-    # Skip outputs that drive nothing (the tree's dummy loads), since they carry no wire.
+    # Skip outputs that drive nothing (the tree's dummy loads) and input ports that drive nothing
+    # (ahb_htrans[0], which the AHB interface leaves unread), since they carry no wire.
     set pin [get_pins -quiet $name]
+    set net ""
     if {$pin ne ""} {
       set net [$pin net]
+    } elseif {[set port [get_ports -quiet $name]] ne ""} {
+      set net [get_nets -quiet $name]
+    }
+    if {$pin ne "" || $net ne ""} {
       if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
         incr floating
         continue
