@@ -170,20 +170,25 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 # top-r16k took four passes while the stage took this form (its record says which did what);
 # the recipe as it stands has not been run end to end.
 # The skew step can also give each clock net whose register or slice pins read over
-# TOP_ECO_CLOCK_SLEW_PS at SS a buffer at the middle of those loads (TOP_ECO_CLOCK_REPEAT=1). It
-# is off: kept beside their loads, the repeaters of run top-r16m routed to a stop with DRT-1231
-# (a scan input pin without an access point, no repeater on its net) in the router's third
-# iteration, the same with another router seed (runs/2026-12-28-top-r16m.rst), before the
-# retry below was written; they have not been routed with it.
-# A repeater session before it (TOP_ECO_REPEAT_SESSION=1, top_eco_repeat.tcl) can do the same
-# for clock buffer inputs over TOP_ECO_CLOCK_BUFFER_SLEW_PS, and give each signal net with a load
-# over TOP_ECO_DATA_SLEW_PS a chain of buffers along the corridors round the slices, one every
-# TOP_ECO_DATA_REPEAT_UM um (TOP_ECO_DATA_REPEAT=1); it is off: on run top-r16m its detailed
-# route stopped with DRT-1231 (a pin without an access point) with the data repeaters, and the
-# repeaters on the tree's inner nets moved whole subtrees (hold -435.1 ps at FF after them).
-# The setup-repair pass can size drivers up for slew first (TOP_ECO_SLEW=1); off: its route on
-# run top-r16m stopped with DRT-1231 and routed clean when run again without that pin's wire,
-# but the sized database has not been taken through extraction and sign-off.
+# TOP_ECO_CLOCK_SLEW_PS at SS a buffer at the middle of those loads (TOP_ECO_CLOCK_REPEAT=1),
+# unseen by its solver. It is off: the repeater session below does the same before the
+# extraction that the skew step reads, so that the solver sees the repeaters' wires.
+# The repeater session (TOP_ECO_REPEAT_SESSION=1, top_eco_repeat.tcl) runs first. It gives each
+# clock net whose register or slice clock pins read over TOP_ECO_CLOCK_SLEW_PS at SS a repeater
+# at the middle of those loads, and each signal net with a load over TOP_ECO_DATA_SLEW_PS a
+# chain of buffers along the corridors round the slices, one every TOP_ECO_DATA_REPEAT_UM um
+# (TOP_ECO_DATA_REPEAT=1). On layout top-r16m4 it put in 10 clock and 353 data repeaters,
+# routed clean in 2,781 s with no DRT-1231 stop, and after the skew step and three passes
+# sign-off read clock slew within 60 ps at TT and 110 pins over 0.32 ns at SS, from 20 pins
+# and 428 (run top-r16q, runs/2026-12-28-top-r16q.rst). It can also buffer clock buffer inputs
+# over TOP_ECO_CLOCK_BUFFER_SLEW_PS; the default of 1e9 ps puts no repeater on the tree's inner
+# nets, since one there moves its whole subtree (hold -435.1 ps at FF, run top-r16m, attempt
+# b). The chain buffer inputs that then stay over 0.32 ns (up to 0.82 ns on run top-r16q) are
+# open.
+# The setup-repair pass can size drivers up for slew first (TOP_ECO_SLEW=1, on): on run
+# top-r16m its route stopped with DRT-1231 and routed clean when run again without that pin's
+# wire; on run top-r16q it sized 33 drivers (139 to 98 pins over the limit in its own view) and
+# its route reached 0 violations without a stop.
 # Each session that routes runs under top_eco_retry.sh: where the detailed router stops with
 # DRT-1231 (a pin without an access point in one of its windows, top_eco_route.tcl), the
 # step's database before the route is routed again in a session of its own with the wires of
@@ -200,13 +205,13 @@ TOP_ECO_SKEW_PORT_WEIGHT ?= 100
 TOP_ECO_CLOCK_REPEAT ?= 0
 TOP_ECO_CLOCK_SLEW_PS ?= 70
 TOP_ECO_CLOCK_REPEATER_CELL ?= BUFx4_ASAP7_75t_L
-TOP_ECO_CLOCK_BUFFER_SLEW_PS ?= 250
-TOP_ECO_REPEAT_SESSION ?= 0
+TOP_ECO_CLOCK_BUFFER_SLEW_PS ?= 1e9
+TOP_ECO_REPEAT_SESSION ?= 1
 TOP_ECO_DATA_REPEAT ?= 1
 TOP_ECO_DATA_SLEW_PS ?= 320
 TOP_ECO_DATA_REPEAT_UM ?= 60
 TOP_ECO_DATA_REPEATER_CELL ?= BUFx4_ASAP7_75t_L
-TOP_ECO_SLEW ?= 0
+TOP_ECO_SLEW ?= 1
 ifeq ($(TOP_ECO_REPEAT_SESSION),1)
 TOP_ECO_SKEW_INPUT = NRC_ECO_INPUT=5_4_repeat.odb NRC_ECO_INPUT_LABEL=repeat
 endif

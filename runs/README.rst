@@ -485,5 +485,21 @@ placed standard cells without taps, endcaps, fill or decap.
      - 48,643 (top-r16m2); 48,890 (top-r16m4)
      - n/a
      - ``runs/2026-12-28-top-r16m.rst``
+   * - top-r16q
+     - top
+     - layout top-r16m4 through the repeater session (10 clock, 353 data repeaters), the skew
+       step with the scan chain ends as port registers (192c7db), and three passes (slew
+       sizing, SLVT swaps, hold repair), scripts of 9782183: layout top-r16q3
+     - GDS, whole sign-off with --record at aceee95 (``runs/top-r16q3-signoff.txt``), OPEN
+       (27 passed; open clocks, electrical)
+     - +14.8 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - n/a
+     - DRC, routing and LVS pass; clock slew passes; port skew 55.8 ps at FF on 2 of 98; slew
+       pins 110 at SS; flat timing passes
+     - 50,048
+     - n/a
+     - ``runs/2026-12-28-top-r16q.rst``
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

@@ -9,7 +9,7 @@ detects targets with a cell-averaging threshold across range and sends run-lengt
 detections on a 64-bit output link at the east edge. It is built in the ASAP7 kit at 941 ps
 (1.0627 GHz) as two levels: `nrc_slice`, hardened once and placed eight times, and `nrc_top`.
 
-![Routed top level of run top-r16k, M2 to M7 with the slices' layout merged in: eight slices in two rows of four, the top's logic in the strips above and below them and in the end columns, the M7 straps and the column channels between the slices](doc/images/top_route.png)
+![Routed top level of run top-r16q (layout top-r16q3), M2 to M7 with the slices' layout merged in: eight slices in two rows of four, the top's logic in the strips above and below them and in the end columns, the M7 straps and the column channels between the slices](doc/images/top_route.png)
 
 ## Status
 
@@ -23,38 +23,41 @@ layout with the RTL whose assertions start at the first reset (below), gate-leve
 from a random start included, and once more with the top's M7 landings every 5.4 um (commit
 8ca4755; IR 0.53% and 0.57% against 0.8%).
 
-The top is routed and not signed off. Its latest layout with sign-off figures is top-r16m4
-(`runs/2026-12-28-top-r16m.rst`): run top-r16k's final database (`runs/2026-12-27-top-skew.rst`)
-taken through the timing ECO stage's clock skew step again, now holding the port registers
-about the mean arrival of all 7,188 registers of clk, which is what sign-off measures against
-(commit bad6ef2), and then through four ECO passes of hold repair and SLVT swaps, with only the
-changed nets routed again each time. Its whole sign-off with `--record` at commit 9782183
-(`runs/top-r16m4-signoff.txt`) printed SIGNOFF FAIL (26 passed; failed: slack, record; open:
-clocks, electrical). Slack and record failed only on the pending rows that they told to remove
-(the hold miss of layout top-r16m2 and the missing record): setup (+8.5 ps at SS) and hold
-(+1.0 ps at TT, +1.2 ps at SS, +2.9 ps at FF) pass in every mode and corner, and
-`runs/signoff.csv` now holds the top's figures. Open are clocks and electrical:
+The top is routed and not signed off. Its latest layout is top-r16q3
+(`runs/2026-12-28-top-r16q.rst`): layout top-r16m4 (`runs/2026-12-28-top-r16m.rst`) taken
+through the timing ECO stage's repeater session (10 clock repeaters beside register and slice
+clock pins with too much slew, 353 data repeaters along the corridors round the slices on 184
+long nets), the clock skew step with the scan chain ends in its port list (commit 192c7db), and
+three passes of slew sizing, SLVT swaps and hold repair, with only the changed nets routed
+again each time (every route reached 0 violations). Its whole sign-off with `--record` at
+commit aceee95 (`runs/top-r16q3-signoff.txt`) printed SIGNOFF OPEN: 27 checks passed, and two
+are open:
 
-- port skew passes at SS (35.4 ps) and TT (42.1 ps) and fails at FF on one register only,
-  51.9 ps against 47.05 ps: the scan chain end that drives `scan_out[1]`, which the skew step's
-  port list left out (put in by commit 192c7db); clock slew 180.8 ps against 60 ps at TT on 20
-  pins, leaves on long clock wires;
-- slew over 0.32 ns at 428 pins at SS (worst 1.24 ns at the input of a long-wire data buffer,
-  `wire476`), and one load 2.2 fF over its limit.
+- clocks: port skew passes at SS (35.0 ps) and TT (45.3 ps) and fails at FF on 2 of 98 port
+  registers, 55.8 ps against 47.05 ps, worst the scan chain end that drives `scan_out[1]`
+  (layout top-r16m4: 51.9 ps, one register). Clock slew now passes (55.6 ps against 60 ps at
+  TT; 180.8 ps on 20 pins before the repeaters).
+- electrical: slew over 0.32 ns at 110 pins at SS, 29 at TT, 30 at FF (428, 151 and 134 before
+  the repeaters); the worst, up to 0.82 ns, are the inputs of the balancing's chain buffers on
+  the clock tree's inner nets, where the repeater session puts no repeater, since one there
+  moves its whole subtree. Loads pass.
 
-DRC (0 violations in 258 rules on the 341 of 1,702 windows that the deck ran), LVS (traced),
+Setup (+14.8 ps at SS) and hold (+8.2 ps at FF, +8.7 ps at SS) pass in every mode and corner,
+and flat timing of the whole chip across the hierarchy (`scripts/flat_timing.sh`, both levels'
+final netlists and sign-off's parasitics) passes in every mode and corner for the first time
+(+9.3 ps setup at SS, +2.6 ps hold at FF; layout top-r16m4 read -3.6 ps and -2.6 ps). DRC (0
+violations in 258 rules on the 341 of 1,702 windows that the deck ran), LVS (traced),
 equivalence, rtl, bench, coverage, mutants, gate-level simulation (18 of 18), grid, routing,
-power (263.5 mW), IR (VDD 1.13%, VSS 1.43% against 1.6%) and the constraints' checks pass.
+power (263.8 mW), IR (VDD 1.14%, VSS 1.43% against 1.6%) and the constraints' checks pass;
+the record wrote its figures to `runs/signoff.csv` (not applicable: nothing to compare yet). On its final netlist the scan shift through
+all 5 chains and the memory BIST pass; the four-state reset simulation was not run on it
+(layout top-r16m4: passes 4 of 5 cases, fails `core_x`, as listed in `signoff/pending`).
 
-The clock and data repeaters that would take the slew misses out had stopped the detailed
-router with DRT-1231: in its third pass, on a kept scan flip-flop pin whose shape crosses a
-gcell line that a routing window begins on, with its access point on the other side (three
-pins, read from the databases). Every routing session of the ECO now runs under
-`flow/scripts/top_eco_retry.sh`, which routes the step's database again with that pin's net
-unrouted (commit e9b9095). Run top-r16q takes layout top-r16m4 through a repeater session
-(clock repeaters at register and slice clock pins, data repeaters on long nets), the skew step
-with the scan chain ends in its port list, and two ECO passes; its record is
-`runs/2026-12-28-top-r16q.rst`.
+The flow now runs the repeater session and slew sizing by default (`TOP_ECO_REPEAT_SESSION ?= 1`,
+`TOP_ECO_SLEW ?= 1`). Every routing session of the ECO runs under
+`flow/scripts/top_eco_retry.sh`, which routes the step's database again with the net unrouted
+where the detailed router stops with DRT-1231 (a pin without an access point in one of its
+windows; commit e9b9095); run top-r16q's four routes did not stop.
 
 The skew step (`flow/scripts/top_eco_skew.tcl`, `top_eco_skew.py`) takes the hold misses out
 at the clock before any hold buffer goes in: on the extracted routes it writes the paths near
@@ -116,21 +119,21 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top +8.5 ps, every mode and corner passing, after the ECO; -188.0 ps (320 endpoints) before it | slice-r5, top-r16m4 (`runs/top-r16m4-signoff.txt`), top-r16 |
-| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top +2.9 ps at FF, every mode and corner passing (worst +1.0 ps at TT); run top-r16s read -168.1 ps (1,012 endpoints) | slice-r5, top-r16m4, top-r16s |
-| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r16m4: 51.9 ps at FF on one scan chain end, 35.4 ps at SS and 42.1 ps at TT, clock slew 180.8 ps on 20 of 7,550 pins; top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF (against the mean of all 7,188 registers); top-r16s: 82.4 ps at SS, 49.4 ps at FF, 208 ps on 20 pins; top-r15a: passed at SS and TT, 47.3 ps at FF | top-r16m4 (`runs/top-r16m4-signoff.txt`), top-r16k, top-r16s, top-r15a |
-| Data slew | 0.32 ns | top-r16m4: 428 pins over at SS, worst 1.24 ns (`wire476`); top-r16k: 420 pins over at SS, worst 1.33 ns at a long-wire data buffer's input (`wire747`); top-r16: 500 pins | top-r16m4, top-r16k, top-r16 |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top +14.8 ps, every mode and corner passing, after the ECO; -188.0 ps (320 endpoints) before it; flat across the hierarchy +9.3 ps | slice-r5, top-r16q3 (`runs/top-r16q3-signoff.txt`), top-r16 |
+| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top +8.2 ps at FF, every mode and corner passing (+8.7 ps at SS); flat across the hierarchy +2.6 ps; run top-r16s read -168.1 ps (1,012 endpoints) | slice-r5, top-r16q3, top-r16s |
+| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r16q3: 55.8 ps at FF on 2 of 98 port registers (worst a scan chain end), 35.0 ps at SS and 45.3 ps at TT; clock slew 55.6 ps, passing; top-r16m4: 51.9 ps at FF, clock slew 180.8 ps on 20 of 7,550 pins; top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF | top-r16q3 (`runs/top-r16q3-signoff.txt`), top-r16m4, top-r16k |
+| Data slew | 0.32 ns | top-r16q3: 110 pins over at SS (29 at TT), worst 0.82 ns at clock chain buffer inputs on the tree's inner nets; top-r16m4: 428 pins over at SS, worst 1.24 ns (`wire476`); top-r16k: 420 pins | top-r16q3, top-r16m4, top-r16k |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
-| SLVT share | at most 25% at each level | slice 0%; top 8.0% (3,923 of 49,259 cells, from the ECO's swaps) | slice-r3, top-r16k (`make slice-figures`, `make top-figures`) |
+| SLVT share | at most 25% at each level | slice 0%; top 8.1% (4,061 of 50,048 cells, from the ECO's swaps) | slice-r3, top-r16q3 (`make slice-figures`, `scripts/final_figures.tcl`) |
 | Slice outline | about 2:1, 53% utilization | 162.0 x 79.92 um (2.0:1), 51.9% | slice-r3 |
 | Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.53%, VSS 0.57% at landings every 5.4 um (0.58% and 0.63% every 10.8 um; 0.97% before the grid fix, run slice-r3) | slice-r5 |
-| Top static IR drop | 1.6% for the top's own grid | VDD 1.16%, VSS 1.43% with M7 every 5.4 um; top-r14a read 1.82% and 1.99% | top-r16k (`runs/top-r16k-signoff.txt`), top-r16s |
-| Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 2.57% (VSS at slice 4), all 16 instance and net pairs pass (`scripts/ir_per_instance.py` on sign-off's IR of run top-r16k and of run slice-r5 with the 5.4 um landings); top-r16s read 2.50%, top-r14a 3.28% | top-r16k |
-| DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules on the 341 of 1,702 windows that the deck ran (492,520 markers in 17 rules that the stock cells break too, which sign-off counts apart), LVS traced clean (the kit has no LVS deck) | slice-r5, top-r16k |
-| Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r16k (`scripts/bist_netlist_sim.sh`) |
-| Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,488 of 2,116 checks with an unknown control output) | slice-r5, top-r16k, top-r16s |
+| Top static IR drop | 1.6% for the top's own grid | VDD 1.14%, VSS 1.43% with M7 every 5.4 um; top-r14a read 1.82% and 1.99% | top-r16q3 (`runs/top-r16q3-signoff.txt`), top-r16k |
+| Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 2.57% (VSS at slice 4), all 16 instance and net pairs pass (`scripts/ir_per_instance.py` on sign-off's IR of layout top-r16q3, as of run top-r16k, and of run slice-r5 with the 5.4 um landings); top-r16s read 2.50%, top-r14a 3.28% | top-r16q3, top-r16k |
+| DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules on the 341 of 1,702 windows that the deck ran (494,310 markers in 17 rules that the stock cells break too, which sign-off counts apart), LVS traced clean (the kit has no LVS deck) | slice-r5, top-r16q3 |
+| Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r16q3, top-r16m4 (`scripts/bist_netlist_sim.sh`) |
+| Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,488 of 2,116 checks with an unknown control output); not run on top-r16q3 | slice-r5, top-r16m4, top-r16k |
 | Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r5 |
 | Top's own logic | about 12,000 instances | 28,254 synthesized; 59,388 in the final report with taps (13,699 timing repair buffers; top-r16: 56,106) | top-r16k |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r5 and top-r16 sign-off |
