@@ -95,3 +95,15 @@ The project's own scripts on layout top-r16q3:
   2.574% at slice 4's VSS against 3%, all 16 pass.
 - SLVT share 8.1% (4,061 of 50,048 cells).
 - The four-state reset simulation was not run on this netlist.
+
+The port skew miss, read in a probe session (OpenROAD on sign-off's final database and FF
+parasitics with the func constraints, not committed; its arrivals differ from sign-off's by
+some tens of ps, since it did not build sign-off's view of the ports): the clock path of
+``u_merge/g_link[5].u_link_slice/skid_data_q[8]`` runs through six long-wire buffers on the
+trunk (``wire6070`` alone 96.7 ps) and the leaf buffer ``clkbuf_leaf_9_clk`` (154.8 ps at FF),
+with three chain buffers of the balancing step left in front of its clock gate
+(``clkbal_621``, ``clkbal_622``, ``clkbal_4535``, about 35 ps together at FF). The hold path
+into it from ``g_link[5].g_mid.u_link_mid/out_data[8]`` read +28.4 ps in the same probe.
+Taking out the three chain buffers would bring the register near the mean at FF and cost about
+that much hold, which the solver's hold term weighs against the port term; this is reasoning on
+the probe's figures, not a run.
