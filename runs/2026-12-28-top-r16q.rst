@@ -94,7 +94,8 @@ The project's own scripts on layout top-r16q3:
 - per-instance IR (``scripts/ir_per_instance.py``, the slice's IR as for run top-r16k): worst
   2.574% at slice 4's VSS against 3%, all 16 pass.
 - SLVT share 8.1% (4,061 of 50,048 cells).
-- The four-state reset simulation was not run on this netlist.
+- four-state reset simulation: passes both, core, fabric and fabric_x and fails core_x
+  (1,488 of 2,116 checks with an unknown control output), as on layout top-r16m4.
 
 The port skew miss, read in a probe session (OpenROAD on sign-off's final database and FF
 parasitics with the func constraints, not committed; its arrivals differ from sign-off's by

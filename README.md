@@ -50,8 +50,8 @@ violations in 258 rules on the 341 of 1,702 windows that the deck ran), LVS (tra
 equivalence, rtl, bench, coverage, mutants, gate-level simulation (18 of 18), grid, routing,
 power (263.8 mW), IR (VDD 1.14%, VSS 1.43% against 1.6%) and the constraints' checks pass;
 the record wrote its figures to `runs/signoff.csv` (not applicable: nothing to compare yet). On its final netlist the scan shift through
-all 5 chains and the memory BIST pass; the four-state reset simulation was not run on it
-(layout top-r16m4: passes 4 of 5 cases, fails `core_x`, as listed in `signoff/pending`).
+all 5 chains and the memory BIST pass; the four-state reset simulation passes 4 of 5
+cases and fails `core_x`, as listed in `signoff/pending`.
 
 The flow now runs the repeater session and slew sizing by default (`TOP_ECO_REPEAT_SESSION ?= 1`,
 `TOP_ECO_SLEW ?= 1`). Every routing session of the ECO runs under
@@ -133,7 +133,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 2.57% (VSS at slice 4), all 16 instance and net pairs pass (`scripts/ir_per_instance.py` on sign-off's IR of layout top-r16q3, as of run top-r16k, and of run slice-r5 with the 5.4 um landings); top-r16s read 2.50%, top-r14a 3.28% | top-r16q3, top-r16k |
 | DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules on the 341 of 1,702 windows that the deck ran (494,310 markers in 17 rules that the stock cells break too, which sign-off counts apart), LVS traced clean (the kit has no LVS deck) | slice-r5, top-r16q3 |
 | Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r16q3, top-r16m4 (`scripts/bist_netlist_sim.sh`) |
-| Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,488 of 2,116 checks with an unknown control output); not run on top-r16q3 | slice-r5, top-r16m4, top-r16k |
+| Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,488 of 2,116 checks with an unknown control output) | slice-r5, top-r16q3, top-r16m4 |
 | Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r5 |
 | Top's own logic | about 12,000 instances | 28,254 synthesized; 59,388 in the final report with taps (13,699 timing repair buffers; top-r16: 56,106) | top-r16k |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r5 and top-r16 sign-off |
