@@ -110,6 +110,7 @@ TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sum \
 	$(NRC_ROOT)/flow/scripts/top_eco_route.tcl \
 	$(NRC_ROOT)/flow/scripts/top_eco_retry.sh \
 	$(NRC_ROOT)/flow/scripts/top_eco_skew.py \
+	$(NRC_ROOT)/flow/scripts/top_eco_port.tcl \
 	$(NRC_ROOT)/flow/scripts/top_clock_balance.tcl \
 	$(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl \
 	$(NRC_ROOT)/flow/scripts/top_fence_members.tcl \
@@ -189,6 +190,17 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 # top-r16m its route stopped with DRT-1231 and routed clean when run again without that pin's
 # wire; on run top-r16q it sized 33 drivers (139 to 98 pins over the limit in its own view) and
 # its route reached 0 violations without a stop.
+# The port step (TOP_ECO_PORT=1, top_eco_port.tcl) comes after the passes, and a hold, setup
+# and slew pass on its extraction after it. For each port register of clk outside
+# TOP_ECO_PORT_SKEW ps of the clock's mean arrival at SS or FF it changes the chain of the
+# register's group: chain buffers out, chain buffers swapped to SLVT, LVT ones added, chosen so
+# that the group's port registers come nearest the mean at both corners (a chain buffer moves a
+# register about twice as far at SS as at FF; a swap to SLVT takes little off at FF). On layout
+# top-r16q3's database (run top-r16p) it changed four groups (2 chain buffers out, 58 swapped,
+# 11 added; 15 nets routed again, 0 violations). A probe with the func constraints on the
+# extraction after it read the scan chain end at scan_out[1] +34.4 ps at FF (from +57.9 ps)
+# and mbist_done -40.4 ps (from -53.7 ps), with hold -6.7 ps at FF on 11 endpoints for the
+# pass after it to repair.
 # Each session that routes runs under top_eco_retry.sh: where the detailed router stops with
 # DRT-1231 (a pin without an access point in one of its windows, top_eco_route.tcl), the
 # step's database before the route is routed again in a session of its own with the wires of
@@ -212,6 +224,11 @@ TOP_ECO_DATA_SLEW_PS ?= 320
 TOP_ECO_DATA_REPEAT_UM ?= 60
 TOP_ECO_DATA_REPEATER_CELL ?= BUFx4_ASAP7_75t_L
 TOP_ECO_SLEW ?= 1
+TOP_ECO_PORT ?= 1
+TOP_ECO_PORT_SKEW ?= 35
+TOP_ECO_PORT_SETUP_MARGIN ?= 5
+TOP_ECO_PORT_MAX_ADD ?= 8
+TOP_ECO_PORT_MIN_GAIN ?= 2
 ifeq ($(TOP_ECO_REPEAT_SESSION),1)
 TOP_ECO_SKEW_INPUT = NRC_ECO_INPUT=5_4_repeat.odb NRC_ECO_INPUT_LABEL=repeat
 endif
@@ -235,6 +252,9 @@ TOP_ECO_SETTINGS = TOP_ECO_HOLD=$(TOP_ECO_HOLD) \
 	TOP_ECO_CLOCK_BUFFER_SLEW_PS=$(TOP_ECO_CLOCK_BUFFER_SLEW_PS) \
 	TOP_ECO_REPEAT_SESSION=$(TOP_ECO_REPEAT_SESSION) TOP_ECO_DATA_REPEAT=$(TOP_ECO_DATA_REPEAT) TOP_ECO_DATA_SLEW_PS=$(TOP_ECO_DATA_SLEW_PS) \
 	TOP_ECO_DATA_REPEAT_UM=$(TOP_ECO_DATA_REPEAT_UM) TOP_ECO_DATA_REPEATER_CELL=$(TOP_ECO_DATA_REPEATER_CELL) \
+	TOP_ECO_PORT=$(TOP_ECO_PORT) TOP_ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) \
+	TOP_ECO_PORT_SETUP_MARGIN=$(TOP_ECO_PORT_SETUP_MARGIN) TOP_ECO_PORT_MAX_ADD=$(TOP_ECO_PORT_MAX_ADD) \
+	TOP_ECO_PORT_MIN_GAIN=$(TOP_ECO_PORT_MIN_GAIN) \
 	TOP_CLOCK_BALANCE_CELL=$(TOP_CLOCK_BALANCE_CELL) \
 	TOP_CLOCK_BALANCE_DRIVE_CELL=$(TOP_CLOCK_BALANCE_DRIVE_CELL) \
 	ASAP7_USE_VT="LVT RVT SLVT"
@@ -394,7 +414,9 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum | $(TOP_STAMPS)/route.done
 		$(TOP_RESULTS)/5_4_skew.odb $(TOP_RESULTS)/5_4_skew.sdc \
 		$(TOP_RESULTS)/5_4_repeat.odb $(TOP_RESULTS)/5_4_repeat.sdc \
 		$(TOP_RESULTS)/5_4_eco2.odb $(TOP_RESULTS)/5_4_eco2.sdc \
-		$(TOP_RESULTS)/5_4_eco3.odb $(TOP_RESULTS)/5_4_eco3.sdc
+		$(TOP_RESULTS)/5_4_eco3.odb $(TOP_RESULTS)/5_4_eco3.sdc \
+		$(TOP_RESULTS)/5_4_port.odb $(TOP_RESULTS)/5_4_port.sdc \
+		$(TOP_RESULTS)/5_4_eco4.odb $(TOP_RESULTS)/5_4_eco4.sdc
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_3_fillcell.odb NRC_ECO_LABEL=before \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
 ifeq ($(TOP_ECO_REPEAT_SESSION),1)
@@ -433,8 +455,25 @@ ifeq ($(TOP_ECO_HOLD),1)
 	test -s $(TOP_RESULTS)/5_4_eco3.odb
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco3.odb NRC_ECO_LABEL=after3 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after3
+ifeq ($(TOP_ECO_PORT),1)
+	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco_port.log 5_4_port $(TOP_ORFS) $(TOP_ECO_SETTINGS) \
+		NRC_ECO_INPUT=5_4_eco3.odb NRC_ECO_INPUT_LABEL=after3 \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_port.tcl RUN_LOG_NAME_STEM=5_4_eco_port
+	test -s $(TOP_RESULTS)/5_4_port.odb
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_port.odb NRC_ECO_LABEL=port \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_port_extract
+	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco4.log 5_4_eco4 $(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_SETUP_REPAIR=1 TOP_ECO_SLEW=$(TOP_ECO_SLEW) \
+		NRC_ECO_INPUT=5_4_port.odb NRC_ECO_INPUT_LABEL=port NRC_ECO_OUTPUT=5_4_eco4 \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco4
+	test -s $(TOP_RESULTS)/5_4_eco4.odb
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco4.odb NRC_ECO_LABEL=after4 \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after4
+	cp $(TOP_RESULTS)/5_4_eco4.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco4.sdc $(TOP_RESULTS)/5_route.sdc
+else
 	cp $(TOP_RESULTS)/5_4_eco3.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco3.sdc $(TOP_RESULTS)/5_route.sdc
+endif
 else
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc

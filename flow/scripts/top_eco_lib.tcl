@@ -359,7 +359,11 @@ proc eco_hold_chains {margin cell per_buffer passes} {
 }
 
 # Drive strengths of a cell's family in the loaded libraries, weakest first, as {name drive}:
-# the same function and threshold voltage, the drive read from the name (x2, x4f, x1p5 ...)
+# the same function and threshold voltage, the drive read from the name (x2, x4f, x1p5 ...).
+# Cells on the dont-use list are left out, except that a scan flop (SDF*, which synthesis may
+# not choose but scan insertion puts in) may step up its own family: on layout top-r16q3 some
+# of the data pins over the slew limit at SS were SDFHx1 outputs (u_ingress's slice_delay
+# registers among them), which slew sizing could not touch.
 proc eco_family {master} {
   if {![regexp {^([A-Z0-9]+?)x([0-9p]+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> stem drive fast vt]} {
     return {}
@@ -368,7 +372,8 @@ proc eco_family {master} {
   foreach cell [get_lib_cells -quiet */${stem}x*_ASAP7_75t_$vt] {
     set name [get_name $cell]
     if {[regexp "^${stem}x(\[0-9p\]+)(f?)_ASAP7_75t_${vt}\$" $name -> other_drive other_fast]
-        && [[ord::get_db] findMaster $name] ne "NULL" && ![eco_dont_use $name]} {
+        && [[ord::get_db] findMaster $name] ne "NULL"
+        && (![eco_dont_use $name] || ([eco_dont_use $master] && [regexp {^SDF} $master]))} {
       lappend family [list $name [string map {p .} $other_drive]]
     }
   }
@@ -903,3 +908,56 @@ proc eco_data_repeaters {limit_ps segment_um cell_name} {
   return [list $nets $count]
 }
 set ::eco_data_repeater_index 1
+
+# Port registers: the registers that a timed path from an input port ends at, other than under
+# a set_max_delay, and those that a path to an output port starts from, through any logic; the
+# scan and test inputs, which these constraints leave free, and the clock inputs are left out
+# (the outputs' fanin is read from the netlist, so the scan outputs count). Returns a dict of
+# each such register that has a clock pin CLK and the port that names it ('output' for outputs).
+# (Through buffers and inverters alone, as before, the step missed u_cfar's product3_q registers,
+# 50 ps before the mean at SS on run top-r16k.)
+proc eco_port_registers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found [dict create]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || [regexp {^(scan_|test_mode)} $name]} {
+      continue
+    }
+    foreach end [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 1000000 \
+        -endpoint_path_count 1] {
+      if {[$end is_path_delay] || ![$end is_check]} {
+        continue
+      }
+      set pin [get_property $end endpoint]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      dict set found [get_full_name [get_cells -of_objects $pin]] $name
+    }
+  }
+  # Every output, the scan outputs too: the func constraints time scan_out[0] to [3] on clk, and
+  # sign-off counts the chain ends that drive them (on run top-r16m2 the one at scan_out[1],
+  # u_merge/g_link[5].u_link_slice/skid_data_q[8], stood 51.5 ps after the mean at FF, the only
+  # port register over the bound). Registers of other clocks are not in clk's groups, and the
+  # solver passes over them.
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    dict set found [get_full_name [get_cells -of_objects $pin]] output
+  }
+  set registers [dict create]
+  dict for {inst port} $found {
+    set clock_pin [sta::find_pin "$inst/CLK"]
+    if {$clock_pin ne "" && $clock_pin ne "NULL"} {
+      dict set registers $inst $port
+    }
+  }
+  return $registers
+}

@@ -1,6 +1,6 @@
 # Top timing ECO: the detailed route of an ECO step again, in a session of its own
 #
-# An ECO step (top_eco.tcl, top_eco_skew.tcl, top_eco_repeat.tcl) writes its database just
+# An ECO step (top_eco.tcl, top_eco_skew.tcl, top_eco_repeat.tcl, top_eco_port.tcl) writes its database just
 # before its detailed route as <output>_preroute.odb. Five routes of run top-r16m stopped with
 # DRT-1231 ("Pin ... does not have access point") in the router's third pass, on one of three
 # scan flip-flop pins (two SI, one SE). Read from the database, each pin's shape crosses a gcell

@@ -164,64 +164,18 @@ dict for {name id} $member {
 }
 close $file
 
-# Port registers: the registers that a timed path from an input port ends at, other than under
-# a set_max_delay, and those that a path to an output port starts from, through any logic; the
-# scan and test inputs, which these constraints leave free, and the clock inputs are left out
-# (the outputs' fanin is read from the netlist, so the scan outputs count).
-# (Through buffers and inverters alone, as before, the step missed u_cfar's product3_q registers,
-# 50 ps before the mean at SS on run top-r16k.) Each one's clock pin arrival goes with it.
-proc skew_port_registers {file arrivals} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set found [dict create]
-  foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name in $clock_ports || [regexp {^(scan_|test_mode)} $name]} {
-      continue
-    }
-    foreach end [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 1000000 \
-        -endpoint_path_count 1] {
-      if {[$end is_path_delay] || ![$end is_check]} {
-        continue
-      }
-      set pin [get_property $end endpoint]
-      if {[$pin is_top_level_port]} {
-        continue
-      }
-      dict set found [get_full_name [get_cells -of_objects $pin]] $name
-    }
-  }
-  # Every output, the scan outputs too: the func constraints time scan_out[0] to [3] on clk, and
-  # sign-off counts the chain ends that drive them (on run top-r16m2 the one at scan_out[1],
-  # u_merge/g_link[5].u_link_slice/skid_data_q[8], stood 51.5 ps after the mean at FF, the only
-  # port register over the bound). Registers of other clocks are not in clk's groups, and the
-  # solver passes over them.
-  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-    if {[$pin is_top_level_port]} {
-      continue
-    }
-    dict set found [get_full_name [get_cells -of_objects $pin]] output
-  }
-  set count 0
-  dict for {inst port} $found {
-    set clock_pin [sta::find_pin "$inst/CLK"]
-    if {$clock_pin eq "" || $clock_pin eq "NULL"} {
-      continue
-    }
-    puts $file "$port\t$inst"
-    puts $arrivals [format "%s\t%.2f\t%.2f" $inst \
-      [get_property $clock_pin arrival_max_rise] [get_property $clock_pin arrival_min_rise]]
-    incr count
-  }
-  puts "top_eco_skew: $count port registers"
-}
+# Port registers (eco_port_registers) with their clock pins' arrivals at SS and FF
 set file [open $work/ports.tsv w]
 set arrivals [open $work/port_arrivals.tsv w]
-skew_port_registers $file $arrivals
+set count 0
+dict for {inst port} [eco_port_registers] {
+  set clock_pin [sta::find_pin "$inst/CLK"]
+  puts $file "$port\t$inst"
+  puts $arrivals [format "%s\t%.2f\t%.2f" $inst \
+    [get_property $clock_pin arrival_max_rise] [get_property $clock_pin arrival_min_rise]]
+  incr count
+}
+puts "top_eco_skew: $count port registers"
 close $file
 close $arrivals
 
