@@ -501,5 +501,21 @@ placed standard cells without taps, endcaps, fill or decap.
      - 50,048
      - n/a
      - ``runs/2026-12-28-top-r16q.rst``
+   * - top-r16p
+     - top
+     - layout top-r16q3 through the port step (a35cb2b: 2 chain buffers out, 58 swapped to
+       SLVT, 11 added in four groups) and a hold, setup and slew pass: layout top-r16p
+     - GDS, whole sign-off with --record at a35cb2b (``runs/top-r16p-signoff.txt``): 27
+       passed, electrical open, clocks failing on its stale pending row alone; clocks 24 of 24
+       with the row removed
+     - +15.2 (sign-off)
+     - 0
+     - +0.005 (sign-off)
+     - n/a
+     - DRC, routing and LVS pass; port skew 37.2 ps, passing at every corner; slew pins 32 at
+       SS (30 on six clock trunk nets); flat timing passes
+     - 50,104
+     - n/a
+     - ``runs/2026-12-28-top-r16p.rst``
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.
