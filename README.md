@@ -9,7 +9,7 @@ detects targets with a cell-averaging threshold across range and sends run-lengt
 detections on a 64-bit output link at the east edge. It is built in the ASAP7 kit at 941 ps
 (1.0627 GHz) as two levels: `nrc_slice`, hardened once and placed eight times, and `nrc_top`.
 
-![Routed top level of run top-r16q (layout top-r16q3), M2 to M7 with the slices' layout merged in: eight slices in two rows of four, the top's logic in the strips above and below them and in the end columns, the M7 straps and the column channels between the slices](doc/images/top_route.png)
+![Routed top level of run top-r16p (layout top-r16p), M2 to M7 with the slices' layout merged in: eight slices in two rows of four, the top's logic in the strips above and below them and in the end columns, the M7 straps and the column channels between the slices](doc/images/top_route.png)
 
 ## Status
 
@@ -23,41 +23,45 @@ layout with the RTL whose assertions start at the first reset (below), gate-leve
 from a random start included, and once more with the top's M7 landings every 5.4 um (commit
 8ca4755; IR 0.53% and 0.57% against 0.8%).
 
-The top is routed and not signed off. Its latest layout is top-r16q3
-(`runs/2026-12-28-top-r16q.rst`): layout top-r16m4 (`runs/2026-12-28-top-r16m.rst`) taken
-through the timing ECO stage's repeater session (10 clock repeaters beside register and slice
-clock pins with too much slew, 353 data repeaters along the corridors round the slices on 184
-long nets), the clock skew step with the scan chain ends in its port list (commit 192c7db), and
-three passes of slew sizing, SLVT swaps and hold repair, with only the changed nets routed
-again each time (every route reached 0 violations). Its whole sign-off with `--record` at
-commit aceee95 (`runs/top-r16q3-signoff.txt`) printed SIGNOFF OPEN: 27 checks passed, and two
-are open:
+The top is routed and not signed off; one check is open. Its latest layout is top-r16p
+(`runs/2026-12-28-top-r16p.rst`): layout top-r16q3 (`runs/2026-12-28-top-r16q.rst`) taken
+through the ECO's port step (`flow/scripts/top_eco_port.tcl`, commit a35cb2b) and one more
+hold, setup and slew pass, with only the changed nets routed again (both routes reached 0
+violations). Its whole sign-off with `--record` at commit a35cb2b
+(`runs/top-r16p-signoff.txt`) passed 27 checks and left electrical open; clocks failed only on
+its pending row, which had nothing left under it and is removed, and a run of the clocks and
+electrical checks alone with the row removed passed clocks (24 of 24). So everything that
+fails sign-off on layout top-r16p is the one pending row for electrical:
 
-- clocks: port skew passes at SS (35.0 ps) and TT (45.3 ps) and fails at FF on 2 of 98 port
-  registers, 55.8 ps against 47.05 ps, worst the scan chain end that drives `scan_out[1]`
-  (layout top-r16m4: 51.9 ps, one register). Clock slew now passes (55.6 ps against 60 ps at
-  TT; 180.8 ps on 20 pins before the repeaters).
-- electrical: slew over 0.32 ns at 110 pins at SS, 29 at TT, 30 at FF (428, 151 and 134 before
-  the repeaters); the worst, up to 0.82 ns, are the inputs of the balancing's chain buffers on
-  the clock tree's inner nets, where the repeater session puts no repeater, since one there
-  moves its whole subtree. Loads pass.
+- electrical: slew over 0.32 ns at 32 pins at SS, 29 at TT, 30 at FF (110, 29 and 30 on
+  layout top-r16q3). 30 of the 32 at SS are clock pins on six inner nets of the tree, each a
+  long-wire buffer in the north strip driving chain heads, leaf buffers or slice clock
+  buffers about 180 um south (worst `clkbal_4529/A`, 0.818 ns); a repeater there moves its
+  whole subtree, so the skew step and the passes after it would have to run again, which has
+  not been done. The other two are data pins at 0.325 ns. Loads pass.
 
-Setup (+14.8 ps at SS) and hold (+8.2 ps at FF, +8.7 ps at SS) pass in every mode and corner,
-and flat timing of the whole chip across the hierarchy (`scripts/flat_timing.sh`, both levels'
-final netlists and sign-off's parasitics) passes in every mode and corner for the first time
-(+9.3 ps setup at SS, +2.6 ps hold at FF; layout top-r16m4 read -3.6 ps and -2.6 ps). DRC (0
-violations in 258 rules on the 341 of 1,702 windows that the deck ran), LVS (traced),
-equivalence, rtl, bench, coverage, mutants, gate-level simulation (18 of 18), grid, routing,
-power (263.8 mW), IR (VDD 1.14%, VSS 1.43% against 1.6%) and the constraints' checks pass;
-the record wrote its figures to `runs/signoff.csv` (not applicable: nothing to compare yet). On its final netlist the scan shift through
-all 5 chains and the memory BIST pass; the four-state reset simulation passes 4 of 5
-cases and fails `core_x`, as listed in `signoff/pending`.
+Port skew now passes at every corner: 37.2 ps against 47.05 ps (layout top-r16q3: 55.8 ps at
+FF on 2 of 98 port registers, the scan chain end at `scan_out[1]` and `mbist_done`). The port
+step changes the chain in front of a port register's group at both corners at once: chain
+buffers out, chain buffers swapped to SLVT and LVT ones added, since a chain buffer moves a
+register about twice as far at SS as at FF and `mbist_done`, behind 21 chain buffers, was late
+at SS and early at FF. Setup (+15.2 ps at SS) and hold (+0.005 ps at FF, +9.1 ps at SS) pass in
+every mode and corner, hold at FF with no margin left. Flat timing of the whole chip across the
+hierarchy (`scripts/flat_timing.sh`) passes in every mode and corner (+7.6 ps setup at SS,
++0.0 ps hold at FF with no failing endpoint). DRC (0 violations), LVS (traced), equivalence,
+rtl, bench, coverage, mutants, gate-level simulation (18 of 18), grid, routing, power
+(263.8 mW), IR (1.43% against 1.6%), clock slew (55.6 ps against 60 ps) and the constraints'
+checks pass; the record wrote its figures to `runs/signoff.csv`. On its final netlist the scan
+shift through all 5 chains and the memory BIST pass; the four-state reset simulation passes 4 of 5 cases and
+fails `core_x`, as before and as listed in `signoff/pending`.
 
-The flow now runs the repeater session and slew sizing by default (`TOP_ECO_REPEAT_SESSION ?= 1`,
-`TOP_ECO_SLEW ?= 1`). Every routing session of the ECO runs under
+The flow now runs the repeater session, slew sizing and the port step by default
+(`TOP_ECO_REPEAT_SESSION ?= 1`, `TOP_ECO_SLEW ?= 1`, `TOP_ECO_PORT ?= 1`); runs top-r16q and
+top-r16p ran those steps from a driver script of their own, and `make top-eco` has not run them
+end to end. Every routing session of the ECO runs under
 `flow/scripts/top_eco_retry.sh`, which routes the step's database again with the net unrouted
 where the detailed router stops with DRT-1231 (a pin without an access point in one of its
-windows; commit e9b9095); run top-r16q's four routes did not stop.
+windows; commit e9b9095); the routes of runs top-r16q and top-r16p did not stop.
 
 The skew step (`flow/scripts/top_eco_skew.tcl`, `top_eco_skew.py`) takes the hold misses out
 at the clock before any hold buffer goes in: on the extracted routes it writes the paths near
@@ -119,21 +123,21 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top +14.8 ps, every mode and corner passing, after the ECO; -188.0 ps (320 endpoints) before it; flat across the hierarchy +9.3 ps | slice-r5, top-r16q3 (`runs/top-r16q3-signoff.txt`), top-r16 |
-| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top +8.2 ps at FF, every mode and corner passing (+8.7 ps at SS); flat across the hierarchy +2.6 ps; run top-r16s read -168.1 ps (1,012 endpoints) | slice-r5, top-r16q3, top-r16s |
-| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r16q3: 55.8 ps at FF on 2 of 98 port registers (worst a scan chain end), 35.0 ps at SS and 45.3 ps at TT; clock slew 55.6 ps, passing; top-r16m4: 51.9 ps at FF, clock slew 180.8 ps on 20 of 7,550 pins; top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF | top-r16q3 (`runs/top-r16q3-signoff.txt`), top-r16m4, top-r16k |
-| Data slew | 0.32 ns | top-r16q3: 110 pins over at SS (29 at TT), worst 0.82 ns at clock chain buffer inputs on the tree's inner nets; top-r16m4: 428 pins over at SS, worst 1.24 ns (`wire476`); top-r16k: 420 pins | top-r16q3, top-r16m4, top-r16k |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top +15.2 ps, every mode and corner passing, after the ECO; -188.0 ps (320 endpoints) before it; flat across the hierarchy +7.6 ps | slice-r5, top-r16p (`runs/top-r16p-signoff.txt`), top-r16 |
+| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top +0.005 ps at FF, every mode and corner passing (+9.1 ps at SS; top-r16q3 +8.2 ps at FF); flat across the hierarchy +0.0 ps at FF, no failing endpoint; run top-r16s read -168.1 ps (1,012 endpoints) | slice-r5, top-r16p, top-r16q3, top-r16s |
+| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r16p: 37.2 ps, all 98 port registers within the bound at every corner; clock slew 55.6 ps, passing; top-r16q3: 55.8 ps at FF on 2 of 98 port registers (worst a scan chain end); top-r16m4: 51.9 ps at FF, clock slew 180.8 ps on 20 of 7,550 pins; top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF | top-r16p (`runs/top-r16p-signoff.txt`), top-r16q3, top-r16m4, top-r16k |
+| Data slew | 0.32 ns | top-r16p: 32 pins over at SS (29 at TT, 30 at FF), 30 of them clock pins on six trunk nets from the north strip, worst 0.818 ns; top-r16q3: 110 pins at SS; top-r16m4: 428 pins over at SS, worst 1.24 ns (`wire476`); top-r16k: 420 pins | top-r16p, top-r16q3, top-r16m4, top-r16k |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
-| SLVT share | at most 25% at each level | slice 0%; top 8.1% (4,061 of 50,048 cells, from the ECO's swaps) | slice-r3, top-r16q3 (`make slice-figures`, `scripts/final_figures.tcl`) |
+| SLVT share | at most 25% at each level | slice 0%; top 8.2% (4,119 of 50,104 cells, from the ECO's swaps) | slice-r3, top-r16p (`make slice-figures`, `scripts/final_figures.tcl`) |
 | Slice outline | about 2:1, 53% utilization | 162.0 x 79.92 um (2.0:1), 51.9% | slice-r3 |
 | Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.53%, VSS 0.57% at landings every 5.4 um (0.58% and 0.63% every 10.8 um; 0.97% before the grid fix, run slice-r3) | slice-r5 |
-| Top static IR drop | 1.6% for the top's own grid | VDD 1.14%, VSS 1.43% with M7 every 5.4 um; top-r14a read 1.82% and 1.99% | top-r16q3 (`runs/top-r16q3-signoff.txt`), top-r16k |
-| Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 2.57% (VSS at slice 4), all 16 instance and net pairs pass (`scripts/ir_per_instance.py` on sign-off's IR of layout top-r16q3, as of run top-r16k, and of run slice-r5 with the 5.4 um landings); top-r16s read 2.50%, top-r14a 3.28% | top-r16q3, top-r16k |
-| DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules on the 341 of 1,702 windows that the deck ran (494,310 markers in 17 rules that the stock cells break too, which sign-off counts apart), LVS traced clean (the kit has no LVS deck) | slice-r5, top-r16q3 |
-| Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r16q3, top-r16m4 (`scripts/bist_netlist_sim.sh`) |
-| Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,488 of 2,116 checks with an unknown control output) | slice-r5, top-r16q3, top-r16m4 |
+| Top static IR drop | 1.6% for the top's own grid | worst 1.43% with M7 every 5.4 um (top-r16q3: VDD 1.14%, VSS 1.43%); top-r14a read 1.82% and 1.99% | top-r16p (`runs/top-r16p-signoff.txt`), top-r16q3, top-r16k |
+| Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 2.57% (VSS at slice 4), all 16 instance and net pairs pass (`scripts/ir_per_instance.py` on sign-off's IR of layout top-r16p, as of layout top-r16q3 and run top-r16k, and of run slice-r5 with the 5.4 um landings); top-r16s read 2.50%, top-r14a 3.28% | top-r16p, top-r16q3, top-r16k |
+| DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules on the 341 of 1,702 windows that the deck ran (494,545 markers in 17 rules that the stock cells break too, which sign-off counts apart; top-r16q3: 494,310), LVS traced clean (the kit has no LVS deck) | slice-r5, top-r16p, top-r16q3 |
+| Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r16p, top-r16q3 (`scripts/bist_netlist_sim.sh`) |
+| Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,488 of 2,116 checks with an unknown control output) | slice-r5, top-r16p, top-r16q3 |
 | Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r5 |
 | Top's own logic | about 12,000 instances | 28,254 synthesized; 59,388 in the final report with taps (13,699 timing repair buffers; top-r16: 56,106) | top-r16k |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r5 and top-r16 sign-off |
@@ -142,30 +146,27 @@ RTL change needs a reason from a report, a review or a failing test.
 Closed: the specification, the reference model, the whole RTL at full size (eight slices of
 twelve lanes, 24 SRAMs), both self-checking benches, mutation testing and coverage at both
 levels, the four-state reset simulation on the RTL and on the routed slice's netlist, the slice
-to GDS with its whole sign-off passing, the top routed to GDS with no router violation, its
-supplies in one piece and sign-off's DRC, LVS, equivalence, grid, routing, power, IR and
-constraints checks passing (runs top-r16, top-r16s and top-r16k), the top's setup and hold in
-every mode and corner (run top-r16k, after the ECO's skew step, hold repair and SLVT swaps), the
-top's gate-level simulation from a random start on the routed netlists (18 of 18, runs top-r16,
-top-r16s and top-r16k), the scan shift through all four chains of the routed slice and all five
-chains of the routed top (43,024 flip-flops, runs top-r16s and top-r16k), memory BIST on both
-routed netlists (runs top-r16s and top-r16k), design review R9 (the `out_ready` path meets setup by 134.0
-ps at SS on run top-r14a's final database, and the slices' `res_ready` pins by 155 to 465 ps),
-the top's static IR drop (run top-r16k: VDD 1.16%, VSS 1.43% against 1.6%, and per slice
-instance at most 2.57% against 3%), and the project's scripts for flat timing,
-per-instance IR, utilization and SLVT share, density and netlist BIST, each seen failing on a
-bad input.
+to GDS with its whole sign-off passing, the top routed to GDS with no router violation, and on
+its latest layout (top-r16p) every sign-off check but electrical: setup and hold in every mode
+and corner, clock slew and port skew at every corner, DRC, LVS, equivalence, grid, routing,
+power, IR, gate-level simulation (18 of 18) and the constraints' checks. Also closed on the
+routed top: flat timing across the hierarchy in every mode and corner, the scan shift through
+all five chains (43,024 flip-flops with the slices'), memory BIST on both routed netlists, the
+IR drop per slice instance (2.57% against 3%), the SLVT share (8.2%), and design review R9 (the
+`out_ready` path meets setup by 134.0 ps at SS on run top-r14a's final database, and the
+slices' `res_ready` pins by 155 to 465 ps). The project's scripts for flat timing,
+per-instance IR, utilization and SLVT share, density and netlist BIST are each seen failing on
+a bad input.
 
-Open: the top's sign-off (`signoff/pending`): its clock figures (port skew 55.2 ps against 47
-ps, clock slew on 20 pins) and its data slew on long wires; the flat timing across the
-hierarchy (run top-r16k, see `signoff/pending`: setup -52.5 ps at SS in func and bist over 66
-endpoints on paths into the slices whose top wire arrives at the slice's pin with about 0.5 ns
-of slew, and hold -11.6 ps at FF over 27 endpoints on paths into the slices' registers, which
-the slices' timing views pass; one top driver without parasitics); the four-state reset case
-`core_x`; the top's views and hand-off, which follow a signed-off top. Also open: the slice's
-utilization (51.9% against 53%); the top's size (28,254 synthesized cells against an
-estimate of 12,000 and the planned 24,000 of its limits) and the slice's (37,003 against
-26,000). Ten surviving mutants are argued equivalent in `doc/verification.rst`, not proved.
+Open: the top's electrical check (slew over 0.32 ns at 32 pins at SS, 30 of them on six clock
+trunk nets; `signoff/pending`), so the top is not signed off; the four-state reset case
+`core_x` on the top's netlist; `make top-eco` with the repeater session, slew sizing and port
+step has not run end to end, nor `make signoff` from a clean checkout; the top's views and
+hand-off, which follow a signed-off top. Also open: the slice's utilization (51.9% against
+53%) and density map (93% against 85% in one bin); the top's size (28,254 synthesized cells
+against an estimate of 12,000 and the planned 24,000 of its limits) and the slice's (37,003
+against 26,000). Ten surviving mutants are argued equivalent in `doc/verification.rst`, not
+proved.
 
 ## Using the repository
 
