@@ -181,11 +181,17 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 # (TOP_ECO_DATA_REPEAT=1). On layout top-r16m4 it put in 10 clock and 353 data repeaters,
 # routed clean in 2,781 s with no DRT-1231 stop, and after the skew step and three passes
 # sign-off read clock slew within 60 ps at TT and 110 pins over 0.32 ns at SS, from 20 pins
-# and 428 (run top-r16q, runs/2026-12-28-top-r16q.rst). It can also buffer clock buffer inputs
-# over TOP_ECO_CLOCK_BUFFER_SLEW_PS; the default of 1e9 ps puts no repeater on the tree's inner
-# nets, since one there moves its whole subtree (hold -435.1 ps at FF, run top-r16m, attempt
-# b). The chain buffer inputs that then stay over 0.32 ns (up to 0.82 ns on run top-r16q) are
-# open.
+# and 428 (run top-r16q, runs/2026-12-28-top-r16q.rst). It also buffers the tree's inner nets
+# (trunks) where a buffer's input reads over TOP_ECO_CLOCK_BUFFER_SLEW_PS at SS: a repeater of
+# the driver's own cell half way along the path of corridors round the slices from the driver
+# to those loads, taking over every load of the net over three quarters of that limit (run
+# top-r17, runs/2026-12-29-top-r17.rst). On layout top-r16p eight trunks
+# read 0.32 to 0.82 ns at chain heads, leaf buffers and slice clock buffers, most a long-wire
+# buffer in the north strip driving loads some 180 um south over 47 to 76 fF of wire round
+# the slices. Such a repeater moves its whole subtree, so the skew step after it runs again
+# (an earlier form, with the repeater at the loads' middle and so at the far end of the same
+# wire, read hold -435.1 ps at FF, run top-r16m, attempt b). Set the limit to 1e9 for no
+# repeater on the trunks.
 # The setup-repair pass can size drivers up for slew first (TOP_ECO_SLEW=1, on): on run
 # top-r16m its route stopped with DRT-1231 and routed clean when run again without that pin's
 # wire; on run top-r16q it sized 33 drivers (139 to 98 pins over the limit in its own view) and
@@ -217,7 +223,7 @@ TOP_ECO_SKEW_PORT_WEIGHT ?= 100
 TOP_ECO_CLOCK_REPEAT ?= 0
 TOP_ECO_CLOCK_SLEW_PS ?= 70
 TOP_ECO_CLOCK_REPEATER_CELL ?= BUFx4_ASAP7_75t_L
-TOP_ECO_CLOCK_BUFFER_SLEW_PS ?= 1e9
+TOP_ECO_CLOCK_BUFFER_SLEW_PS ?= 320
 TOP_ECO_REPEAT_SESSION ?= 1
 TOP_ECO_DATA_REPEAT ?= 1
 TOP_ECO_DATA_SLEW_PS ?= 320

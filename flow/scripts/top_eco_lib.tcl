@@ -563,9 +563,12 @@ proc eco_arc_delay {name scene} {
 }
 
 # Clock repeaters (top_eco_repeat.tcl). For each clock net with a register or slice clock pin
-# whose slew at SS exceeds limit_ps, or another load (a buffer's input) whose slew exceeds
-# buffer_limit_ps, a buffer of cell_name at the middle of those loads takes them over, and the
-# net's driver drives the long wire to that buffer and its other loads. Returns how many.
+# whose slew at SS exceeds limit_ps, a buffer of cell_name at the middle of those loads takes
+# them over, and the net's driver drives the long wire to that buffer and its other loads. A
+# net whose failing loads are all buffer inputs over buffer_limit_ps is a trunk of the tree:
+# its repeater, of the driver's own cell, stands half way along the path of corridors from the
+# driver to the loads (as the data repeaters' path, below), and takes over every buffer input of the net over three
+# quarters of buffer_limit_ps, since one wire sets their slew. Returns how many.
 set ::eco_clock_repeater_index 1
 
 # A point (dbu) moved out of any slice's box and the rows' keep-out round it, to the nearest side
@@ -624,6 +627,31 @@ proc eco_clock_repeater_loads {limit_ps buffer_limit_ps} {
   if {$checked < 1000} {
     utl::error FLW 996 "top_eco: only $checked clock pins to read for slew"
   }
+  # A net with a buffer input over the limit is a trunk of the tree: its repeater goes on the
+  # wire (eco_clock_repeaters_insert), so that the loads near the failing ones, whose slew the
+  # same wire sets, move with them: each other buffer input over three quarters of the limit
+  set nets [dict create]
+  foreach entry $loads {
+    set pin [lindex $entry 0]
+    if {![[[$pin getInst] getMaster] isBlock] && [[$pin getMTerm] getName] ne "CLK"} {
+      dict set nets [[$pin getNet] getName] 1
+    }
+  }
+  foreach name [dict keys $nets] {
+    foreach pin [[$block findNet $name] getITerms] {
+      if {![$pin isInputSignal] || [lsearch -exact -index 0 $loads $pin] >= 0} {
+        continue
+      }
+      set sta_pin [sta::find_pin [top_cb_pin_name $pin]]
+      if {$sta_pin eq "" || $sta_pin eq "NULL"} {
+        continue
+      }
+      set slew [eco_pin_slew $sta_pin]
+      if {$slew > 0.75 * $buffer_limit_ps} {
+        lappend loads [list $pin $slew]
+      }
+    }
+  }
   return $loads
 }
 
@@ -674,7 +702,20 @@ proc eco_clock_repeaters_insert {entries cell_name} {
       incr ::eco_clock_repeater_index
     }
     set index $::eco_clock_repeater_index
-    set repeater [odb::dbInst_create $block $master clkrep_$index]
+    # A trunk (no register or slice pin among the loads) gets a repeater half way along its
+    # wire, of the driver's own cell, since it drives the other half of the same wire
+    set trunk 1
+    foreach pin $loads {
+      if {[[[$pin getInst] getMaster] isBlock] || [[$pin getMTerm] getName] eq "CLK"} {
+        set trunk 0
+      }
+    }
+    set net_master $master
+    set driver_master [[$driver getInst] getMaster]
+    if {$trunk && [regexp {^BUF} [$driver_master getName]]} {
+      set net_master $driver_master
+    }
+    set repeater [odb::dbInst_create $block $net_master clkrep_$index]
     set out [odb::dbNet_create $block clkrep_net_$index]
     $out setSigType CLOCK
     foreach pin $loads {
@@ -685,11 +726,29 @@ proc eco_clock_repeaters_insert {entries cell_name} {
     [$repeater findITerm Y] connect $out
     set x [expr {int($sum_x / [llength $loads])}]
     set y [expr {int($sum_y / [llength $loads])}]
+    set path_um 0.0
+    if {$trunk} {
+      # Half way along the path of corridors from the driver to the loads, which the wire
+      # follows round the slices
+      lassign [$driver getAvgXY] found dx dy
+      if {!$found} {
+        lassign [[$driver getInst] getLocation] dx dy
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set corridors [eco_repeat_corridors]
+      lassign [eco_repeat_path [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $corridors] points path_um
+      lassign [eco_repeat_point $points [expr {$path_um / 2.0}]] x y
+      lassign [eco_repeat_outside $x $y [lindex $corridors 0]] x y
+      set x [expr {int($x * $dbu)}]
+      set y [expr {int($y * $dbu)}]
+    }
     lassign [eco_outside_slices $x $y] x y
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
-    puts [format "Top ECO: clock repeater clkrep_%d at (%.1f, %.1f) um on %s: %d of %d loads, worst %.1f ps at SS before" \
-      $index [expr {$x / 1000.0}] [expr {$y / 1000.0}] $name [llength $loads] \
+    puts [format "Top ECO: clock repeater clkrep_%d (%s%s) at (%.1f, %.1f) um on %s: %d of %d loads, worst %.1f ps at SS before" \
+      $index [$net_master getName] [expr {$trunk ? [format ", half way along a %.0f um path" $path_um] : ""}] \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}] $name [llength $loads] \
       [expr {[llength [$net getITerms]] - 1 + [llength $loads] - 1}] $slew]
   }
   return $count
@@ -744,14 +803,11 @@ proc eco_repeat_point {points distance} {
   }
   return [lindex $points end]
 }
-proc eco_data_repeaters {limit_ps segment_um cell_name} {
+# The slices, with the rows' keep-out, and the corridors between and round them, in um:
+# {slices vertical horizontal}
+proc eco_repeat_corridors {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $cell_name]
-  if {$master eq "NULL"} {
-    utl::error FLW 1000 "top_eco: no cell $cell_name"
-  }
-  # Slices, with the rows' keep-out, and the corridors between and round them (um)
   set slices {}
   set xs {}
   set ys {}
@@ -785,6 +841,55 @@ proc eco_data_repeaters {limit_ps segment_um cell_name} {
       lappend horizontal [expr {($a + $b) / 2.0}]
     }
   }
+  return [list $slices $vertical $horizontal]
+}
+
+# The path of corridors from (dx, dy) to (tx, ty), in um, with the least length over a slice:
+# {points length blocked}
+proc eco_repeat_path {dx dy tx ty corridors} {
+  lassign $corridors slices vertical horizontal
+  set candidates [list [list [list $dx $dy] [list $dx $ty] [list $tx $ty]] \
+    [list [list $dx $dy] [list $tx $dy] [list $tx $ty]]]
+  foreach cx $vertical {
+    lappend candidates [list [list $dx $dy] [list $cx $dy] [list $cx $ty] [list $tx $ty]]
+  }
+  foreach cy $horizontal {
+    lappend candidates [list [list $dx $dy] [list $dx $cy] [list $tx $cy] [list $tx $ty]]
+  }
+  set best ""
+  foreach points $candidates {
+    set cost [eco_repeat_path_cost $points $slices]
+    if {$best eq "" || [lindex $cost 0] < [lindex $best 1 0]} {
+      set best [list $points $cost]
+    }
+  }
+  lassign $best points cost
+  lassign $cost - length blocked
+  return [list $points $length $blocked]
+}
+
+# A point (um) out of a slice's box, to its nearest side
+proc eco_repeat_outside {x y slices} {
+  foreach box $slices {
+    lassign $box bx1 by1 bx2 by2
+    if {$x > $bx1 && $x < $bx2 && $y > $by1 && $y < $by2} {
+      set sides [list [list [expr {$x - $bx1}] [expr {$bx1 - 1.0}] $y] [list [expr {$bx2 - $x}] [expr {$bx2 + 1.0}] $y] \
+        [list [expr {$y - $by1}] $x [expr {$by1 - 1.0}]] [list [expr {$by2 - $y}] $x [expr {$by2 + 1.0}]]]
+      lassign [lindex [lsort -real -index 0 $sides] 0] - x y
+    }
+  }
+  return [list $x $y]
+}
+
+proc eco_data_repeaters {limit_ps segment_um cell_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 1000 "top_eco: no cell $cell_name"
+  }
+  set corridors [eco_repeat_corridors]
+  lassign $corridors slices vertical horizontal
   puts "Top ECO: data repeaters: vertical corridors at $vertical um, horizontal at $horizontal um"
 
   # Failing loads, by net
@@ -846,23 +951,7 @@ proc eco_data_repeaters {limit_ps segment_um cell_name} {
     set loads [lsort -unique $loads]
     set tx [expr {$tx / [llength $loads]}]
     set ty [expr {$ty / [llength $loads]}]
-    set candidates [list [list [list $dx $dy] [list $dx $ty] [list $tx $ty]] \
-      [list [list $dx $dy] [list $tx $dy] [list $tx $ty]]]
-    foreach cx $vertical {
-      lappend candidates [list [list $dx $dy] [list $cx $dy] [list $cx $ty] [list $tx $ty]]
-    }
-    foreach cy $horizontal {
-      lappend candidates [list [list $dx $dy] [list $dx $cy] [list $tx $cy] [list $tx $ty]]
-    }
-    set best ""
-    foreach points $candidates {
-      set cost [eco_repeat_path_cost $points $slices]
-      if {$best eq "" || [lindex $cost 0] < [lindex $best 1 0]} {
-        set best [list $points $cost]
-      }
-    }
-    lassign $best points cost
-    lassign $cost - length blocked
+    lassign [eco_repeat_path $dx $dy $tx $ty $corridors] points length blocked
     set n [expr {int(ceil($length / $segment_um)) - 1}]
     if {$n < 1} {
       incr short
@@ -875,15 +964,7 @@ proc eco_data_repeaters {limit_ps segment_um cell_name} {
     set previous $net
     for {set k 1} {$k <= $n} {incr k} {
       lassign [eco_repeat_point $points [expr {$length * $k / ($n + 1.0)}]] x y
-      # Out of a slice's box, to its nearest side
-      foreach box $slices {
-        lassign $box bx1 by1 bx2 by2
-        if {$x > $bx1 && $x < $bx2 && $y > $by1 && $y < $by2} {
-          set sides [list [list [expr {$x - $bx1}] [expr {$bx1 - 1.0}] $y] [list [expr {$bx2 - $x}] [expr {$bx2 + 1.0}] $y] \
-            [list [expr {$y - $by1}] $x [expr {$by1 - 1.0}]] [list [expr {$by2 - $y}] $x [expr {$by2 + 1.0}]]]
-          lassign [lindex [lsort -real -index 0 $sides] 0] - x y
-        }
-      }
+      lassign [eco_repeat_outside $x $y $slices] x y
       while {[$block findInst datarep_$::eco_data_repeater_index] ne "NULL"} {
         incr ::eco_data_repeater_index
       }
