@@ -88,9 +88,10 @@ Clocks and resets
    * - ``mbist_en``
      - asynchronous, synchronized inside
 
-Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks. Each reset acts three
-clock edges after its port changes. The two resets are independent, and you may assert
-either alone.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks. ``hresetn`` acts three
+``hclk`` edges after its port changes, and ``rst_n`` acts on the ingress, the detection path
+and the output link four ``clk`` edges after its port changes. The two resets are
+independent, and you may assert either alone.
 
 
 Pins and budgets

@@ -310,7 +310,8 @@ Responses:
   the second both are 1. An erroneous write changes nothing.
 * These get ERROR: an offset that the map does not list (unaligned ones included), an
   ``ahb_hsize`` other than 3'b010, and a write to ``DELAY[s]`` whose 32-bit data exceeds
-  ``DELAY_MAX`` (1023).
+  ``DELAY_MAX`` (1023). An offset or size error is answered at once, without the wait state,
+  also at ``DELAY[s]``.
 * A write to a read-only register is ignored and answered OKAY.
 * Unused bits read 0. Writes to them are ignored.
 
@@ -352,7 +353,7 @@ Responses:
      - ``FRAMES``
      - RO
      - 0
-     - [15:0] trailers sent, wrapping
+     - [15:0] trailers made, counted as the run-length coder makes them, wrapping
    * - 0x018
      - ``OVERRUNS``
      - RO
@@ -373,7 +374,7 @@ Responses:
      - RO
      - 0
      - [15:0] cycles from the first cell taken by the merge to the last, inclusive, for
-       the last frame read out in full
+       the last frame read out in full, saturating at 0xFFFF
    * - 0x028
      - ``READOUT_CELLS``
      - RO
@@ -399,7 +400,8 @@ Responses:
      - some macro failed its BIST
    * - [3]
      - the core is responding: the last status snapshot was taken out of core reset, and a
-       transfer has completed within the last 64 ``hclk`` cycles (0 before the first transfer)
+       transfer has completed within the last 64 ``hclk`` cycles (0 before the first transfer).
+       It stays 1 during a BIST run.
 
 The counters ``FRAMES`` and ``OVERRUNS``, the frame number and the readout figures start
 from 0 after a core reset and after a BIST run.
@@ -412,7 +414,9 @@ four-phase handshake repeats without pause. Each transfer carries the whole conf
 image, held stable while the request is up. When the core acknowledges, it takes the image
 into its mirror and sends back a snapshot of the status (``STATUS`` to ``READOUT_CELLS``),
 which the slave holds until the next transfer. Reads of the status registers therefore
-return the last snapshot.
+return the last snapshot. While both clocks run, and once a transfer has completed after
+``hresetn``, a status read shows the core's state of at most 40 ``clk`` cycles plus 12
+``hclk`` cycles before the read.
 
 A register write reaches the core mirror at most 40 ``clk`` cycles plus 12 ``hclk`` cycles
 after its data phase ends. The bound is not cycle-exact, so you cannot predict the cycle in
@@ -435,8 +439,10 @@ Resets and first accesses
 =========================
 
 ``hresetn`` reaches the slave three ``hclk`` edges after it falls, and the slave leaves reset
-three edges after it rises. ``rst_n`` acts on the core in the same way in ``clk``. The slice
-registers its ``rst_n`` once more.
+three edges after it rises. ``rst_n`` reaches the ingress, the detection path and the result
+links four ``clk`` edges after the port changes. Counted from the fall of ``rst_n``,
+``out_valid`` is 0 after the fifth edge, so a word on offer can still transfer at the first
+five. The slice registers its ``rst_n`` once more.
 
 * AHB: a transfer whose address phase falls while the slave is in reset, or within the three
   ``hclk`` edges after ``hresetn`` rises, is ignored, answered OKAY with read data 0, and
@@ -478,6 +484,9 @@ Where requests meet
      - Applies from the next frame, without a hold-back.
    * - ``CTRL.enable`` cleared during a frame
      - The frame completes and is read out and coded normally. No further frame starts.
+   * - ``CTRL.enable`` cleared and set again during a frame
+     - The frame ends as if the enable had stayed 1, so the next frame follows at once, or
+       after the hold-back if a delay changed.
    * - Any write during a hold-back
      - The hold-back and the frame after it use the configuration latched when the hold-back
        began. The write applies at the end of that frame.
@@ -493,7 +502,8 @@ Where requests meet
      - The order is free. The top never does this, since it drops at least ``16L`` cycles
        before the next bank finishes.
    * - New bank finished while the previous one is still read out (slice)
-     - The slice abandons the old readout and starts the new one. The top prevents this with
+     - The slice abandons the old readout and starts the new one. The beat on offer still
+       transfers, and the old bank's other beats are discarded. The top prevents this with
        ``res_drop``.
    * - ``hresetn`` during an AHB transfer
      - Every register returns to its reset value, so whether the transfer completed leaves no
@@ -501,9 +511,9 @@ Where requests meet
    * - ``rst_n`` during an AHB transfer
      - The transfer completes normally. The register file keeps its values.
    * - ``rst_n`` during a result-link or output-link handshake
-     - The word on offer is withdrawn without a transfer. Words already transferred stay
-       transferred, and the interrupted frame gets no trailer. The first frame after the
-       reset is numbered 0.
+     - Once the reset reaches the link, the word on offer is withdrawn without a transfer.
+       Words already transferred stay transferred, and the interrupted frame gets no
+       trailer. The first frame after the reset is numbered 0.
    * - ``hresetn`` while frames run
      - The core keeps running. The default image reaches it with the next transfer, and
        ``CTRL.enable`` at 0 then stops new frames at the next boundary.
@@ -513,7 +523,8 @@ Where requests meet
        The AHB slave and the handshake keep running. After ``mbist_en`` falls, the first
        frame follows the hold-back and is numbered 0.
    * - ``rst_n`` during BIST
-     - The test stops, and ``mbist_done`` and ``mbist_fail`` are 0.
+     - The test stops, and ``mbist_done`` and ``mbist_fail`` are 0. If ``mbist_en`` is still
+       high when the reset ends, the test starts again.
    * - Status read during a core reset
      - Returns the last snapshot, which is stale until the first transfer after the reset
        ends.

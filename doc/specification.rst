@@ -108,9 +108,11 @@ Resets
 
 The core reset ``rst_n`` and the fabric reset ``hresetn`` are active low and asynchronous
 at the top ports. Each passes ``nrc_reset_sync``, a plain chain of three flip-flops, into
-its own domain, so both assertion and release are synchronous and reach the logic three
-clock edges after the port changes. Every register uses a synchronous reset, because no
-ASAP7 scan flip-flop has an asynchronous one. Every clock gate is forced open while its
+its own domain, so both assertion and release are synchronous. ``hresetn`` reaches the
+logic three ``hclk`` edges after the port changes. The top registers the synchronized core
+reset once more in front of the ingress, the detection path and the result links, so
+``rst_n`` reaches them four ``clk`` edges after the port changes. Every register uses a
+synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. Every clock gate is forced open while its
 domain's reset is asserted, so the registers behind it take the reset as well.
 
 ``mbist_en`` acts as a third reset. While it is high, the functional logic of the core
@@ -418,7 +420,7 @@ During the hold-back the samples still pass through the slices, so the delay lin
 chains refill at the new delay. Without it, a delay line would hold words from before the
 reset or the BIST background, and after a delay change lane ``r`` would still hold ``r``
 references read at the old delay. The deepest reference any lane reads is
-``DELAY_MAX + L - 1`` samples back, 1,039 at the largest accepted L of 24. The other 49
+``DELAY_MAX + L - 1`` samples back, 1,046 at the largest accepted L of 24. The other 42
 samples cover the delay line's pipeline and the registering of the new delay. The hold-back
 counts from the first valid sample after the event as sample 0, and sample ``HOLDBACK``
 carries the ``sof``. After a core reset the ingress waits for the register file's values,
