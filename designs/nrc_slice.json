@@ -48,7 +48,8 @@
       "+test=bist",
       "+test=bist_fault +sram_fault_ref",
       "+test=bist_fault +sram_fault_bank",
-      "+test=resets"
+      "+test=resets",
+      "+test=delay_step"
     ],
     "timescale": "1ns/1ps"
   },

@@ -30,6 +30,11 @@ Runs
      - random ``res_ready``, a readout of one bank during writes to the other, ``res_drop`` in
        mid-readout, resets in mid-traffic and mid-readout, BIST in mid-frame
    * - slice
+     - ``test=delay_step``
+     - a start delay changed from 451 to 356 at the end of a frame that starts on valid sample
+       1,091, so that a new reference read meets one that waits for a word write, and every cell
+       of both frames
+   * - slice
      - ``test=bist``, ``test=bist_fault``
      - March C- passing on all three macros, and failing on each faulty macro model
    * - top

@@ -27,6 +27,7 @@ RUNS = {
     "drop": 5,
     "bist": 6,
     "resets": 7,
+    "delay_step": 8,
 }
 
 
@@ -117,6 +118,11 @@ def run_plans(holdback, frame_samples, delay_max):
         frame("resets", 3000 + h, 150, 15000),
         frame("resets", 3000 + h + f + h, 150, 15000),
         frame("resets", 3000 + 3 * h + 2 * f + 5000, 900, 15000),
+
+        # The first frame ends 3 samples past a word at a delay of 3 mod 4, so its last read
+        # waits for the word write in the cycle in which the slice takes the new delay.
+        frame("delay_step", h + 3, 451, 10000),
+        frame("delay_step", h + 3 + f + h, 356, 10000),
     ]
 
 

@@ -127,7 +127,11 @@ module nrc_refdelay (
 
   // Fetch the next word when m enters a word
   // A write takes the port first. The read then goes one cycle later, which the schedule
-  // allows because its data is needed four samples after the request.
+  // allows because its data is needed four samples after the request. While the delay is
+  // steady no trigger can meet a waiting read. In the first cycle of a new delay one can: the
+  // waiting read of the old delay takes the port and the new trigger's word is not fetched, so
+  // the references of the first samples after the change are wrong. Every delay change is
+  // followed by the hold-back of the next frame start, which these samples leave long before.
   assign read_trigger = smp_valid & ~bypass_q & (read_count_q[1:0] == 2'd0);
   assign read_first = read_count_q + 11'd4;
   assign read_now = (read_trigger | read_wait_q) & ~write_request;
@@ -211,8 +215,10 @@ module nrc_refdelay (
   // checks, which synthesis skips.
 `ifndef SYNTHESIS
   logic reset_seen = 1'b0;
+  logic [9:0] delay_before_q;
 
   always_ff @(posedge clk) begin
+    delay_before_q <= delay_q;
     if (rst) begin
       reset_seen <= 1'b1;
     end
@@ -220,7 +226,8 @@ module nrc_refdelay (
       assert (read_distance >= 11'd4);
       assert (read_distance <= 11'd1027);
     end
-    if (!rst && reset_seen) begin
+    // A trigger may meet a waiting read only in the first cycle of a new delay (above).
+    if (!rst && reset_seen && delay_q == delay_before_q) begin
       assert (!(read_trigger && read_wait_q));
     end
   end

@@ -704,6 +704,32 @@ module nrc_slice_tb;
     drain();
   endtask
 
+  // Change the start delay where a deferred word read meets the next one
+  // The slice writes a word with every fourth valid sample since the reset, counted as v is.
+  // At a delay of 3 mod 4, a frame that ends 3 samples past a word defers its last read behind
+  // that write, and a new delay of 0 mod 4 requests the next read in the following cycle.
+  task automatic test_delay_step();
+    int step_v;
+    step_v = run_sof(0) + FRAME_SAMPLES;
+    if (step_v % 4 != 3 || run_delay(0) % 4 != 3 || run_delay(1) % 4 != 0) begin
+      fail("plan does not put the delay step on a deferred read");
+    end
+    strict_rate = 1'b1;
+    set_delay(run_delay(0));
+    drive_until(step_v - 4);
+
+    // Write the new delay while the frame is open, so that the slice takes it at the frame end
+    cfg_delay = 10'(run_delay(1));
+    drive_until(step_v);
+    settle_v = step_v;
+    $display("delay step: %0d to %0d at the frame end, sample %0d, cycle %0d", run_delay(0), run_delay(1),
+             step_v, cycle);
+
+    // Check every cell of the frame after the hold-back
+    drive_until(run_sof(1) + FRAME_SAMPLES);
+    drain();
+  endtask
+
   task automatic test_bist();
     $display("bist: rst_n at %0d to %0d cycles into a run", BIST_RESET_FIRST, BIST_RESET_LAST);
     for (int run_cycles = BIST_RESET_FIRST; run_cycles <= BIST_RESET_LAST; run_cycles++) begin
@@ -894,6 +920,10 @@ module nrc_slice_tb;
       "resets": begin
         select_run(7);
         test_resets();
+      end
+      "delay_step": begin
+        select_run(8);
+        test_delay_step();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
