@@ -90,10 +90,11 @@ ci:
 	$(MAKE) slice-gate
 	$(MAKE) slice-check
 	$(MAKE) slice-check-faults
+	$(MAKE) slice-scan-enable
 	$(MAKE) slice-early
 	$(MAKE) top-early-synth SLICE_ABSTRACT_STAGE=place
 	@echo "ci: all steps passed"
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 14 passed, 0 failed"
 
 # Scan shift through every chain of the routed slice
 .PHONY: slice-scan-shift slice-landings
@@ -165,7 +166,7 @@ ir-per-instance:
 # Whole rebuild and sign-off of every level, with the project's own scripts. Every step runs,
 # and the run fails at the end if any step failed.
 SIGNOFF_STEPS = slice-final slice-views slice-landings slice-figures slice-density slice-signoff slice-scan-shift \
-	reset-x top-final reset-x-netlist top-bumps top-figures top-signoff top-scan-shift top-bist-netlist flat-timing \
+	reset-x top-final top-scan-enable reset-x-netlist top-bumps top-figures top-signoff top-scan-shift top-bist-netlist flat-timing \
 	ir-per-instance \
 	handoff
 .PHONY: signoff slice-signoff top-signoff

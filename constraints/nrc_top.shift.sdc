@@ -6,11 +6,11 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 28 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
-# Shift the scan chains
-set_case_analysis 1 [get_ports scan_en]
-
-# Open every clock gate
-set_case_analysis 1 [get_ports test_mode]
+# Leave the scan enable and the test mode free
+# Neither is held at 1, so that their paths to the scan flip-flops and the clock gates are timed
+# at the shift period, for setup into the capture edge after the last shift and for hold at the
+# shift edges. With the test mode held at 1, the clock gates' conditional CLK to GCLK arc stops
+# the clock in the timer, and the gated flip-flops go untimed.
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -62,7 +62,7 @@ define slice_checksum
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: $(notdir $@) changed"; fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-check slice-check-faults slice-early slice-clean nrc-flow-force
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-check slice-check-faults slice-scan-enable slice-early slice-clean nrc-flow-force
 
 nrc-flow-force:
 
@@ -170,6 +170,11 @@ slice-check-faults: $(SLICE_STAMPS)/place.done
 		--config $(NRC_ROOT)/flow/nrc_slice/config.mk \
 		--chains $(SLICE_RESULTS)/scan_chains.txt \
 		--work $(SLICE_BUILD)/faults
+
+# Scan enable and test mode timed in the shift mode, on the placed slice
+slice-scan-enable: $(SLICE_STAMPS)/place.done
+	$(SLICE_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/scan_enable_check.tcl \
+		NRC_CHECK_ODB=$(SLICE_RESULTS)/3_place.odb NRC_SHIFT_SDC=$(NRC_ROOT)/constraints/nrc_slice.shift.sdc
 
 # Constraints and taps of the placed slice, in every mode
 slice-early: $(SLICE_STAMPS)/place.done

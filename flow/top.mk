@@ -546,6 +546,12 @@ top-final: $(TOP_STAMPS)/final.done
 
 # IR sources of the top's sign-off, from the bump map of its floorplan. The file is committed,
 # so this fails when the floorplan has moved the bumps or the straps under them.
+.PHONY: top-scan-enable
+# Scan enable and test mode timed in the shift mode, on the final top
+top-scan-enable: $(TOP_STAMPS)/final.done
+	$(TOP_ORFS) run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/scan_enable_check.tcl \
+		NRC_CHECK_ODB=$(TOP_RESULTS)/6_final.odb NRC_SHIFT_SDC=$(NRC_ROOT)/constraints/nrc_top.shift.sdc
+
 .PHONY: top-bumps
 top-bumps: $(TOP_STAMPS)/floorplan.done
 	cp $(TOP_BUILD)/bumps/bump_sources.toml signoff/nrc_top.bumps.toml

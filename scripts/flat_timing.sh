@@ -125,9 +125,9 @@ fi
 mkdir -p "$out/liberty"
 echo "flat-timing: $top, modes $modes, corners $corners, output in $out"
 
-# Drop the condition on the clock gates' first CLK to GCLK fall arc. With test_mode held at 1
-# in shift mode, sta otherwise stops the clock at every gate and leaves the gated registers'
-# scan paths unconstrained.
+# Drop the condition on the clock gates' first CLK to GCLK fall arc. With a gate's SE held at 1
+# by case analysis, sta otherwise stops the clock at the gate and leaves the gated registers
+# unconstrained.
 for corner in $corners; do
   for vt in LVT RVT SLVT; do
     library=asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib

@@ -5,7 +5,7 @@ set ::nrc_test_pins_free 1
 source $::env(NRC_ROOT)/constraints/nrc_top.func.sdc
 
 # The scan enable and the test mode reach every flop of the die, and at the core period their
-# buffer trees alone take several cycles. Their setup is timed by the shift mode at 10 ns in
-# sign-off, so the flow leaves it out here and repairs only their hold. This exception is the
-# flow's alone; no sign-off mode carries it.
+# buffer trees alone take several cycles. The flow leaves their setup out here and repairs only
+# their hold. Sign-off times both in the shift mode at 10 ns, for setup and hold. This
+# exception is the flow's alone; no sign-off mode carries it.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
