@@ -89,7 +89,7 @@ Each mode has its own SDC per level, ``constraints/nrc_slice.MODE.sdc`` and
      - 941 ps
      - 4.0 ns
    * - ``shift``
-     - ``test_mode`` 1, ``scan_en`` 1
+     - ``test_mode`` and ``scan_en`` free and timed
      - 10 ns
      - 10 ns
    * - ``bist``
@@ -99,8 +99,11 @@ Each mode has its own SDC per level, ``constraints/nrc_slice.MODE.sdc`` and
 
 The case values apply at the ports of each level. At the top, ``mbist_en`` passes a
 synchronizer, so the case value is set on the top port and propagates to every slice's
-``mbist_en`` pin. In ``shift`` every clock gate is open through its test enable, and the
-clocks of the two domains never meet on one chain.
+``mbist_en`` pin. In ``shift`` the two test pins are left free, so that ``scan_en`` is timed
+to every scan flip-flop, for setup before the capture edge after the last shift and for hold
+at the shift edges, and ``test_mode`` to every clock gate. While the chains shift, both pins
+are 1, every clock gate is open through its test enable, and the clocks of the two domains
+never meet on one chain.
 
 
 Resets
@@ -870,7 +873,8 @@ they add no latency, and synthesis must keep them apart.
    * - ``test_mode``, ``scan_en``
      - input
      - 300 ps
-     - held by case analysis, delayed only so that no input is unconstrained
+     - timed in ``shift`` to every scan flip-flop and clock gate, held by case analysis in
+       ``func`` and ``bist``
 
 An LVT scan flip-flop (``SDFHx1``) has a clock-to-output of 90 to 125 ps at SS for loads of
 6 to 12 fF, and the port buffer adds about 40 ps. The wire of the sample bus across a channel

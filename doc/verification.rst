@@ -179,7 +179,7 @@ Own scripts
 
 In sign-off's own copy of the kit's sequential Liberty, one ``when`` condition is taken out of
 each clock gate's timing, which OpenSTA would otherwise read as stopping the clock at every gate
-in shift mode. The flat timing script makes the same edit in a copy under its output folder and
+whose test enable is held at 1. The flat timing script makes the same edit in a copy under its output folder and
 fails when the line is no longer found. The kit's files are not changed.
 
 The scan-shift script has run on a stand-in stitch of the slice netlist only. The reset
