@@ -517,5 +517,31 @@ placed standard cells without taps, endcaps, fill or decap.
      - 50,104
      - n/a
      - ``runs/2026-12-28-top-r16p.rst``
+   * - top-r17
+     - top
+     - layout top-r16p's routed database; trunk repeaters on the straight line (uncommitted),
+       then one in 080760b's form
+     - repeater sessions, skew step, pass 5 stopped in its detailed route
+     - -19.5 (flow's extraction after the skew step)
+     - n/a
+     - -91.8
+     - n/a
+     - repeater and skew routes 0 violations; pass 5's route stopped at 8,323
+     - n/a
+     - n/a
+     - ``runs/2026-12-29-top-r17.rst``
+   * - top-r18
+     - top
+     - 080760b on layout top-r16p's routed database
+     - repeater session, skew step, pass 5 in its detailed route when the session ended; the
+       build was lost with the machine
+     - -30.5 (flow's extraction after the skew step)
+     - n/a
+     - -36.7
+     - n/a
+     - repeater and skew routes 0 violations; pass 5's route unfinished (1,416)
+     - n/a
+     - n/a
+     - ``runs/2026-12-29-top-r17.rst``
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.
