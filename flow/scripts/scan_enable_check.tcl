@@ -45,6 +45,6 @@ if {[llength $enables] == 0 || $untimed > 0 || $from_port == 0} {
   puts "scan-enable: FAIL ($untimed of [llength $enables] enable pins untimed, $from_port paths from scan_en)"
   exit 1
 }
-puts [format "scan-enable: PASS (%d enable pins timed, worst setup %.1f ps, worst hold %.1f ps, placement estimate)" \
+puts [format "scan-enable: PASS (%d enable pins timed, worst setup %.1f ps, worst hold %.1f ps, without parasitics)" \
   [llength $enables] $worst_setup $worst_hold]
 exit 0
