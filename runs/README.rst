@@ -543,5 +543,30 @@ placed standard cells without taps, endcaps, fill or decap.
      - n/a
      - n/a
      - ``runs/2026-12-29-top-r17.rst``
+   * - slice-r6
+     - slice
+     - 080760b (the inputs of slice-r5), from an empty build folder; sign-off at b097c54
+     - GDS, whole sign-off with --record: SIGNOFF PASS (``runs/slice-r6-signoff.txt``)
+     - +27.1
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 37,067
+     - 4,924
+     - ``runs/2026-12-29-slice-r6.rst``
+   * - top-r19
+     - top
+     - b097c54 (a comment in ``flow/nrc_top/flow.sdc`` aside), ``make top-final`` from an
+       empty build folder, 10 threads
+     - detailed route (0 violations); timing ECO running
+     - -223.7 (ECO's extraction, before it)
+     - -19,889
+     - -171.9
+     - 0
+     - 0 router violations
+     - n/a
+     - n/a
+     - this table
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

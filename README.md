@@ -16,29 +16,42 @@ detections on a 64-bit output link at the east edge. It is built in the ASAP7 ki
 Figures here come from the runs named in the table, whose records in `runs/` give the commit
 each ran at; the text stands as of the commit that last changed this file.
 
-The slice is signed off: `signoff run signoff/nrc_slice.toml` on the layout of run slice-r5
-printed SIGNOFF PASS (29 checks passed, 5 not applicable; excerpt in `runs/slice-r5-signoff.txt`,
-run at commit 3d1439c with the slice's inputs as at 59db776), and printed it again on the same
-layout with the RTL whose assertions start at the first reset (below), gate-level simulation
-from a random start included, and once more with the top's M7 landings every 5.4 um (commit
-8ca4755; IR 0.53% and 0.57% against 0.8%).
+The slice is signed off: `signoff run signoff/nrc_slice.toml --record` printed SIGNOFF PASS
+on the layout of run slice-r6 (`runs/2026-12-29-slice-r6.rst`, excerpt in
+`runs/slice-r6-signoff.txt`), the slice rebuilt from an empty build folder by `make slice-views`
+with the inputs of run slice-r5, signed off with the shift mode timing `scan_en` and `test_mode`
+from their ports and with the bench case `test=delay_step`. Run slice-r5 had printed it before
+with `scan_en` and `test_mode` held at 1 in the shift mode (`runs/slice-r5-signoff.txt`).
 
-The top is routed and not signed off; one check is open. Its latest layout is top-r16p
-(`runs/2026-12-28-top-r16p.rst`): layout top-r16q3 (`runs/2026-12-28-top-r16q.rst`) taken
+The top is not signed off. The build folders of its earlier layouts, top-r16p among them, were
+lost when the build machine was replaced, and the shift mode has changed since their sign-off,
+so no layout of the top has been signed off with the current constraints. The top is being
+rebuilt from the committed flow by `make top-final` (run top-r19, 10 threads, started with the
+inputs of commit b097c54 but for a comment in `flow/nrc_top/flow.sdc`). Its detailed route
+reached 0 violations (967,330 um of wire), and the ECO's own extraction then read setup
+-223.7 ps at SS (307 endpoints), hold -171.9 ps at FF (780) and 443 slew violations, as the
+earlier runs did before their ECO; at the commit that last changed this file its timing ECO
+was running. The figures of the top below come from
+layout top-r16p (`runs/2026-12-28-top-r16p.rst`), signed off at commit a35cb2b with `scan_en`
+and `test_mode` held at 1 in the shift mode: that sign-off did not time `scan_en` to the scan
+flip-flops, so the top's shift mode stays open until a new layout is signed off.
+
+Layout top-r16p is layout top-r16q3 (`runs/2026-12-28-top-r16q.rst`) taken
 through the ECO's port step (`flow/scripts/top_eco_port.tcl`, commit a35cb2b) and one more
 hold, setup and slew pass, with only the changed nets routed again (both routes reached 0
 violations). Its whole sign-off with `--record` at commit a35cb2b
 (`runs/top-r16p-signoff.txt`) passed 27 checks and left electrical open; clocks failed only on
 its pending row, which had nothing left under it and is removed, and a run of the clocks and
 electrical checks alone with the row removed passed clocks (24 of 24). So everything that
-fails sign-off on layout top-r16p is the one pending row for electrical:
+failed sign-off on layout top-r16p is the one pending row for electrical:
 
 - electrical: slew over 0.32 ns at 32 pins at SS, 29 at TT, 30 at FF (110, 29 and 30 on
   layout top-r16q3). 30 of the 32 at SS are clock pins on six inner nets of the tree, each a
   long-wire buffer in the north strip driving chain heads, leaf buffers or slice clock
   buffers about 180 um south (worst `clkbal_4529/A`, 0.818 ns); a repeater there moves its
-  whole subtree, so the skew step and the passes after it would have to run again, which has
-  not been done. The other two are data pins at 0.325 ns. Loads pass.
+  whole subtree, so the skew step and the passes after it have to run again. The flow now puts
+  such repeaters in (runs top-r17 and top-r18, `runs/2026-12-29-top-r17.rst`); neither run
+  reached a final layout. The other two are data pins at 0.325 ns. Loads pass.
 
 Port skew now passes at every corner: 37.2 ps against 47.05 ps (layout top-r16q3: 55.8 ps at
 FF on 2 of 98 port registers, the scan chain end at `scan_out[1]` and `mbist_done`). The port
@@ -107,7 +120,7 @@ hold misses came from; the skew step above moves the groups on those routes. The
 every 5.4 um since run top-r15a, which brought the top's IR drop under its limit
 (`runs/2026-12-27-top-ir-grid.rst`).
 
-**RTL freeze: commit 5b4f69c.** The RTL changed three times since: at commit b857fc2 for design
+**RTL freeze: commit 5b4f69c.** The RTL changed four times since: at commit b857fc2 for design
 review N4, which a failing four-state reset simulation of the top's netlist called for; then
 to start the assertions of `nrc_hold_chain` and `nrc_refdelay` at the first reset and keep
 them out of synthesis, which the top's gate-level simulation from a random start called for (it
@@ -115,56 +128,63 @@ stopped at time 0 on them); and then to give the slices' BIST flags a second reg
 on their way to `mbist_done`, `mbist_fail` and the register file, which the timing of run
 top-r15a called for (`slice_mbist_done_q[0]` at -515.6 ps on the global routes, the global
 route stage's repair stuck on it at -484 ps, and `slice_mbist_done_q[4]` at -107.3 ps at SS in
-sign-off). The flags then take one cycle more; the top bench passes with it. The second change leaves the logic alone: the slice's layout of run
-slice-r5 still signs off with it. Both levels meet the coverage bars on the current RTL (slice
+sign-off). The flags then take one cycle more; the top bench passes with it. The fourth
+change (commit d2621e1) lets the read-collision assertion of `nrc_refdelay` see a new read
+trigger meet a waiting read in the first cycle of a new delay, which happens on legal input
+and touches only references inside the hold-back; the slice bench's case `test=delay_step`
+fired the earlier assertion. The second and fourth changes leave the logic alone: the slice's
+netlist is unchanged by them. Both levels meet the coverage bars on the current RTL (slice
 100% of lines and branches, top 99.6% of lines and 99.3% of branches) and the mutation bars
 (slice 27 of 30 and 17 of 20, top 28 of 30 and 18 of 20), and CI runs coverage and mutants. An
 RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +21.2 ps (func, bist); top +15.2 ps, every mode and corner passing, after the ECO; -188.0 ps (320 endpoints) before it; flat across the hierarchy +7.6 ps | slice-r5, top-r16p (`runs/top-r16p-signoff.txt`), top-r16 |
-| Hold at FF, every mode | slack >= 0 | slice +11.6 ps; top +0.005 ps at FF, every mode and corner passing (+9.1 ps at SS; top-r16q3 +8.2 ps at FF); flat across the hierarchy +0.0 ps at FF, no failing endpoint; run top-r16s read -168.1 ps (1,012 endpoints) | slice-r5, top-r16p, top-r16q3, top-r16s |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +27.1 ps (every mode); top +15.2 ps, every mode and corner passing, after the ECO; -188.0 ps (320 endpoints) before it; flat across the hierarchy +7.6 ps | slice-r6, top-r16p (`runs/top-r16p-signoff.txt`), top-r16 |
+| Hold at FF, every mode | slack >= 0 | slice +11.9 ps, the shift mode timing `scan_en` to every SE pin; top +0.005 ps at FF (shift mode with `scan_en` held at 1), every mode and corner passing (+9.1 ps at SS; top-r16q3 +8.2 ps at FF); flat across the hierarchy +0.0 ps at FF, no failing endpoint; run top-r16s read -168.1 ps (1,012 endpoints) | slice-r6, top-r16p, top-r16q3, top-r16s |
 | Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r16p: 37.2 ps, all 98 port registers within the bound at every corner; clock slew 55.6 ps, passing; top-r16q3: 55.8 ps at FF on 2 of 98 port registers (worst a scan chain end); top-r16m4: 51.9 ps at FF, clock slew 180.8 ps on 20 of 7,550 pins; top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF | top-r16p (`runs/top-r16p-signoff.txt`), top-r16q3, top-r16m4, top-r16k |
 | Data slew | 0.32 ns | top-r16p: 32 pins over at SS (29 at TT, 30 at FF), 30 of them clock pins on six trunk nets from the north strip, worst 0.818 ns; top-r16q3: 110 pins at SS; top-r16m4: 428 pins over at SS, worst 1.24 ns (`wire476`); top-r16k: 420 pins | top-r16p, top-r16q3, top-r16m4, top-r16k |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
-| SLVT share | at most 25% at each level | slice 0%; top 8.2% (4,119 of 50,104 cells, from the ECO's swaps) | slice-r3, top-r16p (`make slice-figures`, `scripts/final_figures.tcl`) |
-| Slice outline | about 2:1, 53% utilization | 162.0 x 79.92 um (2.0:1), 51.9% | slice-r3 |
-| Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.53%, VSS 0.57% at landings every 5.4 um (0.58% and 0.63% every 10.8 um; 0.97% before the grid fix, run slice-r3) | slice-r5 |
+| SLVT share | at most 25% at each level | slice 0%; top 8.2% (4,119 of 50,104 cells, from the ECO's swaps) | slice-r6, top-r16p (`make slice-figures`, `scripts/final_figures.tcl`) |
+| Slice outline | about 2:1, 53% utilization | 162.0 x 79.92 um (2.0:1), 51.9% | slice-r6 |
+| Slice static IR drop at the M7 landings | 0.8% at the workload's power | VDD 0.57%, VSS 0.59% at landings every 5.4 um (slice-r5: 0.53% and 0.57%; 0.58% and 0.63% every 10.8 um; 0.97% before the grid fix, run slice-r3) | slice-r6 |
 | Top static IR drop | 1.6% for the top's own grid | worst 1.43% with M7 every 5.4 um (top-r16q3: VDD 1.14%, VSS 1.43%); top-r14a read 1.82% and 1.99% | top-r16p (`runs/top-r16p-signoff.txt`), top-r16q3, top-r16k |
 | Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 2.57% (VSS at slice 4), all 16 instance and net pairs pass (`scripts/ir_per_instance.py` on sign-off's IR of layout top-r16p, as of layout top-r16q3 and run top-r16k, and of run slice-r5 with the 5.4 um landings); top-r16s read 2.50%, top-r14a 3.28% | top-r16p, top-r16q3, top-r16k |
-| DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules on the 341 of 1,702 windows that the deck ran (494,545 markers in 17 rules that the stock cells break too, which sign-off counts apart; top-r16q3: 494,310), LVS traced clean (the kit has no LVS deck) | slice-r5, top-r16p, top-r16q3 |
+| DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules on the 341 of 1,702 windows that the deck ran (494,545 markers in 17 rules that the stock cells break too, which sign-off counts apart; top-r16q3: 494,310), LVS traced clean (the kit has no LVS deck) | slice-r6, top-r16p, top-r16q3 |
 | Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r16p, top-r16q3 (`scripts/bist_netlist_sim.sh`) |
 | Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,488 of 2,116 checks with an unknown control output) | slice-r5, top-r16p, top-r16q3 |
-| Slice size | about 26,000 instances | 37,003 placed at LANES = 12 | slice-r5 |
+| Slice size | about 26,000 instances | 37,067 placed at LANES = 12 (slice-r5: 37,003) | slice-r6 |
 | Top's own logic | about 12,000 instances | 28,254 synthesized; 59,388 in the final report with taps (13,699 timing repair buffers; top-r16: 56,106) | top-r16k |
-| Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r5 and top-r16 sign-off |
-| Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 99.6% and 99.3% | slice-r5 and top-r16 sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r6 and top-r16 sign-off |
+| Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 99.6% and 99.3% | slice-r6 and top-r16 sign-off |
 
 Closed: the specification, the reference model, the whole RTL at full size (eight slices of
 twelve lanes, 24 SRAMs), both self-checking benches, mutation testing and coverage at both
 levels, the four-state reset simulation on the RTL and on the routed slice's netlist, the slice
-to GDS with its whole sign-off passing, the top routed to GDS with no router violation, and on
-its latest layout (top-r16p) every sign-off check but electrical: setup and hold in every mode
-and corner, clock slew and port skew at every corner, DRC, LVS, equivalence, grid, routing,
+to GDS with its whole sign-off passing (run slice-r6, with the shift mode timing `scan_en` to
+every scan flip-flop), the top routed to GDS with no router violation, and on
+its last signed layout (top-r16p, whose shift mode held `scan_en` at 1) every sign-off check
+but electrical: setup and hold in every mode and corner, clock slew and port skew at every corner, DRC, LVS, equivalence, grid, routing,
 power, IR, gate-level simulation (18 of 18) and the constraints' checks. Also closed on the
 routed top: flat timing across the hierarchy in every mode and corner, the scan shift through
 all five chains (43,024 flip-flops with the slices'), memory BIST on both routed netlists, the
 IR drop per slice instance (2.57% against 3%), the SLVT share (8.2%), and design review R9 (the
 `out_ready` path meets setup by 134.0 ps at SS on run top-r14a's final database, and the
 slices' `res_ready` pins by 155 to 465 ps). The project's scripts for flat timing,
-per-instance IR, utilization and SLVT share, density and netlist BIST are each seen failing on
-a bad input.
+per-instance IR, utilization and SLVT share, density, netlist BIST and the scan enable's timing
+(`flow/scripts/scan_enable_check.tcl`) are each seen failing on a bad input.
 
-Open: the top's electrical check (slew over 0.32 ns at 32 pins at SS, 30 of them on six clock
-trunk nets; `signoff/pending`), so the top is not signed off; the four-state reset case
+Open: a signed-off top. No layout of the top has been signed off with the current shift
+constraints, and the last one signed off (top-r16p) failed the electrical check (slew over
+0.32 ns at 32 pins at SS, 30 of them on six clock trunk nets; `signoff/pending`); its build
+folder is lost, and run top-r19 rebuilds the top with the flow's trunk repeaters; the four-state reset case
 `core_x` on the top's netlist; `make top-eco` with the repeater session, slew sizing and port
 step has not run end to end, nor `make signoff` from a clean checkout; the top's views and
 hand-off, which follow a signed-off top. Also open: the slice's utilization (51.9% against
-53%) and density map (93% against 85% in one bin); the top's size (28,254 synthesized cells
-against an estimate of 12,000 and the planned 24,000 of its limits) and the slice's (37,003
+53%) and density map (92% against 85% in one bin on run slice-r6); the top's size (28,254 synthesized cells
+against an estimate of 12,000 and the planned 24,000 of its limits) and the slice's (37,067
 against 26,000). Ten surviving mutants are argued equivalent in `doc/verification.rst`, not
 proved.
 
@@ -183,7 +203,8 @@ It runs the lock check, both benches, mutation testing and coverage through `sig
 unit tests, the four-state reset simulation, the slice flow through placement with its gate
 (`make slice-gate`: unmatched constraints, unconstrained endpoints, illegal macros and
 unconnected supplies) and floorplan and scan check (`make slice-check`, which must also fail on
-each planted fault), and `signoff run --early` on the placed slice and on the top's
+each planted fault), the scan enable's timing in the shift mode on the placed slice
+(`make slice-scan-enable`), and `signoff run --early` on the placed slice and on the top's
 synthesized netlist. It took 21 minutes on a clean clone of commit 451533f, 28 minutes on
 commit 6f97fb2 beside the top's router, and 24 minutes on
 commit b5dc56b beside the top's sign-off and netlist simulations.
@@ -193,7 +214,7 @@ project's own scripts, which runs every step and fails at the end if any failed)
 (GDS, LEF, Liberty of each corner, netlist, SPEF and constraints of both levels under
 `build/handoff`), `make bench`, `make mutants`, `make unit`, `make reset-x`, `make reset-x-netlist` (the
 four-state reset simulation on both levels' final netlists), `make top-picture`, `make slice-final`,
-`make top-cts`, `make top-final`, `make cases` (regenerates the bench cases and compares them).
+`make top-cts`, `make top-final`, `make top-scan-enable` (the scan enable's timing on the final top), `make cases` (regenerates the bench cases; `git diff` shows any change).
 
 | Folder | Contents |
 |---|---|
