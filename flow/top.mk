@@ -412,67 +412,72 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum | $(TOP_STAMPS)/grt.done
 
 # Timing ECO on the routed top: extraction, SLVT swap and hold repair with the changed nets
 # routed again, and extraction of the result, each in a session of its own. Its database takes
-# the place of the routed one, so the final stage reads it unchanged, and the stage itself always
-# starts again from 5_3_fillcell.odb.
+# the place of the routed one, so the final stage reads it unchanged, and the stage itself starts
+# again from 5_3_fillcell.odb unless it is resumed.
+# With TOP_ECO_RESUME=1 the stage keeps the databases and extractions of an earlier run of it
+# that stopped, and runs only the steps whose output is missing (a step's SDC is written after
+# its database, an extraction's SPEF at its end). Use it only on the same inputs.
+TOP_ECO_RESUME ?= 0
+eco_step = test -s $(TOP_RESULTS)/$(1) ||
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum | $(TOP_STAMPS)/route.done
 	@echo "flow: top timing ECO"
-	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_4_eco_*.spef \
+	$(if $(filter 1,$(TOP_ECO_RESUME)),true,rm -f) $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_4_eco_*.spef \
 		$(TOP_RESULTS)/5_4_skew.odb $(TOP_RESULTS)/5_4_skew.sdc \
 		$(TOP_RESULTS)/5_4_repeat.odb $(TOP_RESULTS)/5_4_repeat.sdc \
 		$(TOP_RESULTS)/5_4_eco2.odb $(TOP_RESULTS)/5_4_eco2.sdc \
 		$(TOP_RESULTS)/5_4_eco3.odb $(TOP_RESULTS)/5_4_eco3.sdc \
 		$(TOP_RESULTS)/5_4_port.odb $(TOP_RESULTS)/5_4_port.sdc \
 		$(TOP_RESULTS)/5_4_eco4.odb $(TOP_RESULTS)/5_4_eco4.sdc
-	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_3_fillcell.odb NRC_ECO_LABEL=before \
+	$(call eco_step,5_4_eco_before.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_3_fillcell.odb NRC_ECO_LABEL=before \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
 ifeq ($(TOP_ECO_REPEAT_SESSION),1)
-	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco_repeat.log 5_4_repeat $(TOP_ORFS) $(TOP_ECO_SETTINGS) \
+	$(call eco_step,5_4_repeat.sdc) $(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco_repeat.log 5_4_repeat $(TOP_ORFS) $(TOP_ECO_SETTINGS) \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_repeat.tcl RUN_LOG_NAME_STEM=5_4_eco_repeat
 	test -s $(TOP_RESULTS)/5_4_repeat.odb
-	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_repeat.odb NRC_ECO_LABEL=repeat \
+	$(call eco_step,5_4_eco_repeat.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_repeat.odb NRC_ECO_LABEL=repeat \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_repeat_extract
 endif
 ifeq ($(TOP_ECO_SKEW),1)
-	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco_skew.log 5_4_skew $(TOP_ORFS) $(TOP_ECO_SETTINGS) $(TOP_ECO_SKEW_INPUT) \
+	$(call eco_step,5_4_skew.sdc) $(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco_skew.log 5_4_skew $(TOP_ORFS) $(TOP_ECO_SETTINGS) $(TOP_ECO_SKEW_INPUT) \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_skew.tcl RUN_LOG_NAME_STEM=5_4_eco_skew
 	test -s $(TOP_RESULTS)/5_4_skew.odb
-	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_skew.odb NRC_ECO_LABEL=skew \
+	$(call eco_step,5_4_eco_skew.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_skew.odb NRC_ECO_LABEL=skew \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_skew_extract
-	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco.log 5_4_eco $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_INPUT=5_4_skew.odb NRC_ECO_INPUT_LABEL=skew \
+	$(call eco_step,5_4_eco.sdc) $(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco.log 5_4_eco $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_INPUT=5_4_skew.odb NRC_ECO_INPUT_LABEL=skew \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 else
-	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco.log 5_4_eco $(TOP_ORFS) $(TOP_ECO_SETTINGS) \
+	$(call eco_step,5_4_eco.sdc) $(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco.log 5_4_eco $(TOP_ORFS) $(TOP_ECO_SETTINGS) \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 endif
 	test -s $(TOP_RESULTS)/5_4_eco.odb
-	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco.odb NRC_ECO_LABEL=after \
+	$(call eco_step,5_4_eco_after.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco.odb NRC_ECO_LABEL=after \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 ifeq ($(TOP_ECO_HOLD),1)
-	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco2.log 5_4_eco2 $(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_SETUP_REPAIR=1 TOP_ECO_SLEW=$(TOP_ECO_SLEW) \
+	$(call eco_step,5_4_eco2.sdc) $(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco2.log 5_4_eco2 $(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_SETUP_REPAIR=1 TOP_ECO_SLEW=$(TOP_ECO_SLEW) \
 		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN_2) \
 		NRC_ECO_INPUT=5_4_eco.odb NRC_ECO_INPUT_LABEL=after NRC_ECO_OUTPUT=5_4_eco2 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco2
 	test -s $(TOP_RESULTS)/5_4_eco2.odb
-	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco2.odb NRC_ECO_LABEL=after2 \
+	$(call eco_step,5_4_eco_after2.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco2.odb NRC_ECO_LABEL=after2 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after2
-	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco3.log 5_4_eco3 $(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_HOLD=0 \
+	$(call eco_step,5_4_eco3.sdc) $(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco3.log 5_4_eco3 $(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_HOLD=0 \
 		NRC_ECO_INPUT=5_4_eco2.odb NRC_ECO_INPUT_LABEL=after2 NRC_ECO_OUTPUT=5_4_eco3 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco3
 	test -s $(TOP_RESULTS)/5_4_eco3.odb
-	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco3.odb NRC_ECO_LABEL=after3 \
+	$(call eco_step,5_4_eco_after3.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco3.odb NRC_ECO_LABEL=after3 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after3
 ifeq ($(TOP_ECO_PORT),1)
-	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco_port.log 5_4_port $(TOP_ORFS) $(TOP_ECO_SETTINGS) \
+	$(call eco_step,5_4_port.sdc) $(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco_port.log 5_4_port $(TOP_ORFS) $(TOP_ECO_SETTINGS) \
 		NRC_ECO_INPUT=5_4_eco3.odb NRC_ECO_INPUT_LABEL=after3 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_port.tcl RUN_LOG_NAME_STEM=5_4_eco_port
 	test -s $(TOP_RESULTS)/5_4_port.odb
-	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_port.odb NRC_ECO_LABEL=port \
+	$(call eco_step,5_4_eco_port.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_port.odb NRC_ECO_LABEL=port \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_port_extract
-	$(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco4.log 5_4_eco4 $(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_SETUP_REPAIR=1 TOP_ECO_SLEW=$(TOP_ECO_SLEW) \
+	$(call eco_step,5_4_eco4.sdc) $(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco4.log 5_4_eco4 $(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_SETUP_REPAIR=1 TOP_ECO_SLEW=$(TOP_ECO_SLEW) \
 		NRC_ECO_INPUT=5_4_port.odb NRC_ECO_INPUT_LABEL=port NRC_ECO_OUTPUT=5_4_eco4 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco4
 	test -s $(TOP_RESULTS)/5_4_eco4.odb
-	$(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco4.odb NRC_ECO_LABEL=after4 \
+	$(call eco_step,5_4_eco_after4.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco4.odb NRC_ECO_LABEL=after4 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after4
 	cp $(TOP_RESULTS)/5_4_eco4.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco4.sdc $(TOP_RESULTS)/5_route.sdc

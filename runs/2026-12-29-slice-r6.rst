@@ -90,5 +90,6 @@ in the shift mode is +11.9 ps at FF, on a functional path.
      - 30.8 mW
 
 On the routed netlist the scan shift passes through every chain (``make slice-scan-shift``,
-``SCAN-SHIFT PASS``), and the density map still fails at 92% in one bin of the Doppler channel
+``SCAN-SHIFT PASS``), the four-state reset simulation passes (``scripts/reset_x_sim.sh --level
+slice`` on ``6_final.v``, 22,820 checks, ``RESET-X PASS``), and the density map still fails at 92% in one bin of the Doppler channel
 against 85% (``make slice-density``), as listed in ``signoff/pending``.

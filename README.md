@@ -31,7 +31,8 @@ inputs of commit b097c54 but for a comment in `flow/nrc_top/flow.sdc`). Its deta
 reached 0 violations (967,330 um of wire), and the ECO's own extraction then read setup
 -223.7 ps at SS (307 endpoints), hold -171.9 ps at FF (780) and 443 slew violations, as the
 earlier runs did before their ECO; at the commit that last changed this file its timing ECO
-was running. The figures of the top below come from
+was running. `make top-final TOP_ECO_RESUME=1` takes up a timing ECO that stopped, from its
+last finished step. The figures of the top below come from
 layout top-r16p (`runs/2026-12-28-top-r16p.rst`), signed off at commit a35cb2b with `scan_en`
 and `test_mode` held at 1 in the shift mode: that sign-off did not time `scan_en` to the scan
 flip-flops, so the top's shift mode stays open until a new layout is signed off.
@@ -154,7 +155,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | Top static IR drop, per slice instance | 3% at 1.25 times peak, both levels | worst 2.57% (VSS at slice 4), all 16 instance and net pairs pass (`scripts/ir_per_instance.py` on sign-off's IR of layout top-r16p, as of layout top-r16q3 and run top-r16k, and of run slice-r5 with the 5.4 um landings); top-r16s read 2.50%, top-r14a 3.28% | top-r16p, top-r16q3, top-r16k |
 | DRC and LVS | clean | slice clean; top: DRC 0 violations in 258 rules on the 341 of 1,702 windows that the deck ran (494,545 markers in 17 rules that the stock cells break too, which sign-off counts apart; top-r16q3: 494,310), LVS traced clean (the kit has no LVS deck) | slice-r6, top-r16p, top-r16q3 |
 | Memory BIST on the final netlist | passes on every macro, fails on a fault | passes on the routed netlists of both levels, and flags each faulty macro | top-r16p, top-r16q3 (`scripts/bist_netlist_sim.sh`) |
-| Four-state reset simulation of the netlists | no control output unknown after reset | slice passes; the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,488 of 2,116 checks with an unknown control output) | slice-r5, top-r16p, top-r16q3 |
+| Four-state reset simulation of the netlists | no control output unknown after reset | slice passes (22,820 checks, run slice-r6); the top's routed netlist passes 4 of 5 cases, and fails `core_x`, in which `hresetn` never falls (1,488 of 2,116 checks with an unknown control output) | slice-r5, top-r16p, top-r16q3 |
 | Slice size | about 26,000 instances | 37,067 placed at LANES = 12 (slice-r5: 37,003) | slice-r6 |
 | Top's own logic | about 12,000 instances | 28,254 synthesized; 59,388 in the final report with taps (13,699 timing repair buffers; top-r16: 56,106) | top-r16k |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 27 and 17, top 28 and 18 | slice-r6 and top-r16 sign-off |
