@@ -559,7 +559,7 @@ placed standard cells without taps, endcaps, fill or decap.
      - top
      - b097c54 (a comment in ``flow/nrc_top/flow.sdc`` aside), ``make top-final`` from an
        empty build folder, 10 threads
-     - detailed route (0 violations); timing ECO running
+     - detailed route (0 violations); timing ECO in its skew step at landing
      - -223.7 (ECO's extraction, before it)
      - -19,889
      - -171.9
@@ -567,6 +567,6 @@ placed standard cells without taps, endcaps, fill or decap.
      - 0 router violations
      - n/a
      - n/a
-     - this table
+     - ``runs/2026-12-30-top-r19.rst``
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

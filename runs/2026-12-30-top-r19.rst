@@ -1,0 +1,49 @@
+Run top-r19: the top rebuilt by make, first run of the whole ECO recipe
+=======================================================================
+
+The build folders of every earlier layout were lost when the build machine was replaced.
+Run top-r19 rebuilds the top from an empty folder with ``make top-final TOP_THREADS=10
+TOP_SLICE_PREREQ=`` on the views of run slice-r6, with the flow as at commit b097c54 (one
+comment in ``flow/nrc_top/flow.sdc`` differed; the stamps were renewed for the committed
+file). It is the first run that takes the timing ECO as the flow holds it, repeater session,
+skew step, three passes, port step and a last pass, under ``make`` from end to end.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Wall time
+   * - synthesis to placement
+     - 28,262 cells with the 8 slices
+     - 16 minutes
+   * - clock tree, balancing and global route with repair
+     - 889 clock groups at SS from 901.8 to 919.4 ps (10% to 90%), at FF from 465.5 to
+       554.5 ps; repair ended at setup -117.0 ps, hold -157.5 ps
+     - 87 minutes
+   * - detailed route
+     - 0 violations, 967,330 um of wire
+     - 48 minutes
+   * - ECO, before (its own extraction)
+     - setup -223.7 ps (307), hold at FF -171.9 ps (780), at SS -112.9 ps (209), 443 slew
+       violations at SS
+     -
+   * - ECO, repeater session
+     - 17 clock repeaters, five of them on trunks (BUFx24 or BUFx16f half way along the
+       corridor path, on ``net6077``, ``net6100``, ``net6102``, ``net6107`` and ``net6109``),
+       and data repeaters on long nets; the route stopped once with DRT-1231 at
+       ``u_outlink/g_entry[0].entry_q[35]$_DFF_P_/SE`` and routed again to 0 violations
+       without that net's wires (2,155 s). Extracted: setup -219.4 ps (280), hold at FF
+       -141.7 ps (790), at SS -133.7 ps (181), 155 slew violations
+     - 57 minutes
+   * - ECO, skew step
+     - SLVT swap of 3,061 cells (setup -16.9 ps, 2 endpoints), 908 clock nets changed; its
+       route was running at landing
+     -
+
+Figures are the flow's OpenRCX extraction with the func constraints (``reports/top_eco.rpt``).
+The run has not reached its final stage, so nothing of it has been through sign-off. The
+stage can be taken up where it stopped with ``make top-final TOP_ECO_RESUME=1``.
