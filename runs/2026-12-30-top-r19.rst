@@ -40,10 +40,17 @@ Flow
        -141.7 ps (790), at SS -133.7 ps (181), 155 slew violations
      - 57 minutes
    * - ECO, skew step
-     - SLVT swap of 3,061 cells (setup -16.9 ps, 2 endpoints), 908 clock nets changed; its
-       route was running at landing
+     - SLVT swap of 3,061 cells (setup -16.9 ps, 2 endpoints), 908 nets changed; the route
+       stopped with DRT-1231 on the same pin as the repeater session's and routed again to 0
+       violations (1,992 s). Extracted: setup -120.2 ps (13), hold at FF -58.7 ps (695), at SS
+       -93.3 ps (256), 107 slew violations
+     - 51 minutes
+   * - ECO, first pass (SLVT swap and hold repair)
+     - running at landing
      -
 
 Figures are the flow's OpenRCX extraction with the func constraints (``reports/top_eco.rpt``).
-The run has not reached its final stage, so nothing of it has been through sign-off. The
+The skew step's setup of -120.2 ps on 13 endpoints is for the passes after it to take back, as
+on run top-r16k. The run has not reached its final stage, so nothing of it has been through
+sign-off. The
 stage can be taken up where it stopped with ``make top-final TOP_ECO_RESUME=1``.

@@ -559,7 +559,8 @@ placed standard cells without taps, endcaps, fill or decap.
      - top
      - b097c54 (a comment in ``flow/nrc_top/flow.sdc`` aside), ``make top-final`` from an
        empty build folder, 10 threads
-     - detailed route (0 violations); timing ECO in its skew step at landing
+     - detailed route (0 violations); timing ECO through its skew step (hold at FF -58.7 ps on
+       its extraction), first pass running at landing
      - -223.7 (ECO's extraction, before it)
      - -19,889
      - -171.9

@@ -31,8 +31,9 @@ inputs of commit b097c54 but for a comment in `flow/nrc_top/flow.sdc`). Its deta
 reached 0 violations (967,330 um of wire), and the ECO's own extraction then read setup
 -223.7 ps at SS (307 endpoints), hold -171.9 ps at FF (780) and 443 slew violations, as the
 earlier runs did before their ECO. Its repeater session took the slew violations in that view
-from 443 to 155 and routed clean; at the commit that last changed this file its skew step was
-routing (`runs/2026-12-30-top-r19.rst`). `make top-final TOP_ECO_RESUME=1` takes up a timing ECO that stopped, from its
+from 443 to 155, its skew step took hold at FF to -58.7 ps (setup -120.2 ps on 13 endpoints),
+both routed clean, and at the commit that last changed this file its first pass was running
+(`runs/2026-12-30-top-r19.rst`). `make top-final TOP_ECO_RESUME=1` takes up a timing ECO that stopped, from its
 last finished step. The figures of the top below come from
 layout top-r16p (`runs/2026-12-28-top-r16p.rst`), signed off at commit a35cb2b with `scan_en`
 and `test_mode` held at 1 in the shift mode: that sign-off did not time `scan_en` to the scan
