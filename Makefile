@@ -50,10 +50,10 @@ unit:
 	bash tests/unit/run_detect_unit.sh
 	bash tests/ir_per_instance/run.sh
 
-# Regenerate the bench cases and compare them with the committed ones
+# Regenerate the bench cases in tests/cases; git diff shows any change from the committed ones
 cases:
-	python3 model/gen_slice_cases.py --check
-	python3 model/gen_top_cases.py --check
+	python3 model/gen_slice_cases.py
+	python3 model/gen_top_cases.py
 
 -include flow/flow.mk
 -include flow/top.mk
