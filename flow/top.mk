@@ -427,7 +427,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum | $(TOP_STAMPS)/route.done
 		$(TOP_RESULTS)/5_4_eco2.odb $(TOP_RESULTS)/5_4_eco2.sdc \
 		$(TOP_RESULTS)/5_4_eco3.odb $(TOP_RESULTS)/5_4_eco3.sdc \
 		$(TOP_RESULTS)/5_4_port.odb $(TOP_RESULTS)/5_4_port.sdc \
-		$(TOP_RESULTS)/5_4_eco4.odb $(TOP_RESULTS)/5_4_eco4.sdc
+		$(TOP_RESULTS)/5_4_eco4.odb $(TOP_RESULTS)/5_4_eco4.sdc $(TOP_BUILD)/logs/eco_unroute_pins.txt
 	$(call eco_step,5_4_eco_before.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_3_fillcell.odb NRC_ECO_LABEL=before \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
 ifeq ($(TOP_ECO_REPEAT_SESSION),1)

@@ -227,12 +227,71 @@ proc eco_legalize_and_route {pins_before old_cells label} {
   return [dict size $changed]
 }
 
+# Take the wires off the nets at the pins listed in a file (inst/pin names, one to a line, as
+# the router prints them). With strict set, a pin that is not in the database or is on no net is
+# an error; without it, such a pin is skipped with a warning. Returns the names of the nets whose
+# wires were taken off.
+proc eco_unroute_pins {file strict} {
+  set block [ord::get_db_block]
+  set wanted [dict create]
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {$line ne ""} {
+      dict set wanted [string map {\\ ""} $line] 0
+    }
+  }
+  close $handle
+  if {$strict && [dict size $wanted] == 0} {
+    utl::error FLW 970 "top_eco: no pins in $file"
+  }
+  set unrouted {}
+  foreach iterm [$block getITerms] {
+    set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![dict exists $wanted $name]} {
+      continue
+    }
+    dict set wanted $name 1
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      if {$strict} {
+        utl::error FLW 971 "top_eco: pin $name is on no net"
+      }
+      utl::warn FLW 974 "top_eco: pin $name is on no net"
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend unrouted [$net getName]
+    }
+  }
+  dict for {name found} $wanted {
+    if {!$found} {
+      if {$strict} {
+        utl::error FLW 972 "top_eco: no pin $name in the database"
+      }
+      utl::warn FLW 975 "top_eco: no pin $name in the database"
+    }
+  }
+  return $unrouted
+}
+
 # Route the nets without wires among the kept ones, with the route stage's settings. The
 # database as it stands before the route is written first (<output>_preroute.odb), so that a
 # route that the router stops can be run again in a session of its own (top_eco_route.tcl).
+# Before the route, the nets at every pin that a route of this stage has stopped on with
+# DRT-1231 lose their wires (top_eco_retry.sh lists those pins in LOG_DIR/eco_unroute_pins.txt),
+# so that the first pass routes them again. On run top-r19 the router stopped on the same pin,
+# u_outlink/g_entry[0].entry_q[35] SE, in the first route of three steps in a row.
 proc eco_detailed_route {label {output ""}} {
   if {$output ne ""} {
     write_db $::env(RESULTS_DIR)/${output}_preroute.odb
+  }
+  set known $::env(LOG_DIR)/eco_unroute_pins.txt
+  if {[file exists $known]} {
+    set unrouted [eco_unroute_pins $known 0]
+    puts "Top ECO: $label: wires taken off [llength $unrouted] nets at the pins of earlier\
+      DRT-1231 stops: [join $unrouted {, }]"
   }
   set arguments ""
   append_env_var arguments dbProcessNode -db_process_node 1

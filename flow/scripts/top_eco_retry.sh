@@ -2,7 +2,10 @@
 # Run an ECO step's session and, where its detailed route stopped with DRT-1231 (a pin without
 # an access point in a routing window; top_eco_route.tcl says more), route the step's database
 # again in a session of its own with the wires of the nets at the pins that it stopped on taken
-# off, up to three times. Any other failure, or a stop on a pin already taken, fails.
+# off, up to five times. Any other failure, or a stop on a pin already taken, fails. Each pin
+# also joins LOG_DIR/eco_unroute_pins.txt, the stage's list, whose nets every later route of the
+# stage takes off before it starts (eco_detailed_route in top_eco_lib.tcl); the stage clears the
+# list when it starts afresh.
 #
 #   top_eco_retry.sh LOG OUTPUT COMMAND...
 #
@@ -27,7 +30,7 @@ fi
 base=$(basename "$log" .log)
 pins=$(dirname "$log")/${output}_unroute_pins.txt
 : > "$pins"
-for try in 1 2 3; do
+for try in 1 2 3 4 5; do
   pin=$(grep -o 'DRT-1231\] Pin .* does not have access point' "$log" | tail -n 1 |
     sed -e 's/^DRT-1231\] Pin //' -e 's/ does not have access point$//')
   if [ -z "$pin" ]; then
@@ -39,6 +42,10 @@ for try in 1 2 3; do
     exit 1
   fi
   echo "$pin" >> "$pins"
+  known=$(dirname "$log")/eco_unroute_pins.txt
+  if ! grep -qxF -- "$pin" "$known" 2>/dev/null; then
+    echo "$pin" >> "$known"
+  fi
   echo "top_eco_retry.sh: route $try of $output again, wires off the nets of: $(tr '\n' ' ' < "$pins")"
   stem=${base}_route$try
   log=$(dirname "$log")/$stem.log
@@ -49,5 +56,5 @@ for try in 1 2 3; do
     exit 0
   fi
 done
-echo "top_eco_retry.sh: $output not routed after three routes again" >&2
+echo "top_eco_retry.sh: $output not routed after five routes again" >&2
 exit 1

@@ -27,40 +27,11 @@ source $::env(FASTROUTE_TCL)
 source $::env(NRC_ROOT)/flow/scripts/top_grt_pre.tcl
 set block [ord::get_db_block]
 
-# The pins, by their plain names (the database escapes brackets in instance names)
-set wanted [dict create]
-set file [open $::env(NRC_ECO_UNROUTE_PINS)]
-foreach line [split [read $file] \n] {
-  set line [string trim $line]
-  if {$line ne ""} {
-    dict set wanted [string map {\\ ""} $line] 0
-  }
-}
-close $file
-if {[dict size $wanted] == 0} {
-  utl::error FLW 970 "top_eco_route: no pins in $::env(NRC_ECO_UNROUTE_PINS)"
-}
-set unrouted {}
-foreach iterm [$block getITerms] {
-  set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  if {![dict exists $wanted $name]} {
-    continue
-  }
-  dict set wanted $name 1
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    utl::error FLW 971 "top_eco_route: pin $name is on no net"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    lappend unrouted [$net getName]
-  }
-}
-dict for {name found} $wanted {
-  if {!$found} {
-    utl::error FLW 972 "top_eco_route: no pin $name in the database"
-  }
-}
+# Take the wires off the nets at the pins that the router stopped on
+set unrouted [eco_unroute_pins $::env(NRC_ECO_UNROUTE_PINS) 1]
+set handle [open $::env(NRC_ECO_UNROUTE_PINS)]
+set pin_count [llength [regexp -all -inline {\S+} [read $handle]]]
+close $handle
 puts "top_eco_route: wires taken off [llength $unrouted] nets: [join $unrouted {, }]"
 
 set drvs [eco_detailed_route $label]
@@ -73,7 +44,7 @@ if {$violations ne ""} {
 global_connect
 set file [open $::env(REPORTS_DIR)/top_eco.rpt a]
 puts $file "route of $output again ($label): wires taken off [llength $unrouted] nets at\
-  [dict size $wanted] pins; router violations $drvs; [expr {[clock seconds] - $start}] s"
+  $pin_count pins; router violations $drvs; [expr {[clock seconds] - $start}] s"
 close $file
 write_db $::env(RESULTS_DIR)/$output.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
