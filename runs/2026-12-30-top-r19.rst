@@ -46,8 +46,23 @@ Flow
        -93.3 ps (256), 107 slew violations
      - 51 minutes
    * - ECO, first pass (SLVT swap and hold repair)
-     - running at landing
-     -
+     - 308 cells swapped to SLVT, 137 hold buffers (its own view: setup +7.7 ps, hold at FF
+       +4.9 ps, at SS +10.0 ps, 100 slew violations). The session stopped when the build
+       machine's session ended and was taken up with ``TOP_ECO_RESUME=1`` from the skew step's
+       database, the first use of the resume; its route stopped with DRT-1231 three times: in
+       the router's first pass on the SE pin that had stopped the two routes before it, then in
+       the third pass of each retry, on ``u_merge/frame_min_level[28]`` SI and on
+       ``u_cfar/window_sum_q[0][72]`` SI; the third retry, with the
+       three nets' wires off, routed to 0 violations (2,565 s). Extracted: setup -110.2 ps on
+       one endpoint, hold at FF -9.3 ps (1), at SS -13.8 ps (1), 121 slew violations
+     - 136 minutes
+   * - ECO, second pass (slew sizing, SLVT swap, setup and hold repair)
+     - slew sizing of 65 cells took the slew violations in its view from 121 to 3, the SLVT
+       swap (91 cells) setup to +10.5 ps; hold repair to +6.2 ps at FF and +5.0 ps at SS. From
+       this pass on the stage runs at commit 63d641a: every route first takes the wires off the
+       nets at the pins of earlier DRT-1231 stops (here 3 nets), and a step retries up to five
+       times
+     - running at this commit
 
 Figures are the flow's OpenRCX extraction with the func constraints (``reports/top_eco.rpt``).
 The skew step's setup of -120.2 ps on 13 endpoints is for the passes after it to take back, as
