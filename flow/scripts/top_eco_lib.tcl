@@ -276,6 +276,40 @@ proc eco_unroute_pins {file strict} {
   return $unrouted
 }
 
+# Take the wires off the nets listed in a file (net names, one to a line, as the router's
+# violation report gives them). A name that is no net of the database is an error. Returns the
+# names of the nets whose wires were taken off.
+proc eco_unroute_nets {file} {
+  set block [ord::get_db_block]
+  set wanted [dict create]
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {$line ne ""} {
+      dict set wanted [string map {\\ ""} $line] 0
+    }
+  }
+  close $handle
+  set unrouted {}
+  foreach net [$block getNets] {
+    set name [string map {\\ ""} [$net getName]]
+    if {![dict exists $wanted $name]} {
+      continue
+    }
+    dict set wanted $name 1
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend unrouted [$net getName]
+    }
+  }
+  dict for {name found} $wanted {
+    if {!$found} {
+      utl::error FLW 976 "top_eco: no net $name in the database"
+    }
+  }
+  return $unrouted
+}
+
 # Route the nets without wires among the kept ones, with the route stage's settings. The
 # database as it stands before the route is written first (<output>_preroute.odb), so that a
 # route that the router stops can be run again in a session of its own (top_eco_route.tcl).

@@ -15,6 +15,9 @@
 # stopped on g_link[5].u_link_strip/skid_data_q[51] SI, this session with that one net taken
 # off passed the third pass and routed to 0 violations (4,246 s at 8 threads).
 #
+# Where a step's route ends with violations, top_eco_retry.sh also lists the nets that its
+# report names (NRC_ECO_UNROUTE_NETS), and this session takes their wires off too.
+#
 # NRC_ECO_OUTPUT names the step's database (<output>.odb, <output>.sdc), NRC_ECO_ROUTE_LABEL
 # the route's label in the reports.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -27,11 +30,28 @@ source $::env(FASTROUTE_TCL)
 source $::env(NRC_ROOT)/flow/scripts/top_grt_pre.tcl
 set block [ord::get_db_block]
 
-# Take the wires off the nets at the pins that the router stopped on
-set unrouted [eco_unroute_pins $::env(NRC_ECO_UNROUTE_PINS) 1]
-set handle [open $::env(NRC_ECO_UNROUTE_PINS)]
-set pin_count [llength [regexp -all -inline {\S+} [read $handle]]]
-close $handle
+# Take the wires off the nets at the pins that the router stopped on, and off the nets named in
+# the violations that an earlier route of the step ended with (NRC_ECO_UNROUTE_NETS, a file of
+# net names, one to a line)
+proc count_names {file} {
+  set handle [open $file]
+  set count [llength [regexp -all -inline {\S+} [read $handle]]]
+  close $handle
+  return $count
+}
+set pin_count [count_names $::env(NRC_ECO_UNROUTE_PINS)]
+set net_file [eco_setting NRC_ECO_UNROUTE_NETS ""]
+set net_count [expr {$net_file eq "" ? 0 : [count_names $net_file]}]
+if {$pin_count + $net_count == 0} {
+  utl::error FLW 970 "top_eco_route: no pins in $::env(NRC_ECO_UNROUTE_PINS) and no nets to route again"
+}
+set unrouted {}
+if {$pin_count > 0} {
+  set unrouted [eco_unroute_pins $::env(NRC_ECO_UNROUTE_PINS) 1]
+}
+if {$net_count > 0} {
+  lappend unrouted {*}[eco_unroute_nets $net_file]
+}
 puts "top_eco_route: wires taken off [llength $unrouted] nets: [join $unrouted {, }]"
 
 set drvs [eco_detailed_route $label]
@@ -44,7 +64,7 @@ if {$violations ne ""} {
 global_connect
 set file [open $::env(REPORTS_DIR)/top_eco.rpt a]
 puts $file "route of $output again ($label): wires taken off [llength $unrouted] nets at\
-  $pin_count pins; router violations $drvs; [expr {[clock seconds] - $start}] s"
+  $pin_count pins and $net_count nets named; router violations $drvs; [expr {[clock seconds] - $start}] s"
 close $file
 write_db $::env(RESULTS_DIR)/$output.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
