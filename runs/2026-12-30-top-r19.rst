@@ -61,11 +61,45 @@ Flow
        swap (91 cells) setup to +10.5 ps; hold repair to +6.2 ps at FF and +5.0 ps at SS. From
        this pass on the stage runs at commit 63d641a: every route first takes the wires off the
        nets at the pins of earlier DRT-1231 stops (here 3 nets), and a step retries up to five
-       times
-     - running at this commit
+       times. Its route did not stop with DRT-1231, but from the router's tenth pass to its
+       43rd it held 2 to 4 violations, all at slice 3's north-east corner (x 686.9 to 691.3 um,
+       y 189.9 to 192.6 um): metal spacing between a top net's wire and the slice's obstruction
+       on M3 just above its north edge and on M6 just east of its east edge, and shorts between
+       top nets beside them. It was stopped there (not converging).
+     - 65 minutes with the pass's repair, to the stop
+   * - ECO, second pass, route again (by hand, as top_eco_retry.sh does from commit b3e06c1)
+     - from the pass's database before its route, with the wires also taken off the 29 nets
+       named in its violation reports (17 of them had wires) and 14 threads: the same corner
+       held 2 violations (on ``net6132`` on M3 at the north edge and ``_0784_`` on M6 at the
+       east edge) from the tenth pass to the 43rd; stopped there
+     - 50 minutes to the stop
+   * - ECO, second pass, route again with a keep-out frame (trial)
+     - as above, 10 threads, with routing obstructions on M2 to M7 in a strip 0.37 um high
+       above slice 3's north edge (x 684.0 to 691.7 um) and 0.5 um wide east of its east edge
+       (y 186.0 to 192.9 um), written into the pass's database before the route by a session of
+       its own; no cell stands in either strip. Worse: 5,347 violations after the first pass
+       (4,809 without the frame) and 315 after the seventh and eighth (65 after the fourth
+       without it); 309 of the 343 in the report after the sixth lie between x 690 and 695 um; the wires kept from before, which cross the strips, now
+       broke the obstructions and crowded the corner. Stopped there, and the pass's database
+       before its route put back as it was
+     - 47 minutes to the stop
+
+The cause of the stuck violations is not established. The placement at that corner is the
+same as before the pass (one flip-flop above it swapped to SLVT); the nets whose wires the
+pass changed reach the corner, and the router's passes move the violations between them
+rather than clear them. The repeater session, the skew step and the first pass routed the same
+corner clean. The frame as tried is not a fix, since it was laid over wires that cross it.
+Still untried: the frame with the wires taken off every net that has a shape inside it, or a
+keep-out round the slices' corners from the top's floorplan on, which needs the top laid out
+again; and a look at which of the pass's 65 resized drivers and hold buffers feed the nets
+that reach the corner.
+
+The build folder keeps every finished step (up to the first pass's extraction) and the
+second pass's database before its route. ``make top-final TOP_ECO_RESUME=1`` would run the
+second pass again from its start, with its repair, and its route would most likely stop in the
+same way; the next run of this stage needs a change at that corner first.
 
 Figures are the flow's OpenRCX extraction with the func constraints (``reports/top_eco.rpt``).
 The skew step's setup of -120.2 ps on 13 endpoints is for the passes after it to take back, as
 on run top-r16k. The run has not reached its final stage, so nothing of it has been through
-sign-off. The
-stage can be taken up where it stopped with ``make top-final TOP_ECO_RESUME=1``.
+sign-off.

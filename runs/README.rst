@@ -558,12 +558,13 @@ placed standard cells without taps, endcaps, fill or decap.
    * - top-r19
      - top
      - b097c54 (a comment in ``flow/nrc_top/flow.sdc`` aside), ``make top-final`` from an
-       empty build folder, 10 threads
-     - detailed route (0 violations); timing ECO through its skew step (hold at FF -58.7 ps on
-       its extraction), first pass running at landing
-     - -223.7 (ECO's extraction, before it)
-     - -19,889
-     - -171.9
+       empty build folder, 10 threads, resumed for the first pass; 63d641a from the second
+     - detailed route (0 violations); timing ECO through its first pass (its extraction:
+       setup -110.2 ps, hold at FF -9.3 ps, one endpoint each); the second pass's route held 2
+       to 4 violations at slice 3's north-east corner and was stopped
+     - -110.2 (ECO's extraction after the first pass; -223.7 before the ECO)
+     - -110
+     - -9.3
      - 0
      - 0 router violations
      - n/a

@@ -26,15 +26,18 @@ with `scan_en` and `test_mode` held at 1 in the shift mode (`runs/slice-r5-signo
 The top is not signed off. The build folders of its earlier layouts, top-r16p among them, were
 lost when the build machine was replaced, and the shift mode has changed since their sign-off,
 so no layout of the top has been signed off with the current constraints. The top is being
-rebuilt from the committed flow by `make top-final` (run top-r19, 10 threads, started with the
-inputs of commit b097c54 but for a comment in `flow/nrc_top/flow.sdc`). Its detailed route
-reached 0 violations (967,330 um of wire), and the ECO's own extraction then read setup
--223.7 ps at SS (307 endpoints), hold -171.9 ps at FF (780) and 443 slew violations, as the
-earlier runs did before their ECO. Its repeater session took the slew violations in that view
-from 443 to 155, its skew step took hold at FF to -58.7 ps (setup -120.2 ps on 13 endpoints),
-both routed clean, and at the commit that last changed this file its first pass was running
-(`runs/2026-12-30-top-r19.rst`). `make top-final TOP_ECO_RESUME=1` takes up a timing ECO that stopped, from its
-last finished step. The figures of the top below come from
+rebuilt from the committed flow by `make top-final` (run top-r19, `runs/2026-12-30-top-r19.rst`).
+Its detailed route reached 0 violations (967,330 um of wire); the timing ECO's repeater
+session, skew step and first pass routed clean, and the first pass's extraction read setup
+-110.2 ps and hold -9.3 ps at FF and -13.8 ps at SS, one endpoint each, with 121 slew
+violations (from -223.7 ps, -171.9 ps, -112.9 ps and 443 before the ECO). The first pass was
+taken up after a session stop with `make top-final TOP_ECO_RESUME=1`, which keeps the
+finished steps. The second pass's route did not converge: two to four violations between top
+wires and slice 3's obstruction at its north-east corner stayed from the router's tenth pass
+on, in two routes, and a third, with routing obstructions laid round that corner over the
+kept wires, was worse (315 violations after eight passes) and was stopped. So the ECO has not
+reached its third pass, and the final stage, sign-off and the own scripts on the top have not
+run; the record lists what is still untried at that corner. The figures of the top below come from
 layout top-r16p (`runs/2026-12-28-top-r16p.rst`), signed off at commit a35cb2b with `scan_en`
 and `test_mode` held at 1 in the shift mode: that sign-off did not time `scan_en` to the scan
 flip-flops, so the top's shift mode stays open until a new layout is signed off.
@@ -75,9 +78,12 @@ The flow now runs the repeater session, slew sizing and the port step by default
 (`TOP_ECO_REPEAT_SESSION ?= 1`, `TOP_ECO_SLEW ?= 1`, `TOP_ECO_PORT ?= 1`); runs top-r16q and
 top-r16p ran those steps from a driver script of their own, and `make top-eco` has not run them
 end to end. Every routing session of the ECO runs under
-`flow/scripts/top_eco_retry.sh`, which routes the step's database again with the net unrouted
-where the detailed router stops with DRT-1231 (a pin without an access point in one of its
-windows; commit e9b9095); the routes of runs top-r16q and top-r16p did not stop.
+`flow/scripts/top_eco_retry.sh`, which routes the step's database again, up to five times,
+with the wires taken off the nets at the pin where the detailed router stopped with DRT-1231 (a
+pin without an access point in one of its windows; commit e9b9095) and off the nets named in
+its violation report where the route ended with violations (commit b3e06c1); the nets of every
+pin that stopped a route of the stage lose their wires before each later route of it (commit
+63d641a). On run top-r19 each of the first three routes stopped on the same SE pin.
 
 The skew step (`flow/scripts/top_eco_skew.tcl`, `top_eco_skew.py`) takes the hold misses out
 at the clock before any hold buffer goes in: on the extracted routes it writes the paths near
@@ -182,7 +188,8 @@ per-instance IR, utilization and SLVT share, density, netlist BIST and the scan 
 Open: a signed-off top. No layout of the top has been signed off with the current shift
 constraints, and the last one signed off (top-r16p) failed the electrical check (slew over
 0.32 ns at 32 pins at SS, 30 of them on six clock trunk nets; `signoff/pending`); its build
-folder is lost, and run top-r19 rebuilds the top with the flow's trunk repeaters; the four-state reset case
+folder is lost, and run top-r19, which rebuilds the top with the flow's trunk repeaters,
+stopped in the timing ECO's second pass on route violations at slice 3's north-east corner; the four-state reset case
 `core_x` on the top's netlist; `make top-eco` with the repeater session, slew sizing and port
 step has not run end to end, nor `make signoff` from a clean checkout; the top's views and
 hand-off, which follow a signed-off top. Also open: the slice's utilization (51.9% against
