@@ -83,19 +83,27 @@ Flow
        broke the obstructions and crowded the corner. Stopped there, and the pass's database
        before its route put back as it was
      - 47 minutes to the stop
+   * - ECO, second pass, route again with the frame and the nets round it taken off (trial)
+     - the same frame, and the wires taken off every net whose pins' bounding box comes within
+       1 um of it (637 nets, clock and scan enable nets among them), 10 threads: 10,587
+       violations after the router's first pass, then 1,100, 826 and 415 after the next three
+       (the flow's route of this pass: 4,500, 254, 183 and 54); running when the session ended,
+       so its end is not known
+     - 35 minutes at the end of the session
 
 The cause of the stuck violations is not established. The placement at that corner is the
 same as before the pass (one flip-flop above it swapped to SLVT); the nets whose wires the
 pass changed reach the corner, and the router's passes move the violations between them
 rather than clear them. The repeater session, the skew step and the first pass routed the same
 corner clean. The frame as tried is not a fix, since it was laid over wires that cross it.
-Still untried: the frame with the wires taken off every net that has a shape inside it, or a
-keep-out round the slices' corners from the top's floorplan on, which needs the top laid out
+The frame with the nets round it routed afresh had not shown within four passes that it
+converges. Still untried: a keep-out round the slices' corners from the top's floorplan on, which needs the top laid out
 again; and a look at which of the pass's 65 resized drivers and hold buffers feed the nets
 that reach the corner.
 
 The build folder keeps every finished step (up to the first pass's extraction) and the
-second pass's database before its route. ``make top-final TOP_ECO_RESUME=1`` would run the
+second pass's database before its route, as the pass wrote it (the trials' databases were
+written beside it and it was put back). ``make top-final TOP_ECO_RESUME=1`` would run the
 second pass again from its start, with its repair, and its route would most likely stop in the
 same way; the next run of this stage needs a change at that corner first.
 

@@ -35,7 +35,9 @@ taken up after a session stop with `make top-final TOP_ECO_RESUME=1`, which keep
 finished steps. The second pass's route did not converge: two to four violations between top
 wires and slice 3's obstruction at its north-east corner stayed from the router's tenth pass
 on, in two routes, and a third, with routing obstructions laid round that corner over the
-kept wires, was worse (315 violations after eight passes) and was stopped. So the ECO has not
+kept wires, was worse (315 violations after eight passes) and was stopped; a fourth, with the
+637 nets round the corner also routed afresh, was at 415 violations after four passes when the
+session ended. So the ECO has not
 reached its third pass, and the final stage, sign-off and the own scripts on the top have not
 run; the record lists what is still untried at that corner. The figures of the top below come from
 layout top-r16p (`runs/2026-12-28-top-r16p.rst`), signed off at commit a35cb2b with `scan_en`
