@@ -208,9 +208,11 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 # and mbist_done -40.4 ps (from -53.7 ps), with hold -6.7 ps at FF on 11 endpoints for the
 # pass after it to repair.
 # Each session that routes runs under top_eco_retry.sh: where the detailed router stops with
-# DRT-1231 (a pin without an access point in one of its windows, top_eco_route.tcl), the
-# step's database before the route is routed again in a session of its own with the wires of
-# that pin's net taken off.
+# DRT-1231 (a pin without an access point in one of its windows, top_eco_route.tcl) or ends with
+# violations, the step's database before the route is routed again in a session of its own with
+# the wires taken off that pin's net or the nets that the violation report names; where the
+# violations stay on those nets, once more with the wires taken off every signal net and the
+# global route's guides kept.
 TOP_ECO_RETRY = $(NRC_ROOT)/flow/scripts/top_eco_retry.sh
 TOP_ECO ?= 1
 TOP_ECO_SKEW ?= 1

@@ -3,8 +3,10 @@
 # an access point in a routing window; top_eco_route.tcl says more) or ended with violations
 # (FLW-0984), route the step's database again in a session of its own with the wires taken off
 # the nets at the pins that it stopped on and the nets named in its violation report, up to five
-# times. Any other failure, a stop on a pin already taken, or violations on no net that was not
-# taken already, fails. Each pin
+# times. Where the violations are on no net that was not taken already, the next route takes the
+# wires off every signal net and keeps the global route's guides (NRC_ECO_UNROUTE_ALL=1), once.
+# Any other failure, a stop on a pin already taken, or violations again after that route, fails.
+# Each pin
 # also joins LOG_DIR/eco_unroute_pins.txt, the stage's list, whose nets every later route of the
 # stage takes off before it starts (eco_detailed_route in top_eco_lib.tcl); the stage clears the
 # list when it starts afresh.
@@ -34,6 +36,7 @@ pins=$(dirname "$log")/${output}_unroute_pins.txt
 nets=$(dirname "$log")/${output}_unroute_nets.txt
 : > "$pins"
 : > "$nets"
+all=0
 for try in 1 2 3 4 5; do
   pin=$(grep -o 'DRT-1231\] Pin .* does not have access point' "$log" | tail -n 1 |
     sed -e 's/^DRT-1231\] Pin //' -e 's/ does not have access point$//')
@@ -62,19 +65,22 @@ for try in 1 2 3 4 5; do
       fi
     done
     if [ $added -eq 0 ]; then
-      echo "top_eco_retry.sh: the violations in $report are on no net that was not routed again already" >&2
-      exit 1
+      if [ "$all" = 1 ]; then
+        echo "top_eco_retry.sh: the violations in $report stay after a route of every net" >&2
+        exit 1
+      fi
+      all=1
     fi
   else
     echo "top_eco_retry.sh: $log failed (status $status) without DRT-1231 or route violations" >&2
     exit 1
   fi
-  echo "top_eco_retry.sh: route $try of $output again, wires off the nets of: $(tr '\n' ' ' < "$pins")and the nets: $(tr '\n' ' ' < "$nets")"
+  echo "top_eco_retry.sh: route $try of $output again, wires off the nets of: $(tr '\n' ' ' < "$pins")and the nets: $(tr '\n' ' ' < "$nets")$([ "$all" = 1 ] && echo "and every signal net")"
   stem=${base}_route$try
   log=$(dirname "$log")/$stem.log
   "$@" RUN_SCRIPT="$script_dir/top_eco_route.tcl" RUN_LOG_NAME_STEM="$stem" \
     NRC_ECO_OUTPUT="$output" NRC_ECO_ROUTE_LABEL="${output}_route$try" NRC_ECO_UNROUTE_PINS="$pins" \
-    NRC_ECO_UNROUTE_NETS="$nets"
+    NRC_ECO_UNROUTE_NETS="$nets" NRC_ECO_UNROUTE_ALL="$all"
   status=$?
   if [ $status -eq 0 ]; then
     exit 0

@@ -16,7 +16,14 @@
 # off passed the third pass and routed to 0 violations (4,246 s at 8 threads).
 #
 # Where a step's route ends with violations, top_eco_retry.sh also lists the nets that its
-# report names (NRC_ECO_UNROUTE_NETS), and this session takes their wires off too.
+# report names (NRC_ECO_UNROUTE_NETS), and this session takes their wires off too. Where the
+# violations stay on nets whose wires were taken off already, the wrapper routes the step once
+# more with NRC_ECO_UNROUTE_ALL=1: the wires of every signal net come off and the global
+# route's guides stay, so the detailed router routes the whole top afresh, as the route stage
+# did. On run top-r19's second pass, routes with the nets of the reports taken off kept 2
+# violations between top wires and slice 3's obstruction at its north-east corner from the
+# router's tenth pass to its 43rd; the route stage, which routes every net, had ended with none
+# on the same floorplan.
 #
 # NRC_ECO_OUTPUT names the step's database (<output>.odb, <output>.sdc), NRC_ECO_ROUTE_LABEL
 # the route's label in the reports.
@@ -42,7 +49,8 @@ proc count_names {file} {
 set pin_count [count_names $::env(NRC_ECO_UNROUTE_PINS)]
 set net_file [eco_setting NRC_ECO_UNROUTE_NETS ""]
 set net_count [expr {$net_file eq "" ? 0 : [count_names $net_file]}]
-if {$pin_count + $net_count == 0} {
+set unroute_all [eco_setting NRC_ECO_UNROUTE_ALL 0]
+if {$pin_count + $net_count == 0 && !$unroute_all} {
   utl::error FLW 970 "top_eco_route: no pins in $::env(NRC_ECO_UNROUTE_PINS) and no nets to route again"
 }
 set unrouted {}
@@ -53,6 +61,18 @@ if {$net_count > 0} {
   lappend unrouted {*}[eco_unroute_nets $net_file]
 }
 puts "top_eco_route: wires taken off [llength $unrouted] nets: [join $unrouted {, }]"
+if {$unroute_all} {
+  if {![grt::have_routes]} {
+    utl::error FLW 969 "top_eco_route: the database keeps no global route guides to route every net by"
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend unrouted [$net getName]
+    }
+  }
+  puts "top_eco_route: wires taken off every signal net, [llength $unrouted] in all; guides kept"
+}
 
 set drvs [eco_detailed_route $label]
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
@@ -64,7 +84,8 @@ if {$violations ne ""} {
 global_connect
 set file [open $::env(REPORTS_DIR)/top_eco.rpt a]
 puts $file "route of $output again ($label): wires taken off [llength $unrouted] nets at\
-  $pin_count pins and $net_count nets named; router violations $drvs; [expr {[clock seconds] - $start}] s"
+  $pin_count pins and $net_count nets named[expr {$unroute_all ? " and every signal net" : ""}];\
+  router violations $drvs; [expr {[clock seconds] - $start}] s"
 close $file
 write_db $::env(RESULTS_DIR)/$output.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
