@@ -310,6 +310,132 @@ proc eco_unroute_nets {file} {
   return $unrouted
 }
 
+# Keep-off strips for the violations in a detailed route report that lie between a top wire and
+# a hardened block's obstruction. The router can leave a wire end or a via's enclosure closer to
+# a block's edge than the layer's spacing allows, and on run top-r19 such a violation at slice 3's
+# north edge stayed through 40 passes of the router. For each such violation this puts a routing
+# obstruction on its layer: from the block's edge outward by width_um, along the edge over the
+# violation's extent and margin_um either side, unless a signal pin of the block on that layer
+# comes within margin_um of it (the strip would bar its access; the net is then routed again
+# without one). Returns {obstructions nets}: the strips, to be taken away after the route, and the names
+# of the violations' top nets. A violation on a block with no edge near it, an unparsed report
+# line or a report without violations is an error.
+proc eco_keepoff_strips {report width_um margin_um} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDefUnits]
+  set width [expr {round($width_um * $dbu)}]
+  set margin [expr {round($margin_um * $dbu)}]
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  set violations {}
+  set srcs {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string match "violation type:*" $line] || [string match "comment:*" $line]} {
+      continue
+    }
+    if {[string match "srcs:*" $line]} {
+      set srcs [lrange [split [regsub -all {\s+} [string range $line 5 end] " "] " "] 0 end]
+      continue
+    }
+    if {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+        $line -> x1 y1 x2 y2 layer]} {
+      lappend violations [list $srcs $x1 $y1 $x2 $y2 $layer]
+      continue
+    }
+    utl::error FLW 966 "top_eco: unparsed line in $report: $line"
+  }
+  if {[llength $violations] == 0} {
+    utl::error FLW 967 "top_eco: no violations in $report"
+  }
+  set strips {}
+  set nets [dict create]
+  foreach violation $violations {
+    lassign $violation srcs x1 y1 x2 y2 layer_name
+    set macro ""
+    foreach src $srcs {
+      if {[string match "inst:*" $src]} {
+        set inst [$block findInst [string range $src 5 end]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+          set macro $inst
+        }
+      } elseif {[string match "net:*" $src]} {
+        dict set nets [string range $src 4 end] 1
+      }
+    }
+    if {$macro eq ""} {
+      continue
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      utl::error FLW 968 "top_eco: violation on $layer_name, no routing layer, in $report"
+    }
+    set bx1 [expr {round($x1 * $dbu)}]
+    set by1 [expr {round($y1 * $dbu)}]
+    set bx2 [expr {round($x2 * $dbu)}]
+    set by2 [expr {round($y2 * $dbu)}]
+    set box [$macro getBBox]
+    if {$by1 >= [$box yMax] - 1} {
+      set strip [list [expr {$bx1 - $margin}] [$box yMax] [expr {$bx2 + $margin}] [expr {[$box yMax] + $width}]]
+    } elseif {$by2 <= [$box yMin] + 1} {
+      set strip [list [expr {$bx1 - $margin}] [expr {[$box yMin] - $width}] [expr {$bx2 + $margin}] [$box yMin]]
+    } elseif {$bx1 >= [$box xMax] - 1} {
+      set strip [list [$box xMax] [expr {$by1 - $margin}] [expr {[$box xMax] + $width}] [expr {$by2 + $margin}]]
+    } elseif {$bx2 <= [$box xMin] + 1} {
+      set strip [list [expr {[$box xMin] - $width}] [expr {$by1 - $margin}] [$box xMin] [expr {$by2 + $margin}]]
+    } else {
+      utl::error FLW 965 "top_eco: violation at ($x1, $y1) - ($x2, $y2) on $layer_name lies on no edge of [$macro getName]"
+    }
+    lassign $strip sx1 sy1 sx2 sy2
+    set barred 0
+    set orient [$macro getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+      utl::error FLW 963 "top_eco: [$macro getName] stands at $orient, which the keep-off strips do not read"
+    }
+    set ox [$box xMin]
+    set oy [$box yMin]
+    set mw [[$macro getMaster] getWidth]
+    set mh [[$macro getMaster] getHeight]
+    foreach iterm [$macro getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] ne $layer} {
+            continue
+          }
+          set px1 [$geometry xMin]
+          set px2 [$geometry xMax]
+          set py1 [$geometry yMin]
+          set py2 [$geometry yMax]
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$mw - $px2}] [expr {$mw - $px1}]] px1 px2
+          }
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$mh - $py2}] [expr {$mh - $py1}]] py1 py2
+          }
+          if {$ox + $px2 > $sx1 - $margin && $ox + $px1 < $sx2 + $margin
+              && $oy + $py2 > $sy1 - $margin && $oy + $py1 < $sy2 + $margin} {
+            set barred 1
+          }
+        }
+      }
+    }
+    if {$barred} {
+      utl::warn FLW 964 "top_eco: no keep-off strip on $layer_name at ($x1, $y1): a pin of [$macro getName] is near"
+      continue
+    }
+    lappend strips [odb::dbObstruction_create $block $layer $sx1 $sy1 $sx2 $sy2]
+    puts [format "Top ECO: keep-off strip on %s at (%.3f, %.3f) - (%.3f, %.3f) beside %s" $layer_name \
+      [expr {$sx1 / double($dbu)}] [expr {$sy1 / double($dbu)}] [expr {$sx2 / double($dbu)}] \
+      [expr {$sy2 / double($dbu)}] [$macro getName]]
+  }
+  return [list $strips [dict keys $nets]]
+}
+
 # Route the nets without wires among the kept ones, with the route stage's settings. The
 # database as it stands before the route is written first (<output>_preroute.odb), so that a
 # route that the router stops can be run again in a session of its own (top_eco_route.tcl).

@@ -23,7 +23,11 @@
 # did. On run top-r19's second pass, routes with the nets of the reports taken off kept 2
 # violations between top wires and slice 3's obstruction at its north-east corner from the
 # router's tenth pass to its 43rd; the route stage, which routes every net, had ended with none
-# on the same floorplan.
+# on the same floorplan. Where violations stay after that too, NRC_ECO_UNROUTE_ALL=2 also routes
+# every net globally again with the route stage's settings, since the guides that the ECO's
+# incremental global routes add may overfill a region (they are routed with -allow_congestion):
+# on that pass the guides in the gcells along slice 3's east edge at its corner had grown from
+# the route stage's, whose global route ended without overflow.
 #
 # NRC_ECO_OUTPUT names the step's database (<output>.odb, <output>.sdc), NRC_ECO_ROUTE_LABEL
 # the route's label in the reports.
@@ -32,7 +36,7 @@ source $::env(NRC_ROOT)/flow/scripts/top_eco_lib.tcl
 set start [clock seconds]
 set output $::env(NRC_ECO_OUTPUT)
 set label [eco_setting NRC_ECO_ROUTE_LABEL retry]
-eco_load ${output}_preroute.odb
+eco_load [eco_setting NRC_ECO_ROUTE_INPUT ${output}_preroute.odb]
 source $::env(FASTROUTE_TCL)
 source $::env(NRC_ROOT)/flow/scripts/top_grt_pre.tcl
 set block [ord::get_db_block]
@@ -50,7 +54,8 @@ set pin_count [count_names $::env(NRC_ECO_UNROUTE_PINS)]
 set net_file [eco_setting NRC_ECO_UNROUTE_NETS ""]
 set net_count [expr {$net_file eq "" ? 0 : [count_names $net_file]}]
 set unroute_all [eco_setting NRC_ECO_UNROUTE_ALL 0]
-if {$pin_count + $net_count == 0 && !$unroute_all} {
+set keepoff [eco_setting NRC_ECO_KEEPOFF ""]
+if {$pin_count + $net_count == 0 && !$unroute_all && $keepoff eq ""} {
   utl::error FLW 970 "top_eco_route: no pins in $::env(NRC_ECO_UNROUTE_PINS) and no nets to route again"
 }
 set unrouted {}
@@ -61,6 +66,27 @@ if {$net_count > 0} {
   lappend unrouted {*}[eco_unroute_nets $net_file]
 }
 puts "top_eco_route: wires taken off [llength $unrouted] nets: [join $unrouted {, }]"
+# Keep-off strips beside the slices' edges where the violations of a route that ended with a few
+# (NRC_ECO_KEEPOFF, its report; the database is then that route's, NRC_ECO_ROUTE_INPUT) lie
+# against a slice's obstruction, and the wires off the nets that the report names; the strips
+# go again after the route
+set strips {}
+if {$keepoff ne ""} {
+  lassign [eco_keepoff_strips $keepoff 0.06 1.0] strips keep_nets
+  set wanted [dict create]
+  foreach name $keep_nets {
+    dict set wanted [string map {\\ ""} $name] 1
+  }
+  foreach net [$block getNets] {
+    if {[dict exists $wanted [string map {\\ ""} [$net getName]]] && ![$net isSpecial]
+        && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend unrouted [$net getName]
+    }
+  }
+  puts "top_eco_route: [llength $strips] keep-off strips; wires taken off the nets of $keepoff:\
+    [join $keep_nets {, }]"
+}
 if {$unroute_all} {
   if {![grt::have_routes]} {
     utl::error FLW 969 "top_eco_route: the database keeps no global route guides to route every net by"
@@ -71,10 +97,27 @@ if {$unroute_all} {
       lappend unrouted [$net getName]
     }
   }
-  puts "top_eco_route: wires taken off every signal net, [llength $unrouted] in all; guides kept"
+  if {$unroute_all >= 2} {
+    # A new global route of every net, with the route stage's settings
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$label.rpt \
+      -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+    puts "top_eco_route: wires taken off every signal net, [llength $unrouted] in all; global\
+      route of every net again"
+  } else {
+    puts "top_eco_route: wires taken off every signal net, [llength $unrouted] in all; guides kept"
+  }
 }
 
-set drvs [eco_detailed_route $label]
+set failed [catch {eco_detailed_route $label} drvs options]
+foreach strip $strips {
+  odb::dbObstruction_destroy $strip
+}
+if {$failed} {
+  if {[llength $strips] > 0} {
+    write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+  }
+  error $drvs [dict get $options -errorinfo]
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 set violations [check_placement -verbose]
@@ -84,7 +127,7 @@ if {$violations ne ""} {
 global_connect
 set file [open $::env(REPORTS_DIR)/top_eco.rpt a]
 puts $file "route of $output again ($label): wires taken off [llength $unrouted] nets at\
-  $pin_count pins and $net_count nets named[expr {$unroute_all ? " and every signal net" : ""}];\
+  $pin_count pins and $net_count nets named[expr {$keepoff ne "" ? ", [llength $strips] keep-off strips" : ""}][expr {$unroute_all ? " and every signal net" : ""}][expr {$unroute_all >= 2 ? ", global route again" : ""}];\
   router violations $drvs; [expr {[clock seconds] - $start}] s"
 close $file
 write_db $::env(RESULTS_DIR)/$output.odb
