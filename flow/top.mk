@@ -206,7 +206,10 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 # 11 added; 15 nets routed again, 0 violations). A probe with the func constraints on the
 # extraction after it read the scan chain end at scan_out[1] +34.4 ps at FF (from +57.9 ps)
 # and mbist_done -40.4 ps (from -53.7 ps), with hold -6.7 ps at FF on 11 endpoints for the
-# pass after it to repair.
+# pass after it to repair. With TOP_ECO_PORT_PASSES=2 (the default) a second hold, setup and
+# slew pass follows on that pass's extraction, at the second pass's hold margin: on run top-r19
+# the pass after the port step read hold -1.8 ps at FF on 8 endpoints on its extraction (+10.0
+# ps in its own view).
 # Each session that routes runs under top_eco_retry.sh: where the detailed router stops with
 # DRT-1231 (a pin without an access point in one of its windows, top_eco_route.tcl) or ends with
 # violations, the step's database before the route is routed again in a session of its own with
@@ -237,6 +240,7 @@ TOP_ECO_PORT_SKEW ?= 35
 TOP_ECO_PORT_SETUP_MARGIN ?= 5
 TOP_ECO_PORT_MAX_ADD ?= 8
 TOP_ECO_PORT_MIN_GAIN ?= 2
+TOP_ECO_PORT_PASSES ?= 2
 ifeq ($(TOP_ECO_REPEAT_SESSION),1)
 TOP_ECO_SKEW_INPUT = NRC_ECO_INPUT=5_4_repeat.odb NRC_ECO_INPUT_LABEL=repeat
 endif
@@ -262,7 +266,7 @@ TOP_ECO_SETTINGS = TOP_ECO_HOLD=$(TOP_ECO_HOLD) \
 	TOP_ECO_DATA_REPEAT_UM=$(TOP_ECO_DATA_REPEAT_UM) TOP_ECO_DATA_REPEATER_CELL=$(TOP_ECO_DATA_REPEATER_CELL) \
 	TOP_ECO_PORT=$(TOP_ECO_PORT) TOP_ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) \
 	TOP_ECO_PORT_SETUP_MARGIN=$(TOP_ECO_PORT_SETUP_MARGIN) TOP_ECO_PORT_MAX_ADD=$(TOP_ECO_PORT_MAX_ADD) \
-	TOP_ECO_PORT_MIN_GAIN=$(TOP_ECO_PORT_MIN_GAIN) \
+	TOP_ECO_PORT_MIN_GAIN=$(TOP_ECO_PORT_MIN_GAIN) TOP_ECO_PORT_PASSES=$(TOP_ECO_PORT_PASSES) \
 	TOP_CLOCK_BALANCE_CELL=$(TOP_CLOCK_BALANCE_CELL) \
 	TOP_CLOCK_BALANCE_DRIVE_CELL=$(TOP_CLOCK_BALANCE_DRIVE_CELL) \
 	ASAP7_USE_VT="LVT RVT SLVT"
@@ -429,7 +433,8 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum | $(TOP_STAMPS)/route.done
 		$(TOP_RESULTS)/5_4_eco2.odb $(TOP_RESULTS)/5_4_eco2.sdc \
 		$(TOP_RESULTS)/5_4_eco3.odb $(TOP_RESULTS)/5_4_eco3.sdc \
 		$(TOP_RESULTS)/5_4_port.odb $(TOP_RESULTS)/5_4_port.sdc \
-		$(TOP_RESULTS)/5_4_eco4.odb $(TOP_RESULTS)/5_4_eco4.sdc $(TOP_BUILD)/logs/eco_unroute_pins.txt
+		$(TOP_RESULTS)/5_4_eco4.odb $(TOP_RESULTS)/5_4_eco4.sdc \
+		$(TOP_RESULTS)/5_4_eco5.odb $(TOP_RESULTS)/5_4_eco5.sdc $(TOP_BUILD)/logs/eco_unroute_pins.txt
 	$(call eco_step,5_4_eco_before.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_3_fillcell.odb NRC_ECO_LABEL=before \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
 ifeq ($(TOP_ECO_REPEAT_SESSION),1)
@@ -481,8 +486,20 @@ ifeq ($(TOP_ECO_PORT),1)
 	test -s $(TOP_RESULTS)/5_4_eco4.odb
 	$(call eco_step,5_4_eco_after4.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco4.odb NRC_ECO_LABEL=after4 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after4
+ifeq ($(TOP_ECO_PORT_PASSES),2)
+	$(call eco_step,5_4_eco5.sdc) $(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco5.log 5_4_eco5 $(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_SETUP_REPAIR=1 TOP_ECO_SLEW=$(TOP_ECO_SLEW) \
+		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN_2) \
+		NRC_ECO_INPUT=5_4_eco4.odb NRC_ECO_INPUT_LABEL=after4 NRC_ECO_OUTPUT=5_4_eco5 \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco5
+	test -s $(TOP_RESULTS)/5_4_eco5.odb
+	$(call eco_step,5_4_eco_after5.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco5.odb NRC_ECO_LABEL=after5 \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after5
+	cp $(TOP_RESULTS)/5_4_eco5.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco5.sdc $(TOP_RESULTS)/5_route.sdc
+else
 	cp $(TOP_RESULTS)/5_4_eco4.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco4.sdc $(TOP_RESULTS)/5_route.sdc
+endif
 else
 	cp $(TOP_RESULTS)/5_4_eco3.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco3.sdc $(TOP_RESULTS)/5_route.sdc
