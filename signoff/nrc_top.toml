@@ -77,14 +77,21 @@ input_ns = [0.0, 0.3]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "shift"]
 reason = "core reset pin, synchronized into clk by a three-stage chain"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "shift"]
 reason = "fabric reset pin, synchronized by a three-stage chain into hclk, and into clk where it holds off the capture of the register handshake"
+
+# The shift mode leaves test_mode free, so that its paths are timed at the shift period
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+modes = ["shift"]
+reason = "test mode pin: set before a test and held through it; in the shift mode it reaches the test enable of the status register's clock gate"
 
 [[crossing]]
 scheme = "synchroniser"

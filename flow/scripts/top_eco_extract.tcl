@@ -7,13 +7,14 @@
 # NRC_ECO_DB names the database, NRC_ECO_LABEL the SPEF (5_4_eco_LABEL.spef) and the report line.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(NRC_ROOT)/flow/scripts/top_eco_lib.tcl
-eco_load $::env(NRC_ECO_DB)
+eco_load $::env(NRC_ECO_DB) "" 0
 set began [clock seconds]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_$::env(NRC_ECO_LABEL).spef
 write_spef $spef
 eco_read_spef $spef
+eco_read_sdc
 puts "Top ECO: extracted [file tail $spef] in [expr {[clock seconds] - $began}] s"
 if {$::env(NRC_ECO_LABEL) eq "before"} {
   set file [open $::env(REPORTS_DIR)/top_eco.rpt w]

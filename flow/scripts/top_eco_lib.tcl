@@ -2,20 +2,52 @@
 
 # Load a database of the top with the constraints read as the tree stage does, with the scan and
 # test pins free. The stage runs with the SLVT libraries among ASAP7_USE_VT; their cells enter
-# the database here when it has none.
-proc eco_load {odb} {
-  load_design $odb 5_1_grt.sdc
+# the database here when it has none. The parasitics of the routed wires (spef) are read before
+# the constraints, since the port budgets count from the registers' mean clock arrival
+# (at_mean_arrival), which the SDC fixes, as a reference pin, when it is read. The flow's
+# load_design also reads the SDC that the global route stage wrote, whose reference pins were
+# chosen on that stage's estimates: on run top-r19 that put the input out_ready 66 ps earlier at
+# SS than sign-off, on the final layout, put it, so the ECO saw setup at +45.1 ps on the path
+# from out_ready to the output stage's clock gate where sign-off read -21.4 ps, and it had
+# stretched that path with nine hold buffers. With sdc 0 the constraints are left for
+# eco_read_sdc (the extraction session reads them after its extraction).
+proc eco_load {odb {spef ""} {sdc 1}} {
+  set db [ord::get_db]
+  if {[$db getChip] ne "NULL" && [[$db getChip] getBlock] ne "NULL"} {
+    utl::error FLW 962 "top_eco: a design is loaded already"
+  }
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/$odb
+  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    log_cmd source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    log_cmd source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    log_cmd source $::env(PLATFORM_DIR)/setRC.tcl
+  }
   if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
     read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   }
   if {[get_lib_cells -quiet */INVx1_ASAP7_75t_SL] eq ""} {
     utl::error FLW 986 "top_eco: no SLVT Liberty loaded; run the stage with SLVT in ASAP7_USE_VT"
   }
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(NRC_ROOT)/flow/scripts/top_layer_rc.tcl
+  if {$spef ne ""} {
+    eco_read_spef $spef
+  }
+  if {$sdc} {
+    eco_read_sdc
+  }
+}
+
+# Read the flow's constraints, with the clock tree built
+proc eco_read_sdc {} {
   set ::clock_tree_built 1
   read_sdc $::env(NRC_SDC_FILE)
   set_propagated_clock [all_clocks]
-  set_dont_use $::env(DONT_USE_CELLS)
-  source $::env(NRC_ROOT)/flow/scripts/top_layer_rc.tcl
 }
 
 # Read a SPEF of the routed wires into both corners

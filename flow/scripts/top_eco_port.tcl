@@ -28,12 +28,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(NRC_ROOT)/flow/scripts/top_eco_lib.tcl
 source $::env(NRC_ROOT)/flow/scripts/top_clock_balance.tcl
-eco_load [eco_setting NRC_ECO_INPUT 5_4_eco3.odb]
+eco_load [eco_setting NRC_ECO_INPUT 5_4_eco3.odb] \
+  $::env(RESULTS_DIR)/5_4_eco_[eco_setting NRC_ECO_INPUT_LABEL after3].spef
 source $::env(FASTROUTE_TCL)
 source $::env(NRC_ROOT)/flow/scripts/top_grt_pre.tcl
 set start [clock seconds]
 set block [ord::get_db_block]
-eco_read_spef $::env(RESULTS_DIR)/5_4_eco_[eco_setting NRC_ECO_INPUT_LABEL after3].spef
 set bound [eco_setting TOP_ECO_PORT_SKEW 35]
 set setup_margin [eco_setting TOP_ECO_PORT_SETUP_MARGIN 5]
 set max_add [eco_setting TOP_ECO_PORT_MAX_ADD 8]

@@ -13,12 +13,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(NRC_ROOT)/flow/scripts/top_eco_lib.tcl
 source $::env(NRC_ROOT)/flow/scripts/top_clock_balance.tcl
-eco_load [eco_setting NRC_ECO_INPUT 5_3_fillcell.odb]
+eco_load [eco_setting NRC_ECO_INPUT 5_3_fillcell.odb] \
+  $::env(RESULTS_DIR)/5_4_eco_[eco_setting NRC_ECO_INPUT_LABEL before].spef
 source $::env(FASTROUTE_TCL)
 source $::env(NRC_ROOT)/flow/scripts/top_grt_pre.tcl
 set start [clock seconds]
 set block [ord::get_db_block]
-eco_read_spef $::env(RESULTS_DIR)/5_4_eco_[eco_setting NRC_ECO_INPUT_LABEL before].spef
 if {![grt::have_routes]} {
   utl::error FLW 998 "top_eco_repeat: the routed database keeps no global route guides"
 }
