@@ -206,10 +206,13 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 # 11 added; 15 nets routed again, 0 violations). A probe with the func constraints on the
 # extraction after it read the scan chain end at scan_out[1] +34.4 ps at FF (from +57.9 ps)
 # and mbist_done -40.4 ps (from -53.7 ps), with hold -6.7 ps at FF on 11 endpoints for the
-# pass after it to repair. With TOP_ECO_PORT_PASSES=2 (the default) a second hold, setup and
-# slew pass follows on that pass's extraction, at the second pass's hold margin: on run top-r19
-# the pass after the port step read hold -1.8 ps at FF on 8 endpoints on its extraction (+10.0
-# ps in its own view).
+# pass after it to repair. With TOP_ECO_PORT_PASSES=2 (the default) a second hold and setup
+# pass follows on that pass's extraction, at the second pass's hold margin and without slew
+# sizing: on run top-r19 the pass after the port step read hold -1.8 ps at FF on 8 endpoints on
+# its extraction (+10.0 ps in its own view), and a second pass with slew sizing sized up a
+# clock trunk's buffer (max_length6081, BUFx12f to BUFx24), whose rerouted net put the
+# u_merge and u_rle registers' clock about 40 ps later at FF than the pass had estimated: hold
+# -41.4 ps at FF on 376 endpoints on its extraction, from +5.0 ps in its own view.
 # Each session that routes runs under top_eco_retry.sh: where the detailed router stops with
 # DRT-1231 (a pin without an access point in one of its windows, top_eco_route.tcl) or ends with
 # violations, the step's database before the route is routed again in a session of its own with
@@ -487,7 +490,7 @@ ifeq ($(TOP_ECO_PORT),1)
 	$(call eco_step,5_4_eco_after4.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco4.odb NRC_ECO_LABEL=after4 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after4
 ifeq ($(TOP_ECO_PORT_PASSES),2)
-	$(call eco_step,5_4_eco5.sdc) $(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco5.log 5_4_eco5 $(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_SETUP_REPAIR=1 TOP_ECO_SLEW=$(TOP_ECO_SLEW) \
+	$(call eco_step,5_4_eco5.sdc) $(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco5.log 5_4_eco5 $(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_SETUP_REPAIR=1 TOP_ECO_SLEW=0 \
 		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN_2) \
 		NRC_ECO_INPUT=5_4_eco4.odb NRC_ECO_INPUT_LABEL=after4 NRC_ECO_OUTPUT=5_4_eco5 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco5
