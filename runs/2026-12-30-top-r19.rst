@@ -90,24 +90,94 @@ Flow
        (the flow's route of this pass: 4,500, 254, 183 and 54); running when the session ended,
        so its end is not known
      - 35 minutes at the end of the session
+   * - ECO, second pass, route with every wire off and the guides kept (by hand, next session,
+       as ``top_eco_retry.sh`` does from commit cf8bdbc)
+     - from the pass's database before its route, the wires of all 48,641 signal nets taken off
+       and the global route's guides kept, 14 threads: 19,978 violations after the router's
+       first pass, then 4,985, 3,505, 449, 187, 146, 127, 95, 95, 7 and down to 1 by the 20th
+       (``net1934`` on M3 just above slice 3's north edge, x 689.4 um), which stayed for ten
+       passes and then cleared: 0 violations (2,852 s). Extracted: setup -11.0 ps (4), hold at
+       FF -9.3 ps (14), at SS -24.5 ps (55), 80 slew violations (in the pass's own view before
+       its route: +10.5, +6.2, +5.0 and 3)
+     - 48 minutes
+   * - ECO, third pass (SLVT swap alone), from here under ``make top-final TOP_THREADS=14
+       TOP_ECO_RESUME=1`` at commit 3fdb7be
+     - 143 cells swapped to SLVT: setup +11.0 ps; no wire changed
+     - 5 minutes
+   * - ECO, port step
+     - 12 port registers outside 35 ps of the mean clock arrival, 6 groups changed (2 chain
+       buffers out, 86 swapped to SLVT, 20 added), 26 nets routed again, 0 violations
+       (1,054 s). Extracted: setup +11.0 ps, hold at FF -20.6 ps (35), at SS -24.3 ps (54), 80
+       slew violations
+     - 19 minutes
+   * - ECO, pass after the port step (slew sizing, setup and hold repair)
+     - 64 drivers sized for slew (80 to 10 slew violations in its own view), hold repair to
+       +10.0 ps at FF and +10.1 ps at SS in its own view, 980 nets routed again, 0 violations
+       (2,010 s). Extracted: setup +9.7 ps, hold at FF -1.8 ps (8), at SS +2.5 ps, 19 slew
+       violations
+     - 36 minutes
+   * - Sign-off of that layout (layout top-r19e4: final stage of ``make top-final`` at commit
+       3fdb7be, then ``signoff run signoff/nrc_top.toml -D top_build=build/nrc_top_r19e4 -j 6``,
+       without ``--record``, beside the next pass)
+     - slack failed: setup -21.4 ps at SS in func and bist on 8 endpoints, worst ``out_ready``
+       to ``u_outlink/u_output_stage/u_skid_gate/u_icg/ENA`` through nine hold buffers; hold
+       -1.8 ps at FF on 8 endpoints (as the ECO's extraction read). Electrical open: slew over
+       0.32 ns at 19 pins at SS, 5 at TT, 5 at FF, worst ``cross_far_3872/A`` 0.402 ns.
+       Crossings failed: the shift mode, which leaves ``test_mode`` free since commit b097c54,
+       showed the reset pins' synchronizers and ``test_mode`` to the status register's clock
+       gate with no entry (with the entries of commit 2994ba9 the check passes 12 of 12 on this
+       layout). Clocks (port skew and clock slew), LVS, IR, gate-level simulation, routing and
+       the constraints' checks passed
+     - see below
+   * - ECO, second pass after the port step, first try (commit 76dcde6)
+     - stopped during its route when the sign-off above showed that the ECO read the port
+       budgets wrong: its sessions read the SDC that the global route stage wrote, whose
+       reference pins for the port budgets (``at_mean_arrival``) came from that stage's
+       estimates. Read from the layout above, the ECO put ``out_ready`` 66 ps earlier at SS
+       than sign-off did (setup +45.1 ps where sign-off read -21.4 ps), so it had repaired hold
+       on that path (nine buffers) that sign-off does not see. From commit 2994ba9 every ECO
+       session reads the parasitics first and the constraints after them; on the same layout it
+       then reads -18.5 ps on that path, and +63.0 ps of hold at FF
+     - 25 minutes, lost
+   * - ECO, second pass after the port step, second try (commit 2994ba9, by hand as
+       ``flow/top.mk`` runs it; 5_4_eco5)
+     - in its own view on the extraction of the pass before: setup -18.5 ps (the ``out_ready``
+       path), hold at FF -1.8 ps; slew sizing of 17 drivers took hold at FF to -8.0 ps (136),
+       the SLVT swap (97 cells) setup to +13.3 ps, hold repair to +5.0 ps at FF and +5.5 ps at
+       SS; 639 nets routed again, 0 violations. Extracted: setup -4.8 ps (3), hold at FF
+       -41.4 ps (376), at SS -16.3 ps (66), 9 slew violations. The slew sizing had sized up a
+       clock trunk's buffer (``max_length6081``, BUFx12f to BUFx24, which drives ``wire6107``),
+       and with that net routed again the ``u_merge`` and ``u_rle`` registers' clock came about
+       40 ps later at FF than the pass had estimated (capture at 668.5 ps against launch at
+       493.2 ps on the worst path). The final stage on it was stopped. From commit 7d6994f this
+       pass sizes nothing for slew
+     - 55 minutes
 
-The cause of the stuck violations is not established. The placement at that corner is the
-same as before the pass (one flip-flop above it swapped to SLVT); the nets whose wires the
-pass changed reach the corner, and the router's passes move the violations between them
-rather than clear them. The repeater session, the skew step and the first pass routed the same
-corner clean. The frame as tried is not a fix, since it was laid over wires that cross it.
-The frame with the nets round it routed afresh had not shown within four passes that it
-converges. Still untried: a keep-out round the slices' corners from the top's floorplan on, which needs the top laid out
-again; and a look at which of the pass's 65 resized drivers and hold buffers feed the nets
-that reach the corner.
+Why the second pass's routes stuck
+----------------------------------
 
-The build folder keeps every finished step (up to the first pass's extraction) and the
-second pass's database before its route, as the pass wrote it (the trials' databases were
-written beside it and it was put back). ``make top-final TOP_ECO_RESUME=1`` would run the
-second pass again from its start, with its repair, and its route would most likely stop in the
-same way; the next run of this stage needs a change at that corner first.
+Read from the second pass's database before its route (a probe session, not in the flow):
+the nets whose wires the pass took off (360 of them) include most of the status registers'
+nets, which run from the registers above slice 3's north-east corner (x 687 to 690 um, y 194
+to 200 um) to their sources in ``u_merge``, 60 to 90 um south in the east strip, so every one
+turns round that corner. The guides that the ECO's incremental global routes (with
+``-allow_congestion``) had added there had filled the gcells at the corner beyond their
+tracks: in the gcell just outside the corner, 25 guides on M3 (about 16 tracks) and 17 on M2,
+against 22 and 15 after the first pass, and 17 to 21 on M3 in each gcell along the slice's
+east edge below it. The route stage's global route, over all nets, had ended with no overflow
+on any layer. Two probes to give those nets new guides round a routing obstruction at the
+corner by an incremental global route left their guides as they were (the 111 nets through
+the corner were marked by detaching and attaching a pin, then by moving a cell of each and
+back); a global route of every net on that database ended with no overflow (not used).
+The route of every net with the guides kept converged; its last violation was again an M3
+wire end just above slice 3's north edge, which the router cleared after ten passes.
+``top_eco_retry.sh`` now first routes a step that ends with 20 violations or fewer again from
+its own database with keep-off strips beside the slice's edge at each violation, and then
+routes every net (guides kept, then a new global route as well); the keep-off strips have not
+been used on a route yet.
 
-Figures are the flow's OpenRCX extraction with the func constraints (``reports/top_eco.rpt``).
-The skew step's setup of -120.2 ps on 13 endpoints is for the passes after it to take back, as
-on run top-r16k. The run has not reached its final stage, so nothing of it has been through
-sign-off.
+The record of the session that ended before this one said the next run of this stage needed a
+change at that corner first; the route of every net cleared it without one.
+
+Figures of the ECO are the flow's OpenRCX extraction with the func constraints
+(``reports/top_eco.rpt``).
