@@ -558,16 +558,17 @@ placed standard cells without taps, endcaps, fill or decap.
    * - top-r19
      - top
      - b097c54 (a comment in ``flow/nrc_top/flow.sdc`` aside), ``make top-final`` from an
-       empty build folder, 10 threads, resumed for the first pass; 63d641a from the second
-     - detailed route (0 violations); timing ECO through its first pass (its extraction:
-       setup -110.2 ps, hold at FF -9.3 ps, one endpoint each); the second pass's route held 2
-       to 4 violations at slice 3's north-east corner and was stopped
-     - -110.2 (ECO's extraction after the first pass; -223.7 before the ECO)
-     - -110
-     - -9.3
+       empty build folder, 10 threads, resumed for the first pass; ECO steps from the second
+       pass at 63d641a to 7d6994f, 14 threads
+     - detailed route (0 violations); timing ECO through the pass after the port step (layout
+       top-r19e4, whole sign-off without --record: slack and crossings failed, electrical open,
+       26 passed); the last pass (5_4_eco5) routed clean, not yet signed off
+     - -21.4 (sign-off of top-r19e4)
+     - -50.6
+     - -1.8
      - 0
-     - 0 router violations
-     - n/a
+     - 0 router violations; sign-off DRC passed
+     - 49,320 (top-r19e4, ECO count)
      - n/a
      - ``runs/2026-12-30-top-r19.rst``
 

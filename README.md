@@ -23,26 +23,33 @@ with the inputs of run slice-r5, signed off with the shift mode timing `scan_en`
 from their ports and with the bench case `test=delay_step`. Run slice-r5 had printed it before
 with `scan_en` and `test_mode` held at 1 in the shift mode (`runs/slice-r5-signoff.txt`).
 
-The top is not signed off. The build folders of its earlier layouts, top-r16p among them, were
-lost when the build machine was replaced, and the shift mode has changed since their sign-off,
-so no layout of the top has been signed off with the current constraints. The top is being
-rebuilt from the committed flow by `make top-final` (run top-r19, `runs/2026-12-30-top-r19.rst`).
-Its detailed route reached 0 violations (967,330 um of wire); the timing ECO's repeater
-session, skew step and first pass routed clean, and the first pass's extraction read setup
--110.2 ps and hold -9.3 ps at FF and -13.8 ps at SS, one endpoint each, with 121 slew
-violations (from -223.7 ps, -171.9 ps, -112.9 ps and 443 before the ECO). The first pass was
-taken up after a session stop with `make top-final TOP_ECO_RESUME=1`, which keeps the
-finished steps. The second pass's route did not converge: two to four violations between top
-wires and slice 3's obstruction at its north-east corner stayed from the router's tenth pass
-on, in two routes, and a third, with routing obstructions laid round that corner over the
-kept wires, was worse (315 violations after eight passes) and was stopped; a fourth, with the
-637 nets round the corner also routed afresh, was at 415 violations after four passes when the
-session ended. So the ECO has not
-reached its third pass, and the final stage, sign-off and the own scripts on the top have not
-run; the record lists what is still untried at that corner. The figures of the top below come from
-layout top-r16p (`runs/2026-12-28-top-r16p.rst`), signed off at commit a35cb2b with `scan_en`
-and `test_mode` held at 1 in the shift mode: that sign-off did not time `scan_en` to the scan
-flip-flops, so the top's shift mode stays open until a new layout is signed off.
+The top is not signed off. No layout of the top has passed sign-off with the current shift
+mode, which times `scan_en` and `test_mode` from their ports. Run top-r19
+(`runs/2026-12-30-top-r19.rst`) rebuilds the top from an empty build folder by `make top-final`
+with the committed flow; its detailed route and every step of the timing ECO up to the pass
+after the port step routed to 0 violations. The second pass's route stuck at slice 3's
+north-east corner until it was routed again with every wire taken off and the global route's
+guides kept (0 violations in 48 minutes; the ECO's incremental global routes had overfilled the
+gcells at that corner). The layout after the pass behind the port step (top-r19e4) went
+through the whole sign-off without `--record` (`runs/top-r19e4-signoff.txt`): 26 checks
+passed, DRC, LVS, IR (1.50% against 1.6%), power (264.2 mW), gate-level simulation (18 of 18),
+routing, clock slew (47.3 ps against 60 ps) and port skew at every corner (40.2 ps at FF
+against 47.05 ps) among them; in the shift mode `scan_en` is timed to the SE pins (worst
+setup from `scan_en` +4.68 ns at SS). It failed slack: setup -21.4 ps at SS on 8 endpoints,
+`out_ready` to the output stage's clock gate behind nine hold buffers, and hold -1.8 ps at FF
+on 8 endpoints; crossings, for the shift mode's unlisted reset synchronizers and `test_mode`
+(the entries added since pass on that layout); and electrical stayed open (slew over 0.32 ns
+at 19 pins at SS, worst 0.402 ns at `cross_far_3872/A`). The setup miss came from the ECO,
+which read the port budgets from reference pins chosen on the global route's estimates and put
+`out_ready` 66 ps earlier than sign-off; its sessions now read the parasitics before the
+constraints. A last hold and setup pass on that view (5_4_eco5, 97 cells swapped to SLVT,
+hold repair on 8 endpoints, 214 nets routed again, 0 violations) finished at the end of this
+session; its extraction, final stage and sign-off had not been read when this file was
+written, so no figure of the top below comes from it.
+
+The figures of the top in the table still come from layout top-r16p
+(`runs/2026-12-28-top-r16p.rst`), signed off at commit a35cb2b with `scan_en` and `test_mode`
+held at 1 in the shift mode, except where a row names top-r19e4.
 
 Layout top-r16p is layout top-r16q3 (`runs/2026-12-28-top-r16q.rst`) taken
 through the ECO's port step (`flow/scripts/top_eco_port.tcl`, commit a35cb2b) and one more
@@ -80,12 +87,16 @@ The flow now runs the repeater session, slew sizing and the port step by default
 (`TOP_ECO_REPEAT_SESSION ?= 1`, `TOP_ECO_SLEW ?= 1`, `TOP_ECO_PORT ?= 1`); runs top-r16q and
 top-r16p ran those steps from a driver script of their own, and `make top-eco` has not run them
 end to end. Every routing session of the ECO runs under
-`flow/scripts/top_eco_retry.sh`, which routes the step's database again, up to five times,
+`flow/scripts/top_eco_retry.sh`, which routes the step's database again, up to seven times:
 with the wires taken off the nets at the pin where the detailed router stopped with DRT-1231 (a
-pin without an access point in one of its windows; commit e9b9095) and off the nets named in
-its violation report where the route ended with violations (commit b3e06c1); the nets of every
-pin that stopped a route of the stage lose their wires before each later route of it (commit
-63d641a). On run top-r19 each of the first three routes stopped on the same SE pin.
+pin without an access point in one of its windows; commit e9b9095); after a route that ended
+with 20 violations or fewer, from that route's own database with keep-off strips beside the
+slices' edges at the violations (commit 3fdb7be; not yet used on a route); after others, with
+the wires taken off the nets named in its violation report (commit b3e06c1), then off every
+signal net with the guides kept, then with a new global route as well (commits cf8bdbc and
+3fdb7be). The nets of every pin that stopped a route of the stage lose their wires before each
+later route of it (commit 63d641a). On run top-r19 each of the first three routes stopped on
+the same SE pin.
 
 The skew step (`flow/scripts/top_eco_skew.tcl`, `top_eco_skew.py`) takes the hold misses out
 at the clock before any hold buffer goes in: on the extracted routes it writes the paths near
@@ -151,10 +162,10 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +27.1 ps (every mode); top +15.2 ps, every mode and corner passing, after the ECO; -188.0 ps (320 endpoints) before it; flat across the hierarchy +7.6 ps | slice-r6, top-r16p (`runs/top-r16p-signoff.txt`), top-r16 |
-| Hold at FF, every mode | slack >= 0 | slice +11.9 ps, the shift mode timing `scan_en` to every SE pin; top +0.005 ps at FF (shift mode with `scan_en` held at 1), every mode and corner passing (+9.1 ps at SS; top-r16q3 +8.2 ps at FF); flat across the hierarchy +0.0 ps at FF, no failing endpoint; run top-r16s read -168.1 ps (1,012 endpoints) | slice-r6, top-r16p, top-r16q3, top-r16s |
-| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r16p: 37.2 ps, all 98 port registers within the bound at every corner; clock slew 55.6 ps, passing; top-r16q3: 55.8 ps at FF on 2 of 98 port registers (worst a scan chain end); top-r16m4: 51.9 ps at FF, clock slew 180.8 ps on 20 of 7,550 pins; top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF | top-r16p (`runs/top-r16p-signoff.txt`), top-r16q3, top-r16m4, top-r16k |
-| Data slew | 0.32 ns | top-r16p: 32 pins over at SS (29 at TT, 30 at FF), 30 of them clock pins on six trunk nets from the north strip, worst 0.818 ns; top-r16q3: 110 pins at SS; top-r16m4: 428 pins over at SS, worst 1.24 ns (`wire476`); top-r16k: 420 pins | top-r16p, top-r16q3, top-r16m4, top-r16k |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +27.1 ps (every mode); top-r19e4 -21.4 ps at SS on 8 endpoints in func and bist (`out_ready` to a clock gate enable), failing; top-r16p +15.2 ps, every mode and corner passing, after the ECO; -188.0 ps (320 endpoints) before it; flat across the hierarchy +7.6 ps | slice-r6, top-r19e4 (`runs/top-r19e4-signoff.txt`), top-r16p (`runs/top-r16p-signoff.txt`), top-r16 |
+| Hold at FF, every mode | slack >= 0 | slice +11.9 ps, the shift mode timing `scan_en` to every SE pin; top-r19e4 -1.8 ps at FF on 8 endpoints in every mode, failing, with `scan_en` timed in the shift mode; top-r16p +0.005 ps at FF (shift mode with `scan_en` held at 1), every mode and corner passing (+9.1 ps at SS; top-r16q3 +8.2 ps at FF); flat across the hierarchy +0.0 ps at FF, no failing endpoint; run top-r16s read -168.1 ps (1,012 endpoints) | slice-r6, top-r19e4, top-r16p, top-r16q3, top-r16s |
+| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r19e4: 40.2 ps at FF, 0 of 98 port registers over at every corner; clock slew 47.3 ps, passing; top-r16p: 37.2 ps, all 98 port registers within the bound at every corner; clock slew 55.6 ps, passing; top-r16q3: 55.8 ps at FF on 2 of 98 port registers (worst a scan chain end); top-r16m4: 51.9 ps at FF, clock slew 180.8 ps on 20 of 7,550 pins; top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF | top-r19e4, top-r16p (`runs/top-r16p-signoff.txt`), top-r16q3, top-r16m4, top-r16k |
+| Data slew | 0.32 ns | top-r19e4: 19 pins over at SS (5 at TT, 5 at FF), worst 0.402 ns at `cross_far_3872/A`, data pins at long-wire buffers; top-r16p: 32 pins over at SS (29 at TT, 30 at FF), 30 of them clock pins on six trunk nets from the north strip, worst 0.818 ns; top-r16q3: 110 pins at SS; top-r16m4: 428 pins over at SS, worst 1.24 ns (`wire476`); top-r16k: 420 pins | top-r19e4, top-r16p, top-r16q3, top-r16m4, top-r16k |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
@@ -188,13 +199,11 @@ per-instance IR, utilization and SLVT share, density, netlist BIST and the scan 
 (`flow/scripts/scan_enable_check.tcl`) are each seen failing on a bad input.
 
 Open: a signed-off top. No layout of the top has been signed off with the current shift
-constraints, and the last one signed off (top-r16p) failed the electrical check (slew over
-0.32 ns at 32 pins at SS, 30 of them on six clock trunk nets; `signoff/pending`); its build
-folder is lost, and run top-r19, which rebuilds the top with the flow's trunk repeaters,
-stopped in the timing ECO's second pass on route violations at slice 3's north-east corner; the four-state reset case
-`core_x` on the top's netlist; `make top-eco` with the repeater session, slew sizing and port
-step has not run end to end, nor `make signoff` from a clean checkout; the top's views and
-hand-off, which follow a signed-off top. Also open: the slice's utilization (51.9% against
+constraints. Layout top-r19e4 failed slack (setup -21.4 ps, hold -1.8 ps) and left electrical
+open (slew over 0.32 ns at 19 pins at SS; `signoff/pending`); the last pass of run top-r19,
+which takes the setup and hold misses on, routed clean but has not been through the final stage
+and sign-off; the four-state reset case `core_x` on the top's netlist; `make signoff` from a
+clean checkout; the top's views and hand-off, which follow a signed-off top. Also open: the slice's utilization (51.9% against
 53%) and density map (92% against 85% in one bin on run slice-r6); the top's size (28,254 synthesized cells
 against an estimate of 12,000 and the planned 24,000 of its limits) and the slice's (37,067
 against 26,000). Ten surviving mutants are argued equivalent in `doc/verification.rst`, not
