@@ -153,6 +153,17 @@ Flow
        pass sizes nothing for slew
      - 55 minutes
 
+The third try of the second pass after the port step (commit 7d6994f, no slew sizing; by hand
+as ``flow/top.mk`` runs it) swapped 97 cells to SLVT (setup +13.3 ps in its own view, which now
+counts the port budgets on the extracted parasitics), repaired hold on 8 endpoints to +5.1 ps at
+FF and +8.0 ps at SS, and routed its 214 changed nets to 0 violations. The first ``make
+top-final`` after it built the final stage from the second try's database: ``5_route.odb`` is
+copied by the ECO recipe, which had finished with that try, and the change to the recipe that
+dropped the slew sizing (a literal in ``flow/top.mk``) does not enter the stage's checksum. That
+final stage was stopped, the ECO's stamp removed by hand, and ``make top-final
+TOP_ECO_RESUME=1`` run again, which extracts the third try and copies it. Its extraction, final
+stage and sign-off had not been read when this record was last written.
+
 Why the second pass's routes stuck
 ----------------------------------
 
