@@ -161,8 +161,9 @@ top-final`` after it built the final stage from the second try's database: ``5_r
 copied by the ECO recipe, which had finished with that try, and the change to the recipe that
 dropped the slew sizing (a literal in ``flow/top.mk``) does not enter the stage's checksum. That
 final stage was stopped, the ECO's stamp removed by hand, and ``make top-final
-TOP_ECO_RESUME=1`` run again, which extracts the third try and copies it. Its extraction, final
-stage and sign-off had not been read when this record was last written.
+TOP_ECO_RESUME=1`` run again, which extracts the third try and copies it. Extracted: setup
++13.4 ps at SS, hold +1.8 ps at FF and +8.2 ps at SS, 19 slew violations (the pass sized nothing
+for slew). Its final stage and sign-off had not finished when this record was last written.
 
 Why the second pass's routes stuck
 ----------------------------------

@@ -43,9 +43,10 @@ at 19 pins at SS, worst 0.402 ns at `cross_far_3872/A`). The setup miss came fro
 which read the port budgets from reference pins chosen on the global route's estimates and put
 `out_ready` 66 ps earlier than sign-off; its sessions now read the parasitics before the
 constraints. A last hold and setup pass on that view (5_4_eco5, 97 cells swapped to SLVT,
-hold repair on 8 endpoints, 214 nets routed again, 0 violations) finished at the end of this
-session; its extraction, final stage and sign-off had not been read when this file was
-written, so no figure of the top below comes from it.
+hold repair on 8 endpoints, 214 nets routed again, 0 violations) reads setup +13.4 ps at SS,
+hold +1.8 ps at FF and +8.2 ps at SS on its own extraction (the flow's OpenRCX, func
+constraints), with 19 slew violations; its final stage and sign-off had not finished when this
+file was written, so no sign-off figure of the top below comes from it.
 
 The figures of the top in the table still come from layout top-r16p
 (`runs/2026-12-28-top-r16p.rst`), signed off at commit a35cb2b with `scan_en` and `test_mode`
@@ -201,8 +202,8 @@ per-instance IR, utilization and SLVT share, density, netlist BIST and the scan 
 Open: a signed-off top. No layout of the top has been signed off with the current shift
 constraints. Layout top-r19e4 failed slack (setup -21.4 ps, hold -1.8 ps) and left electrical
 open (slew over 0.32 ns at 19 pins at SS; `signoff/pending`); the last pass of run top-r19,
-which takes the setup and hold misses on, routed clean but has not been through the final stage
-and sign-off; the four-state reset case `core_x` on the top's netlist; `make signoff` from a
+which takes the setup and hold misses on, routed clean and meets setup and hold on the flow's
+extraction, but has not been through sign-off; the four-state reset case `core_x` on the top's netlist; `make signoff` from a
 clean checkout; the top's views and hand-off, which follow a signed-off top. Also open: the slice's utilization (51.9% against
 53%) and density map (92% against 85% in one bin on run slice-r6); the top's size (28,254 synthesized cells
 against an estimate of 12,000 and the planned 24,000 of its limits) and the slice's (37,067
