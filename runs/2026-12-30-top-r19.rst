@@ -163,7 +163,11 @@ dropped the slew sizing (a literal in ``flow/top.mk``) does not enter the stage'
 final stage was stopped, the ECO's stamp removed by hand, and ``make top-final
 TOP_ECO_RESUME=1`` run again, which extracts the third try and copies it. Extracted: setup
 +13.4 ps at SS, hold +1.8 ps at FF and +8.2 ps at SS, 19 slew violations (the pass sized nothing
-for slew). Its final stage and sign-off had not finished when this record was last written.
+for slew). Its final stage ran at commit ed5baf1. The project's scan enable check on its final database
+(``scan_enable_check.tcl`` with ``constraints/nrc_top.shift.sdc``, as ``make top-scan-enable``
+runs it) failed: 360 of 7,240 SE pins untimed for hold (setup timed), all in ``u_ahb_regs``
+(hclk), since ``scan_en`` has its input delay on clk alone and the shift constraints cut hold
+from clk to hclk. Its sign-off had not finished when this record was last written.
 
 Why the second pass's routes stuck
 ----------------------------------

@@ -203,7 +203,12 @@ Open: a signed-off top. No layout of the top has been signed off with the curren
 constraints. Layout top-r19e4 failed slack (setup -21.4 ps, hold -1.8 ps) and left electrical
 open (slew over 0.32 ns at 19 pins at SS; `signoff/pending`); the last pass of run top-r19,
 which takes the setup and hold misses on, routed clean and meets setup and hold on the flow's
-extraction, but has not been through sign-off; the four-state reset case `core_x` on the top's netlist; `make signoff` from a
+extraction, but has not been through sign-off; the project's scan enable check
+(`make top-scan-enable`, `flow/scripts/scan_enable_check.tcl`), run on the top for the first
+time on that final layout, fails: 360 of 7,240 SE pins, the `u_ahb_regs` flip-flops in hclk,
+have no hold check in the shift constraints, since `scan_en` has its input delay on clk alone
+and `constraints/nrc_top.shift.sdc` cuts hold from clk to hclk (setup is timed), so the top's
+shift mode does not yet time `scan_en` to every SE pin for hold; the four-state reset case `core_x` on the top's netlist; `make signoff` from a
 clean checkout; the top's views and hand-off, which follow a signed-off top. Also open: the slice's utilization (51.9% against
 53%) and density map (92% against 85% in one bin on run slice-r6); the top's size (28,254 synthesized cells
 against an estimate of 12,000 and the planned 24,000 of its limits) and the slice's (37,067
