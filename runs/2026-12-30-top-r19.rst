@@ -167,7 +167,15 @@ for slew). Its final stage ran at commit ed5baf1. The project's scan enable chec
 (``scan_enable_check.tcl`` with ``constraints/nrc_top.shift.sdc``, as ``make top-scan-enable``
 runs it) failed: 360 of 7,240 SE pins untimed for hold (setup timed), all in ``u_ahb_regs``
 (hclk), since ``scan_en`` has its input delay on clk alone and the shift constraints cut hold
-from clk to hclk. Its sign-off had not finished when this record was last written.
+from clk to hclk. The sign-off with ``--record`` at commit 87692cb (``runs/top-r19-signoff.txt``)
+printed SIGNOFF OPEN: 28 checks passed, electrical open on its pending row (slew over 0.32 ns at
+19 pins at SS, 5 at TT, 5 at FF, worst 0.402 ns at ``cross_far_3872/A``). Setup +11.1 ps at SS,
+hold +0.6 ps at FF and +8.2 ps at SS in every mode; in the shift mode setup from ``scan_en``
++4.68 ns at SS; crossings 12 of 12; clock slew 47.3 ps at TT, port skew 40.2 ps at FF; IR 1.50%;
+power 264.2 mW; DRC, LVS, gate-level simulation, routing and the constraints' checks passed;
+19 figures written to ``runs/signoff.csv``. The project's scan shift through every chain passed
+on the final netlist; the other own checks (BIST, reset-x, flat timing, IR per instance, figures)
+were not run on it.
 
 Why the second pass's routes stuck
 ----------------------------------

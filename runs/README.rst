@@ -560,15 +560,15 @@ placed standard cells without taps, endcaps, fill or decap.
      - b097c54 (a comment in ``flow/nrc_top/flow.sdc`` aside), ``make top-final`` from an
        empty build folder, 10 threads, resumed for the first pass; ECO steps from the second
        pass at 63d641a to 7d6994f, 14 threads
-     - detailed route (0 violations); timing ECO through the pass after the port step (layout
-       top-r19e4, whole sign-off without --record: slack and crossings failed, electrical open,
-       26 passed); the last pass (5_4_eco5) routed clean, not yet signed off
-     - -21.4 (sign-off of top-r19e4)
-     - -50.6
-     - -1.8
+     - GDS after the timing ECO; whole sign-off with --record at 87692cb: SIGNOFF OPEN, 28
+       passed, electrical open (``runs/top-r19-signoff.txt``); layout top-r19e4 before the last
+       pass failed slack (``runs/top-r19e4-signoff.txt``)
+     - +11.1
+     - 0
+     - +0.6
      - 0
      - 0 router violations; sign-off DRC passed
-     - 49,320 (top-r19e4, ECO count)
+     - 49,427 placed (sign-off count)
      - n/a
      - ``runs/2026-12-30-top-r19.rst``
 

@@ -23,14 +23,20 @@ with the inputs of run slice-r5, signed off with the shift mode timing `scan_en`
 from their ports and with the bench case `test=delay_step`. Run slice-r5 had printed it before
 with `scan_en` and `test_mode` held at 1 in the shift mode (`runs/slice-r5-signoff.txt`).
 
-The top is not signed off. No layout of the top has passed sign-off with the current shift
-mode, which times `scan_en` and `test_mode` from their ports. Run top-r19
-(`runs/2026-12-30-top-r19.rst`) rebuilds the top from an empty build folder by `make top-final`
-with the committed flow; its detailed route and every step of the timing ECO up to the pass
-after the port step routed to 0 violations. The second pass's route stuck at slice 3's
-north-east corner until it was routed again with every wire taken off and the global route's
-guides kept (0 violations in 48 minutes; the ECO's incremental global routes had overfilled the
-gcells at that corner). The layout after the pass behind the port step (top-r19e4) went
+The top is not signed off: its whole sign-off with `--record` on the final layout of run
+top-r19 (`runs/2026-12-30-top-r19.rst`, excerpt in `runs/top-r19-signoff.txt`, signoff at
+commit 87692cb) printed SIGNOFF OPEN, 28 checks passed and electrical open on its pending row
+(slew over 0.32 ns at 19 data pins at SS, worst 0.402 ns at `cross_far_3872/A`). Setup passes
+by +11.1 ps at SS and hold by +0.6 ps at FF and +8.2 ps at SS in every mode, with the shift mode
+timing `scan_en` from its port (worst setup from `scan_en` +4.68 ns at SS); crossings, clocks
+(clock slew 47.3 ps, port skew 40.2 ps at FF), DRC, LVS, IR (1.50%), power (264.2 mW),
+gate-level simulation and the constraints' checks pass. The project's scan enable check fails
+on that layout (below), so the shift mode does not yet time `scan_en` to every SE pin for hold.
+Run top-r19 rebuilt the top from an empty build folder by `make top-final` with the committed
+flow; its detailed route and every step of the timing ECO routed to 0 violations. The second
+pass's route stuck at slice 3's north-east corner until it was routed again with every wire
+taken off and the global route's guides kept (0 violations in 48 minutes; the ECO's
+incremental global routes had overfilled the gcells at that corner). The layout after the pass behind the port step (top-r19e4) went
 through the whole sign-off without `--record` (`runs/top-r19e4-signoff.txt`): 26 checks
 passed, DRC, LVS, IR (1.50% against 1.6%), power (264.2 mW), gate-level simulation (18 of 18),
 routing, clock slew (47.3 ps against 60 ps) and port skew at every corner (40.2 ps at FF
@@ -43,14 +49,11 @@ at 19 pins at SS, worst 0.402 ns at `cross_far_3872/A`). The setup miss came fro
 which read the port budgets from reference pins chosen on the global route's estimates and put
 `out_ready` 66 ps earlier than sign-off; its sessions now read the parasitics before the
 constraints. A last hold and setup pass on that view (5_4_eco5, 97 cells swapped to SLVT,
-hold repair on 8 endpoints, 214 nets routed again, 0 violations) reads setup +13.4 ps at SS,
-hold +1.8 ps at FF and +8.2 ps at SS on its own extraction (the flow's OpenRCX, func
-constraints), with 19 slew violations; its final stage and sign-off had not finished when this
-file was written, so no sign-off figure of the top below comes from it.
+hold repair on 8 endpoints, 214 nets routed again, 0 violations) gave the final layout.
 
-The figures of the top in the table still come from layout top-r16p
-(`runs/2026-12-28-top-r16p.rst`), signed off at commit a35cb2b with `scan_en` and `test_mode`
-held at 1 in the shift mode, except where a row names top-r19e4.
+The rows of the table that name top-r19 come from that sign-off; the others still come from
+layout top-r16p (`runs/2026-12-28-top-r16p.rst`), signed off at commit a35cb2b with `scan_en`
+and `test_mode` held at 1 in the shift mode.
 
 Layout top-r16p is layout top-r16q3 (`runs/2026-12-28-top-r16q.rst`) taken
 through the ECO's port step (`flow/scripts/top_eco_port.tcl`, commit a35cb2b) and one more
@@ -163,10 +166,10 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +27.1 ps (every mode); top-r19e4 -21.4 ps at SS on 8 endpoints in func and bist (`out_ready` to a clock gate enable), failing; top-r16p +15.2 ps, every mode and corner passing, after the ECO; -188.0 ps (320 endpoints) before it; flat across the hierarchy +7.6 ps | slice-r6, top-r19e4 (`runs/top-r19e4-signoff.txt`), top-r16p (`runs/top-r16p-signoff.txt`), top-r16 |
-| Hold at FF, every mode | slack >= 0 | slice +11.9 ps, the shift mode timing `scan_en` to every SE pin; top-r19e4 -1.8 ps at FF on 8 endpoints in every mode, failing, with `scan_en` timed in the shift mode; top-r16p +0.005 ps at FF (shift mode with `scan_en` held at 1), every mode and corner passing (+9.1 ps at SS; top-r16q3 +8.2 ps at FF); flat across the hierarchy +0.0 ps at FF, no failing endpoint; run top-r16s read -168.1 ps (1,012 endpoints) | slice-r6, top-r19e4, top-r16p, top-r16q3, top-r16s |
-| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r19e4: 40.2 ps at FF, 0 of 98 port registers over at every corner; clock slew 47.3 ps, passing; top-r16p: 37.2 ps, all 98 port registers within the bound at every corner; clock slew 55.6 ps, passing; top-r16q3: 55.8 ps at FF on 2 of 98 port registers (worst a scan chain end); top-r16m4: 51.9 ps at FF, clock slew 180.8 ps on 20 of 7,550 pins; top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF | top-r19e4, top-r16p (`runs/top-r16p-signoff.txt`), top-r16q3, top-r16m4, top-r16k |
-| Data slew | 0.32 ns | top-r19e4: 19 pins over at SS (5 at TT, 5 at FF), worst 0.402 ns at `cross_far_3872/A`, data pins at long-wire buffers; top-r16p: 32 pins over at SS (29 at TT, 30 at FF), 30 of them clock pins on six trunk nets from the north strip, worst 0.818 ns; top-r16q3: 110 pins at SS; top-r16m4: 428 pins over at SS, worst 1.24 ns (`wire476`); top-r16k: 420 pins | top-r19e4, top-r16p, top-r16q3, top-r16m4, top-r16k |
+| Core clock 941 ps, setup at SS | slack >= 0 in every mode | slice +27.1 ps (every mode); top-r19 +11.1 ps at SS, every mode and corner passing; top-r19e4 -21.4 ps at SS on 8 endpoints in func and bist (`out_ready` to a clock gate enable), failing; top-r16p +15.2 ps, every mode and corner passing, after the ECO; -188.0 ps (320 endpoints) before it; flat across the hierarchy +7.6 ps | slice-r6, top-r19 (`runs/top-r19-signoff.txt`), top-r19e4 (`runs/top-r19e4-signoff.txt`), top-r16p (`runs/top-r16p-signoff.txt`), top-r16 |
+| Hold at FF, every mode | slack >= 0 | slice +11.9 ps, the shift mode timing `scan_en` to every SE pin; top-r19 +0.6 ps at FF (+8.2 ps at SS), every mode passing, but 360 SE pins in hclk untimed for hold in the shift mode; top-r19e4 -1.8 ps at FF on 8 endpoints in every mode, failing, with `scan_en` timed in the shift mode; top-r16p +0.005 ps at FF (shift mode with `scan_en` held at 1), every mode and corner passing (+9.1 ps at SS; top-r16q3 +8.2 ps at FF); flat across the hierarchy +0.0 ps at FF, no failing endpoint; run top-r16s read -168.1 ps (1,012 endpoints) | slice-r6, top-r19, top-r19e4, top-r16p, top-r16q3, top-r16s |
+| Clock skew at the port registers, clock slew | 47 ps at every corner, 60 ps at TT | top-r19 and top-r19e4: 40.2 ps at FF, 0 of 98 port registers over at every corner; clock slew 47.3 ps, passing; top-r16p: 37.2 ps, all 98 port registers within the bound at every corner; clock slew 55.6 ps, passing; top-r16q3: 55.8 ps at FF on 2 of 98 port registers (worst a scan chain end); top-r16m4: 51.9 ps at FF, clock slew 180.8 ps on 20 of 7,550 pins; top-r16k: 55.2 ps at SS, 52.9 ps at TT, 55.7 ps at FF | top-r19, top-r19e4, top-r16p (`runs/top-r16p-signoff.txt`), top-r16q3, top-r16m4, top-r16k |
+| Data slew | 0.32 ns | top-r19 and top-r19e4: 19 pins over at SS (5 at TT, 5 at FF), worst 0.402 ns at `cross_far_3872/A`, data pins at long-wire buffers; top-r16p: 32 pins over at SS (29 at TT, 30 at FF), 30 of them clock pins on six trunk nets from the north strip, worst 0.818 ns; top-r16q3: 110 pins at SS; top-r16m4: 428 pins over at SS, worst 1.24 ns (`wire476`); top-r16k: 420 pins | top-r19, top-r19e4, top-r16p, top-r16q3, top-r16m4, top-r16k |
 | Frame interval at full input rate | at most 16,384 cycles | 16,384 | top bench `test=workload` |
 | Readout, first beat to last | at most 1.05 cycles a cell | 768 cycles for 768 cells (1.00) | top bench `test=workload` |
 | Sample bus latency through a slice | at most 3 cycles, equal in all | 2 cycles, every sample | slice bench `test=workload` |
@@ -199,17 +202,13 @@ slices' `res_ready` pins by 155 to 465 ps). The project's scripts for flat timin
 per-instance IR, utilization and SLVT share, density, netlist BIST and the scan enable's timing
 (`flow/scripts/scan_enable_check.tcl`) are each seen failing on a bad input.
 
-Open: a signed-off top. No layout of the top has been signed off with the current shift
-constraints. Layout top-r19e4 failed slack (setup -21.4 ps, hold -1.8 ps) and left electrical
-open (slew over 0.32 ns at 19 pins at SS; `signoff/pending`); the last pass of run top-r19,
-which takes the setup and hold misses on, routed clean and meets setup and hold on the flow's
-extraction, but has not been through sign-off; the project's scan enable check
-(`make top-scan-enable`, `flow/scripts/scan_enable_check.tcl`), run on the top for the first
-time on that final layout, fails: 360 of 7,240 SE pins, the `u_ahb_regs` flip-flops in hclk,
-have no hold check in the shift constraints, since `scan_en` has its input delay on clk alone
-and `constraints/nrc_top.shift.sdc` cuts hold from clk to hclk (setup is timed), so the top's
-shift mode does not yet time `scan_en` to every SE pin for hold; the four-state reset case `core_x` on the top's netlist; `make signoff` from a
-clean checkout; the top's views and hand-off, which follow a signed-off top. Also open: the slice's utilization (51.9% against
+Open: a signed-off top. The final layout of run top-r19 signs off OPEN with electrical open
+(slew over 0.32 ns at 19 data pins at SS; `signoff/pending`), and the project's scan enable
+check fails on it: 360 of 7,240 SE pins, the `u_ahb_regs` flip-flops in hclk, have no hold
+check in the shift constraints, since `scan_en` has its input delay on clk alone and
+`constraints/nrc_top.shift.sdc` cuts hold from clk to hclk (setup is timed). Also open: the
+four-state reset case `core_x` on the top's netlist; `make signoff` from a clean checkout; the
+top's views and hand-off, which follow a signed-off top. Also open: the slice's utilization (51.9% against
 53%) and density map (92% against 85% in one bin on run slice-r6); the top's size (28,254 synthesized cells
 against an estimate of 12,000 and the planned 24,000 of its limits) and the slice's (37,067
 against 26,000). Ten surviving mutants are argued equivalent in `doc/verification.rst`, not
