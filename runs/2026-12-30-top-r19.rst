@@ -173,8 +173,8 @@ printed SIGNOFF OPEN: 28 checks passed, electrical open on its pending row (slew
 hold +0.6 ps at FF and +8.2 ps at SS in every mode; in the shift mode setup from ``scan_en``
 +4.68 ns at SS; crossings 12 of 12; clock slew 47.3 ps at TT, port skew 40.2 ps at FF; IR 1.50%;
 power 264.2 mW; DRC, LVS, gate-level simulation, routing and the constraints' checks passed;
-19 figures written to ``runs/signoff.csv``. The project's scan shift through every chain passed
-on the final netlist; the other own checks (BIST, reset-x, flat timing, IR per instance, figures)
+19 figures written to ``runs/signoff.csv``. The project's scan shift through every chain and the netlist BIST passed
+on the final netlist; the other own checks (reset-x, flat timing, IR per instance, figures)
 were not run on it.
 
 Why the second pass's routes stuck
