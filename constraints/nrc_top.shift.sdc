@@ -56,6 +56,11 @@ set_input_delay {*}$core -max 300 [get_ports {scan_in[0] scan_in[1] scan_in[2] s
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_en test_mode}]
 set_output_delay {*}$core -max 300 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+# The scan enable and the test mode also reach the fabric clock's scan flip-flops and clock
+# gates, whose hold the clk to hclk exception below leaves unchecked, so they are budgeted
+# against hclk as well.
+set_input_delay {*}$fabric -max 300 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$fabric -max 2000 [get_ports {scan_in[4]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$fabric -max 2000 [get_ports {scan_out[4]}]
