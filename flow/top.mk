@@ -111,6 +111,7 @@ TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sum \
 	$(NRC_ROOT)/flow/scripts/top_eco_retry.sh \
 	$(NRC_ROOT)/flow/scripts/top_eco_skew.py \
 	$(NRC_ROOT)/flow/scripts/top_eco_port.tcl \
+	$(NRC_ROOT)/flow/scripts/top_eco_slew.tcl \
 	$(NRC_ROOT)/flow/scripts/top_clock_balance.tcl \
 	$(NRC_ROOT)/flow/scripts/top_slice_clocks.tcl \
 	$(NRC_ROOT)/flow/scripts/top_fence_members.tcl \
@@ -213,6 +214,15 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.sum nrc-flow-force
 # clock trunk's buffer (max_length6081, BUFx12f to BUFx24), whose rerouted net put the
 # u_merge and u_rle registers' clock about 40 ps later at FF than the pass had estimated: hold
 # -41.4 ps at FF on 376 endpoints on its extraction, from +5.0 ps in its own view.
+# The slew step (TOP_ECO_SLEW_REPEAT=1, top_eco_slew.tcl) comes last, on the second pass's
+# extraction, and a hold and setup pass on its own extraction after it (5_4_eco6, as the second
+# pass). It gives each data net with a pin over the Liberty's slew limit at SS one repeater
+# (TOP_ECO_SLEW_REPEATER_CELL) half way along the corridor path to its failing loads more than
+# TOP_ECO_SLEW_NEAR_UM um from the driver, which alone move to it. On run top-r19's final
+# layout sign-off read 19 such pins on 15 nets: wires of 150 to 240 um whose own resistance set
+# the slew behind drivers up to BUFx24, and flip-flop outputs with one load 60 um away. A clock
+# net's repeater (TOP_ECO_SLEW_CLOCK=1) stands at TOP_ECO_SLEW_CLOCK_FRACTION of the path, so
+# that its subtree's arrival moves little (top_eco_slew.tcl says why).
 # Each session that routes runs under top_eco_retry.sh: where the detailed router stops with
 # DRT-1231 (a pin without an access point in one of its windows, top_eco_route.tcl) or ends with
 # violations, the step's database before the route is routed again in a session of its own with
@@ -244,6 +254,11 @@ TOP_ECO_PORT_SETUP_MARGIN ?= 5
 TOP_ECO_PORT_MAX_ADD ?= 8
 TOP_ECO_PORT_MIN_GAIN ?= 2
 TOP_ECO_PORT_PASSES ?= 2
+TOP_ECO_SLEW_REPEAT ?= 1
+TOP_ECO_SLEW_NEAR_UM ?= 30
+TOP_ECO_SLEW_REPEATER_CELL ?= BUFx12f_ASAP7_75t_L
+TOP_ECO_SLEW_CLOCK ?= 1
+TOP_ECO_SLEW_CLOCK_FRACTION ?= 0.9
 ifeq ($(TOP_ECO_REPEAT_SESSION),1)
 TOP_ECO_SKEW_INPUT = NRC_ECO_INPUT=5_4_repeat.odb NRC_ECO_INPUT_LABEL=repeat
 endif
@@ -270,6 +285,9 @@ TOP_ECO_SETTINGS = TOP_ECO_HOLD=$(TOP_ECO_HOLD) \
 	TOP_ECO_PORT=$(TOP_ECO_PORT) TOP_ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) \
 	TOP_ECO_PORT_SETUP_MARGIN=$(TOP_ECO_PORT_SETUP_MARGIN) TOP_ECO_PORT_MAX_ADD=$(TOP_ECO_PORT_MAX_ADD) \
 	TOP_ECO_PORT_MIN_GAIN=$(TOP_ECO_PORT_MIN_GAIN) TOP_ECO_PORT_PASSES=$(TOP_ECO_PORT_PASSES) \
+	TOP_ECO_SLEW_REPEAT=$(TOP_ECO_SLEW_REPEAT) TOP_ECO_SLEW_NEAR_UM=$(TOP_ECO_SLEW_NEAR_UM) \
+	TOP_ECO_SLEW_REPEATER_CELL=$(TOP_ECO_SLEW_REPEATER_CELL) TOP_ECO_SLEW_CLOCK=$(TOP_ECO_SLEW_CLOCK) \
+	TOP_ECO_SLEW_CLOCK_FRACTION=$(TOP_ECO_SLEW_CLOCK_FRACTION) \
 	TOP_CLOCK_BALANCE_CELL=$(TOP_CLOCK_BALANCE_CELL) \
 	TOP_CLOCK_BALANCE_DRIVE_CELL=$(TOP_CLOCK_BALANCE_DRIVE_CELL) \
 	ASAP7_USE_VT="LVT RVT SLVT"
@@ -437,7 +455,9 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum | $(TOP_STAMPS)/route.done
 		$(TOP_RESULTS)/5_4_eco3.odb $(TOP_RESULTS)/5_4_eco3.sdc \
 		$(TOP_RESULTS)/5_4_port.odb $(TOP_RESULTS)/5_4_port.sdc \
 		$(TOP_RESULTS)/5_4_eco4.odb $(TOP_RESULTS)/5_4_eco4.sdc \
-		$(TOP_RESULTS)/5_4_eco5.odb $(TOP_RESULTS)/5_4_eco5.sdc $(TOP_BUILD)/logs/eco_unroute_pins.txt
+		$(TOP_RESULTS)/5_4_eco5.odb $(TOP_RESULTS)/5_4_eco5.sdc \
+		$(TOP_RESULTS)/5_4_slew.odb $(TOP_RESULTS)/5_4_slew.sdc \
+		$(TOP_RESULTS)/5_4_eco6.odb $(TOP_RESULTS)/5_4_eco6.sdc $(TOP_BUILD)/logs/eco_unroute_pins.txt
 	$(call eco_step,5_4_eco_before.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_3_fillcell.odb NRC_ECO_LABEL=before \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
 ifeq ($(TOP_ECO_REPEAT_SESSION),1)
@@ -497,8 +517,26 @@ ifeq ($(TOP_ECO_PORT_PASSES),2)
 	test -s $(TOP_RESULTS)/5_4_eco5.odb
 	$(call eco_step,5_4_eco_after5.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco5.odb NRC_ECO_LABEL=after5 \
 		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after5
+ifeq ($(TOP_ECO_SLEW_REPEAT),1)
+	$(call eco_step,5_4_slew.sdc) $(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco_slew.log 5_4_slew $(TOP_ORFS) $(TOP_ECO_SETTINGS) \
+		NRC_ECO_INPUT=5_4_eco5.odb NRC_ECO_INPUT_LABEL=after5 \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew
+	test -s $(TOP_RESULTS)/5_4_slew.odb
+	$(call eco_step,5_4_eco_slew.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_slew.odb NRC_ECO_LABEL=slew \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_slew_extract
+	$(call eco_step,5_4_eco6.sdc) $(TOP_ECO_RETRY) $(TOP_BUILD)/logs/5_4_eco6.log 5_4_eco6 $(TOP_ORFS) $(TOP_ECO_SETTINGS) TOP_ECO_SETUP_REPAIR=1 TOP_ECO_SLEW=0 \
+		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN_2) \
+		NRC_ECO_INPUT=5_4_slew.odb NRC_ECO_INPUT_LABEL=slew NRC_ECO_OUTPUT=5_4_eco6 \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco6
+	test -s $(TOP_RESULTS)/5_4_eco6.odb
+	$(call eco_step,5_4_eco_after6.spef) $(TOP_ORFS) $(TOP_ECO_SETTINGS) NRC_ECO_DB=5_4_eco6.odb NRC_ECO_LABEL=after6 \
+		run RUN_SCRIPT=$(NRC_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after6
+	cp $(TOP_RESULTS)/5_4_eco6.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco6.sdc $(TOP_RESULTS)/5_route.sdc
+else
 	cp $(TOP_RESULTS)/5_4_eco5.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco5.sdc $(TOP_RESULTS)/5_route.sdc
+endif
 else
 	cp $(TOP_RESULTS)/5_4_eco4.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco4.sdc $(TOP_RESULTS)/5_route.sdc

@@ -1241,6 +1241,138 @@ proc eco_data_repeaters {limit_ps segment_um cell_name} {
 }
 set ::eco_data_repeater_index 1
 
+# One repeater on each net with a pin over the slew limit at SS (top_eco_slew.tcl says why):
+# half way along the corridor path from the driver to the middle of the failing loads that
+# stand more than near_um um from the driver, which move to it (every load that far, where only
+# the driver's output fails). A clock net gets one only with clock set, of its driver's cell, at
+# clock_fraction of that path; a data net's is cell_name. Nets driven from a port, and nets whose
+# failing pins are all near, are reported and left. Returns the number of nets and of repeaters.
+proc eco_slew_repeaters {near_um cell_name {clock 0} {clock_fraction 0.5}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set data_master [[ord::get_db] findMaster $cell_name]
+  if {$data_master eq "NULL"} {
+    utl::error FLW 1012 "top_eco: no cell $cell_name"
+  }
+  set corridors [eco_repeat_corridors]
+  set slices [lindex $corridors 0]
+  set path $::env(REPORTS_DIR)/top_eco_slew_repeat.rpt
+  report_check_types -max_slew -violators -max_count 100000 > $path
+  set file [open $path]
+  set failing [dict create]
+  set read 0
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    incr read
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+      utl::error FLW 1013 "top_eco: slew report line without a pin: $line"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 1014 "top_eco: no instance $inst_name in the slew report"
+    }
+    set pin [$inst findITerm $pin_name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      utl::error FLW 1015 "top_eco: no net at $name in the slew report"
+    }
+    dict set failing [[$pin getNet] getName] $pin 1
+  }
+  close $file
+  set nets 0
+  set count 0
+  dict for {name pins} $failing {
+    set net [$block findNet $name]
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+      puts "Top ECO: slew repeaters: $name has a port or no driver, left"
+      continue
+    }
+    if {!$clock && [$net getSigType] eq "CLOCK"} {
+      puts "Top ECO: slew repeaters: $name is a clock net, left"
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set dx [expr {double($dx) / $dbu}]
+    set dy [expr {double($dy) / $dbu}]
+    set far {}
+    set far_failing {}
+    foreach pin [$net getITerms] {
+      if {$pin eq $driver || ![$pin isInputSignal]} {
+        continue
+      }
+      lassign [$pin getAvgXY] found x y
+      if {abs(double($x) / $dbu - $dx) + abs(double($y) / $dbu - $dy) <= $near_um} {
+        continue
+      }
+      lappend far $pin
+      if {[dict exists $pins $pin]} {
+        lappend far_failing $pin
+      }
+    }
+    set moved $far_failing
+    if {[llength $moved] == 0 && [dict exists $pins $driver]} {
+      set moved $far
+    }
+    if {[llength $moved] == 0} {
+      puts "Top ECO: slew repeaters: $name fails within $near_um um of its driver, left"
+      continue
+    }
+    set tx 0.0
+    set ty 0.0
+    foreach pin $moved {
+      lassign [$pin getAvgXY] found x y
+      set tx [expr {$tx + double($x) / $dbu}]
+      set ty [expr {$ty + double($y) / $dbu}]
+    }
+    set tx [expr {$tx / [llength $moved]}]
+    set ty [expr {$ty / [llength $moved]}]
+    lassign [eco_repeat_path $dx $dy $tx $ty $corridors] points length blocked
+    set master $data_master
+    set fraction 0.5
+    if {[$net getSigType] eq "CLOCK"} {
+      set master [[$driver getInst] getMaster]
+      set fraction $clock_fraction
+    }
+    lassign [eco_repeat_point $points [expr {$length * $fraction}]] x y
+    lassign [eco_repeat_outside $x $y $slices] x y
+    set index 1
+    while {[$block findInst slewrep_$index] ne "NULL" || [$block findNet slewrep_net_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master slewrep_$index]
+    set next [odb::dbNet_create $block slewrep_net_$index]
+    $next setSigType [$net getSigType]
+    foreach pin $moved {
+      $pin disconnect
+      $pin connect $next
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr nets
+    incr count
+    set names {}
+    foreach pin $moved {
+      lappend names "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    puts [format "Top ECO: slew repeaters: %s (%s) on %s at %.1f,%.1f, path %.0f um, loads moved: %s" \
+      slewrep_$index [$master getName] $name $x $y $length [join $names {, }]]
+  }
+  puts "Top ECO: slew repeaters: $read pins over the limit, $count repeaters on $nets nets"
+  return [list $nets $count]
+}
+
 # Port registers: the registers that a timed path from an input port ends at, other than under
 # a set_max_delay, and those that a path to an output port starts from, through any logic; the
 # scan and test inputs, which these constraints leave free, and the clock inputs are left out
