@@ -571,5 +571,19 @@ placed standard cells without taps, endcaps, fill or decap.
      - 49,427 placed (sign-off count)
      - n/a
      - ``runs/2026-12-30-top-r19.rst``
+   * - top-r19s
+     - top
+     - top-r19's last pass, then the slew step and a pass after it under ``make top-final
+       TOP_THREADS=12 TOP_ECO_RESUME=1`` at a7233e0 (shift constraints of 1c4ff2e)
+     - GDS after the timing ECO; whole sign-off with --record at 8b0a863: SIGNOFF PASS, 29
+       passed (``runs/top-r19s-signoff.txt``); flat timing fails (record)
+     - +13.6
+     - 0
+     - +1.6
+     - 0
+     - 0 router violations; sign-off DRC passed
+     - 49,454 (``make top-figures``)
+     - n/a
+     - ``runs/2026-12-30-top-r19.rst``
 
 Hold before the clock tree is shown for information only: the tree and its repair set it.

@@ -18,17 +18,17 @@ nrc_top,bench_frame_cycles,16384
 nrc_top,bench_overlap_from_ns,17582
 nrc_top,bench_overlap_to_ns,48418
 nrc_top,bench_readout_cycles,768
-nrc_top,cell_area_um2,7245.04
+nrc_top,cell_area_um2,7249.85
 nrc_top,core_area_um2,164976
 nrc_top,die_area_um2,165372
-nrc_top,excepted_endpoints,2074
+nrc_top,excepted_endpoints,15974
 nrc_top,exceptions,32
-nrc_top,hold_slack_ns,0.000641
+nrc_top,hold_slack_ns,0.001604
 nrc_top,max_delays_ns,10.941
 nrc_top,period_ns,0.941
-nrc_top,power_mw,264.175
+nrc_top,power_mw,264.182
 nrc_top,readout_cycles_per_cell,1
-nrc_top,setup_slack_ns,0.011069
+nrc_top,setup_slack_ns,0.013571
 nrc_top,synth_cells,28254
 nrc_top,timed_endpoints,53218
-nrc_top,wire_length_um,984425
+nrc_top,wire_length_um,984436
