@@ -205,3 +205,98 @@ change at that corner first; the route of every net cleared it without one.
 
 Figures of the ECO are the flow's OpenRCX extraction with the func constraints
 (``reports/top_eco.rpt``).
+
+Shift constraints, slew step and the last pass (layout top-r19s)
+----------------------------------------------------------------
+
+The shift constraints (commit 1c4ff2e) give ``scan_en`` and ``test_mode`` an input delay
+against hclk as well (``-add_delay``, same 300 ps budget), so that the SE pins of the
+``u_ahb_regs`` flip-flops, in hclk, are timed for hold in the shift mode. On the final layout
+above, the project's scan enable check (``make top-scan-enable``'s session) then passed: 7,240
+SE pins timed, worst hold +85.3 ps without parasitics (it had failed on the same database
+with 360 pins untimed). Sign-off's slack and crossings on that layout with the new
+constraints (``--only slack,crossings,electrical``, no record) passed: hold +0.6 ps at FF in
+the shift mode as in the others, crossings 12 of 12. The hclk-referenced delay puts the paths
+from ``scan_en`` to clk's flip-flops under the clk-to-hclk bounds too, which is why sign-off's
+count of excepted endpoints rose from 2,074 to 15,974; their clk-referenced checks stay.
+
+The slew step (``flow/scripts/top_eco_slew.tcl``, commit a7233e0) then ran on the last pass's
+database and extraction, under ``make top-final TOP_THREADS=12 TOP_ECO_RESUME=1
+TOP_SLICE_PREREQ=``, followed by a hold and setup pass on its extraction (5_4_eco6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Wall time
+   * - slew step, first try (repeaters at the middle, clock net too)
+     - 15 repeaters on the 15 nets of the 19 pins over 0.32 ns; in its own view, where the new
+       nets had no wire yet, setup -93.5 ps and hold -62.4 ps at FF on paths of the subtree of
+       the clock trunk ``max_length6081`` to ``wire6107``; stopped during its route. A probe of
+       that trunk on the last pass's extraction: 112 ps at SS (98 ps at FF) from the driver's
+       output to ``wire6107/A``, 2,986 endpoints behind it, routed 268 um (M5 north along a
+       column channel, then M4 and M2 east), so a repeater at its middle would have moved those
+       endpoints tens of ps earlier
+     - lost
+   * - slew step, second try (data nets alone)
+     - 14 repeaters; stopped during its route, for the third try below
+     - lost
+   * - slew step, third try (clock repeater at 0.9 of the path)
+     - 15 repeaters (BUFx12f, the clock one of its driver's cell, 27 um before ``wire6107``),
+       30 nets changed, routed to 0 violations. Extracted: 0 slew violations, setup
+       -1.4 ps at SS on one endpoint, hold +1.8 ps at FF (as before the step) and +0.5 ps at SS
+     - 1,450 s for the session
+   * - pass after it (5_4_eco6: SLVT swap, hold buffers out, hold repair)
+     - 37 cells swapped to SLVT, 4 hold buffers taken out of the ``out_ready`` path, hold
+       repair to +5.8 ps at FF and +5.2 ps at SS in its own view, 33 nets routed again, 0
+       violations (detailed route 1,451 s). Extracted: setup +13.6 ps at SS, hold +1.6 ps at FF and +5.2 ps
+       at SS, 0 slew and load violations
+     - 1,527 s for the session
+   * - final stage
+     - database, GDS with the slices merged, report
+     - not timed
+
+The whole sign-off with ``--record`` on that final layout at commit 8b0a863
+(``runs/top-r19s-signoff.txt``) printed **SIGNOFF PASS**: 29 checks passed, none open. Setup
++13.6 ps at SS (``u_fabric_clk_reset_sync`` to the mirror gate's enable), hold +1.6 ps at FF
+and +5.2 ps at SS, in every mode; in the shift mode setup from ``scan_en`` +4.59 ns at SS;
+electrical 0 pins over (worst slew 0.3198 ns); clock slew 47.3 ps at TT; port skew 38.1 ps
+at SS and 37.9 ps at FF against 47.05 ps; IR 1.40% (VDD) and 1.50% (VSS) against 1.6%; power
+264.2 mW; DRC (258 rules), LVS (traced), gate-level simulation 18 of 18, crossings 12 of 12,
+mutants 28 of 30 and 18 of 20, coverage 99.6% of lines and 99.3% of branches; 19 figures in
+``runs/signoff.csv``. The electrical pending row was removed first, since a run of the
+electrical check alone found nothing under it.
+
+The project's own checks on that final layout: the scan enable check passed (7,240 SE pins,
+worst hold +85.3 ps without parasitics); the scan shift through all five chains passed (43,024
+flip-flops, 1,278 s); the netlist BIST passed (455 s); ``make top-figures``: 49,454 cells, SLVT
+7.7% (3,819); IR per slice instance (``scripts/ir_per_instance.py`` on this sign-off's IR and
+run slice-r6's): worst 2.53% (VSS at slice 4) against 3%, 16 of 16 pass.
+
+Flat timing across the hierarchy (``scripts/flat_timing.sh``, both netlists with the slice's
+sign-off parasitics of run slice-r6) **failed**: setup -15.0 ps at SS on 9 endpoints, hold
+-13.5 ps at SS on 57 and -9.0 ps at FF on 8, in the func and bist modes (hold in the shift
+mode as well). Read from its reports and three probe sessions on the last pass's database:
+
+- The setup misses are the sample inputs ``smp_*`` into ``u_ingress``. The flat session's
+  mean clock arrival for the port budgets (``at_mean_arrival``) takes the slices' registers in
+  too, and its reference pin stood at 941.4 ps at SS against sign-off's mean of 842.8 ps, so
+  the inputs arrive about 99 ps later there than sign-off's budget puts them.
+- The hold misses are paths out of the slices: ``res_data`` registers to the link strips at
+  SS, slice 0's sample outputs into slice 1 at FF. Through the slice's view the arc from
+  ``clk`` to ``res_data[1]`` of slice 4 reads 346.5 ps at SS; flat, the same path inside the
+  slice takes about 328.7 ps, which is 346.0 ps times 0.95, the early on-chip-variation derate
+  of the constraints. The views carry undrated arcs, and neither ``set_timing_derate`` on the
+  view's Liberty cell nor on the slice instances changed that arc in the timer (probe), so
+  through the views the slices' part of each boundary path has no derate: about 17 ps of
+  hold at SS on these paths, and the same share of setup.
+- A pass with 20 ps more hold uncertainty at the registers that slice outputs reach read
+  hold -13.6 ps at SS on 57 endpoints, as flat timing did, but -18.4 ps at FF on 806, where
+  flat timing fails 8: one uncertainty for both corners would add hundreds of buffers. It was
+  not run.
+
+The four-state reset simulation of both routed netlists (``make reset-x-netlist``, 2,958 s)
+passed the slice (22,820 checks) and the top's cases both, core, fabric and fabric_x, and
+failed ``core_x`` (1,487 of 2,116 checks with an unknown control output), as on every layout
+before and as ``signoff/pending`` lists.
